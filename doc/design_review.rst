@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across the boundaries and corners, the clock and power plans, and the block's own hazards.
+A second review worked four more cases through the plan. Each row gives the failing case, its severity, the fix
+that the plan now carries (or the reason for none), and the test or run that covers it. Bench runs are named by
+their ``+test=`` plusarg in the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A burst with an odd start has 129-word segments. With the read-modify-write read issued only once the
+       subtrahend was known, lane 0 with start 1,001 missed its bank's subtraction slot, giving 272-slot segments
+       and about 4,350 cycles a pass. The turnaround table was also one cycle short.
+     - blocks a requirement
+     - The read-modify-write read is issued from the address alone, the write follows five edges later, and the
+       subtrahend is due three edges after the read (see S2). Segments take 264 slots at either parity.
+     - ``single_lane`` (even and odd starts, ``burst_cycles``); lane assertion bounding the turnaround at 17 cycles
+   * - R2
+     - A read-modify-write writes on the write edge of a later slot, which the plan called free, so a sample-unit
+       write to the same bank on that edge was lost.
+     - blocks a requirement
+     - Ownership is per edge. A write edge belongs to the bank's read-modify-write owner two slots before, and the
+       sample unit uses only idle edges.
+     - bank assertion of one access per edge; ``workload`` with samples flowing during four-lane subtraction
+   * - R3
+     - With 24-bit indices that wrap, a burst at 2,000 with the tail at 16,775,168 failed "start >= tail", and an
+       accepted one let the tail run through an older burst.
+     - blocks a requirement
+     - Every comparison uses the offset from the tail modulo 2\ :sup:`24`, the fence is the smallest offset, and
+       the head can be preset over APB.
+     - ``wrap``
+   * - R4
+     - A late descriptor for the tail word was accepted after that word had been read for eviction under residual
+       backpressure, so its first samples left uncancelled and its replica was later subtracted from new samples.
+     - blocks a requirement
+     - Acceptance and eviction are decided in one place in one cycle, against the tail as moved by the eviction
+       read.
+     - ``tail``
+   * - R5
+     - A core reset alone restarted the sample index at 0 while the decoder kept counting.
+     - blocks a requirement
+     - After a core reset the block is disabled until software presets ``HEAD`` and sets ``CTRL.ENABLE``.
+     - ``reset_core``
+   * - R6
+     - Subtracting the gain correction times the replica at the new frequency left a ramp that no later pass could
+       remove, and the stored gain no longer described what was cancelled.
+     - costs a margin
+     - Stored gain and frequency describe exactly what was subtracted. A pass that changes the frequency subtracts
+       the new replica less the old one, with the gain rotator forming the old one.
+     - ``passes_freq`` (bit exact against the model)
+   * - R7
+     - The frequency step counted the segments' own rotation again, so with a constant offset the steps
+       oscillated, and segments 0 and 1 never got a step.
+     - costs a margin
+     - The step removes the rotation that the two segments' own frequencies explain between their centres, and
+       the carried estimate reaches segments 0 and 1 on the next pass.
+     - ``passes_freq``; the model's convergence report for the same case
+   * - R8
+     - Where two lanes work on bursts that share words, the residuals depend on which lane reaches a word first,
+       which a case file written before the run cannot know.
+     - blocks a requirement
+     - The interface states that this order is free. The bench checks shared words by the order-free rule and all
+       other traffic bit for bit.
+     - ``overlap``, ``workload``
+   * - R9
+     - The floorplan could not hold its macros: the lane's two SRAMs side by side needed 833 um in a 740 um lane,
+       four banks in a row 3,138 um in a 3,120 um die, and the west strip was left 70 um.
+     - blocks a requirement
+     - Lane SRAMs stacked against the south edge, banks in rows of three or a wider die, lanes narrowed for the west
+       strip, and the outline redrawn from the LEF sizes and the first synthesis.
+     - the floorplan check in CI; the first placements
+   * - R10
+     - Only TopMetal1 crosses a bank row north to south, and per-bank buses and dispatch traffic across the south
+       row came to about 1,000 wires on 951 tracks.
+     - blocks a requirement
+     - Lane-side muxes sit with the banks, so only the per-lane buses (about 147 wires a lane) cross a bank row,
+       and the dispatch's lane traffic goes round the banks.
+     - the top's global route: overflow and the congestion map
+   * - R11
+     - The longest clock route from the corner pin was about 5.3 mm, about 4.5 ns of insertion against 5.1, and
+       the derates took about 0.35 ns of the 0.6 ns skew on crossbar paths.
+     - costs a margin
+     - One unbranched trunk to the middle of the crossbar band, lane internal insertion held to 1.5 ns, and the
+       derates' share budgeted.
+     - the flat clock latency and skew script after the trees
+   * - R12
+     - The cell-count ceilings are twice the estimates, so a lane of twice the planned size passes the size check.
+     - costs a margin
+     - None in the limits, since synthesis settings alone move a count by half. The planned sizes are held by the
+       cell count at each synthesis, and ``TAPS`` is chosen to come nearest them.
+     - the cell count report at synthesis; the floorplan check
+   * - S1
+     - With the phase of every segment taken at its first sample, a frequency step d rotated the replica about
+       *n* = 0. With d = 0.004 rad a sample, the second pass left a phase error of 127.5 d = 0.51 rad and about 25%
+       of the burst's power, where under 1% should remain, and reported a wrong gain. Bit-exact tests passed
+       because the model used the same formula.
+     - costs a margin
+     - Phases are taken about the segment centre, the correlation runs at the new frequency, and the gain
+       rotator forms the old replica's term g e\ :sup:`-jΔ(n-127.5)` ahead of the recursion. The gain rotator is
+       then out of the turnaround.
+     - ``passes_freq`` and the model's report of the residual power per pass
+   * - S2
+     - A correlation read two edges after a read-modify-write read of the same word could not be forwarded the
+       subtracted value when the subtrahend was due four edges after the read. Two lanes one slot apart on the
+       same burst start would then correlate up to 128 stale words, and the order-free residual check would still
+       pass.
+     - costs a margin
+     - The subtrahend is due three edges after the read-modify-write read, and the bank forwards the subtracted
+       value to reads two and four edges later. The data path then has no slack edge at either start parity.
+     - ``overlap`` (two lanes one slot apart); the bank model check of the forwarding pipeline
+   * - S3
+     - The port budgets had no stated clock reference. Read at the clock pin, a port register at 5.1 ns of
+       insertion launched after its output was due, and an integrator reading them so could drive inputs that
+       change right after the pin's edge and fail hold.
+     - blocks a requirement
+     - The budgets count from an external register whose clock latency equals the mean latency of the port
+       registers. The integration notes give that latency per corner, and chip-level timing must propagate clocks.
+     - the sign-off timing run (port budgets from the mean clock arrival); the integration notes
+   * - S4
+     - After a core reset, software presets the head to an odd count. Packing two samples a word then either
+       shifted every sample by one or sent a residual sample that never arrived.
+     - blocks a requirement
+     - An odd preset puts its first sample in the upper half of its word, the tail starts at that sample, and the
+       first eviction sends that one sample.
+     - ``wrap`` (odd preset with a burst, exact residual count)

@@ -1,0 +1,284 @@
+Baraboo-SIC on IHP SG13G2: the plan
+===================================
+
+Baraboo-SIC is the iterative channel re-estimation canceller of a satellite return-link demodulator. The decoder
+finds Enhanced Spread Spectrum Aloha bursts (spreading factor 16, 64 QPSK symbols, two samples per chip, so 2,048
+samples a burst) and hands each one to the block with its symbols and a first frequency. The block regenerates the
+burst's replica, fits its gain and frequency segment by segment against the received samples, and subtracts it from a
+sliding window in place, so that weaker bursts surface when the decoder looks again. This page is the
+specification's plan: the units, the memories, the slot schedule, the clocks, the budgets and the floorplan, with
+their sizes derived. What is seen at the ports and registers, and the arithmetic bit for bit, is in the interface
+specification (Baraboo-SIC interface).
+
+The block runs at 8.5 ns (117.6 MHz) at the slow corner (1.08 V, 125 C) with 5% on-chip variation. It was a
+sky130 design on dual-port macros, and IHP SG13G2 is now the product. The sky130 build stays as a synthesized
+reference of the same RTL at 12.5 ns.
+
+Data flow
+---------
+
+Samples enter on ``sample`` at up to one a cycle and are packed two to a word into the window, a circular buffer of
+4,096 words in eight banks. When the window is full, each new word first pushes the oldest word out on
+``residual``. Bursts arrive on ``dec_sym`` as seven words. The dispatch accepts a burst if all its samples are in
+the window, and loads it into one of four lanes. A lane keeps up to 32 bursts and runs one pass at a time over them,
+in load order. A pass walks the burst's eight segments of 256 samples. For each segment the lane reads the
+residual, correlates it with the replica, updates the segment's gain and the burst's frequency, and subtracts the
+change of the replica in place. After its last pass a burst's eight estimates leave on ``dec_est``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - function
+   * - slot counter
+     - top
+     - counts slots and tells each lane which banks it owns
+   * - window banks (8)
+     - top
+     - one ``sram_512x64`` each, with its request, read-modify-write, forwarding and capture registers
+   * - crossbar
+     - top
+     - routes each bank edge to its owner, and each lane's read data back, from beside the banks
+   * - sample unit
+     - top
+     - packing, head and tail, the fence, acceptance and eviction in one place, the residual queue
+   * - dispatch
+     - top
+     - burst parser, acceptance request, lane choice, load links, estimate merge, rejection words
+   * - APB bridge and registers
+     - top
+     - four-phase crossing from ``pclk``, register file in the core domain
+   * - replica generator
+     - lane
+     - symbols times the code chips into the ``TAPS``-tap filter, adders only, loaded in one cycle
+   * - NCO and replica rotator
+     - lane
+     - phase ramp about the segment centre at the new frequency, phasor table, complex multiplier
+   * - gain rotator
+     - lane
+     - the old replica's gain term at the old frequency, ahead of the recursion
+   * - correlator and scaler
+     - lane
+     - one complex multiplier, as r · conj(u) with a 40-bit accumulator, then as u · (g' - q)
+   * - estimator
+     - lane
+     - gain update in one stage, CORDIC angle and frequency estimate between segments
+   * - sequencer and burst table
+     - lane
+     - slot-locked word sequencer, 32 bursts, load-order queue, stores, estimate readout, the oldest start
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - IHP macro
+     - use
+   * - ``sram_512x64`` (8 at the top)
+     - RM_IHPSG13_1P_512x64_c2_bm_bist, 784.48 x 191.34 um
+     - window bank: words of two samples
+   * - ``sram_256x16`` (1 a lane)
+     - RM_IHPSG13_1P_256x16_c2_bm_bist, 236.80 x 118.78 um
+     - symbols: one word of eight symbols for each segment, at {slot, segment}
+   * - ``sram_256x48`` (1 a lane)
+     - RM_IHPSG13_1P_256x48_c2_bm_bist, 596.48 x 118.78 um
+     - stored state: gain I, gain Q and frequency for each segment, at {slot, segment}
+
+The banks are single-port, so the lanes' correlation reads, their read-modify-writes and the sample unit share one
+port. The bank macro's clock-to-output is 6.42 to 6.56 ns at the slow corner, so its data goes straight into a
+register beside the pins, and forwarding and muxing follow in the next cycle.
+
+Slot schedule
+-------------
+
+The banks are shared by time slots, with no arbitration. A slot is two edges, a read edge and a write edge. In slot
+*s*, lane *i* owns the read edge of bank (*s* + 2\ *i*) mod 8 for correlation and of bank (*s* + 2\ *i* + 3) mod 8
+for read-modify-writes. The eight owners of a bank's read edges, by (*s* - *b*) mod 8, are the correlation of lanes
+0, 3, 2, 1 at 0, 2, 4, 6 and the read-modify-write of lanes 2, 1, 0, 3 at 1, 3, 5, 7, so each read edge has exactly
+one owner and a bank's correlation and read-modify-write edges alternate. The write edge of slot *s* belongs to the
+read-modify-write owner of slot *s* - 2. The sample unit takes the edges that their owners leave idle. A lane walks a
+segment one word a slot, which is one sample a cycle, and is in one kind of pass at a time, so it leaves its other
+bank idle. With all four lanes busy, each bank still has four idle read edges and at least four idle write edges in
+every eight slots, while the sample unit needs one of each every sixteen cycles.
+
+A read-modify-write reads at edge *e* from the address alone, takes the subtrahend at *e* + 3 and writes at
+*e* + 5. A read two or four edges after it on the same word is forwarded the new value, so every read sees every
+earlier subtraction. Since a bank's read edges alternate between the two kinds, at most one read-modify-write is
+pending at a time.
+
+Lane timing and the turnaround
+------------------------------
+
+A segment with an even start covers 128 words, and one with an odd start 129, sharing its boundary words with its
+neighbours. If its first correlation read is in slot *t*, its read-modify-write reads are in slots *t* + 133
+onwards, and the next segment starts in slot *t* + 264, in the same bank. The first read-modify-write read is then
+6 slots after the last correlation read for an even start and 5 for an odd one, so the first subtracted write lands
+17 or 15 edges after the last correlation read. The recursion from the last read to the first subtrahend must fit
+that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - edge
+   * - last correlation read at the bank
+     - 0
+   * - bank capture register, lane input register
+     - 1, 2
+   * - correlator for the two samples of the last word (two multiply stages each, then the accumulator)
+     - 5, 6
+   * - estimator, *g'* = sat(*g* + (*C* >>> *G*))
+     - 7
+   * - gain term *g'* - *q*\ [*n*] for the first sample
+     - 8
+   * - scaler (two stages), first and second sample
+     - 10, 11
+   * - lane subtrahend register: odd start (one sample) or even start (both)
+     - 11 / 12
+   * - due in the lane register, *e* + 2, with *e* = 10 (odd) or 12 (even)
+     - 12 / 14
+   * - first subtracted write, *e* + 5
+     - 15 / 17
+
+The path has one edge of slack at an odd start and two at an even start. The gain rotator and the replica rotator
+run ahead, because both frequencies are known before the segment starts, and the frequency estimate of the next
+segment has the whole subtraction phase, 128 slots, to finish. A lane assertion holds the turnaround to 17 cycles.
+
+Throughput
+----------
+
+A pass takes 8 x 264 = 2,112 slots, or 4,224 cycles, plus the wait for the first segment's bank (at most 7 slots)
+and the change to the next burst. The lane fetches the next pass's symbols and stored state during the last
+segment's subtraction, so a single-pass burst takes about 4,260 cycles against the specification's 4,300, and four
+lanes complete about 4 / (4,260 x 8.5 ns) = 110,000 bursts a second against the specification's 109,000. Filter
+length does not change this. The replica generator loads its delay line in one cycle from a window of three
+symbol words (the previous, the current and the next segment's eight symbols), so a restart costs nothing at any
+``TAPS`` from 12 to 24.
+
+With ``GAIN_SHIFT`` at its reset value of 15 and ``TAPS`` = 16, the correction takes about 83% of a segment's gain
+error in one pass, so a first pass leaves about -15 dB of the burst's power and each further pass about 15 dB
+less, down to the noise and the 9-bit phase steps (the model's convergence report for the ``passes_freq`` case).
+
+Clocks, resets and test
+-----------------------
+
+All core, lane and bank registers are on ``clk``. Only the APB bridge and the ``irq`` register are on ``pclk``. The
+bridge passes each access to the register file by a four-phase request and acknowledge through two-flop
+synchronizers. The address and data holding registers have no reset and are sampled once, on the synchronized
+request, so a reset of either side can drop an access but never corrupts one. After a core reset, the core side
+ignores the request until it has seen it low once, so a request left high by a reset is never performed late.
+
+Each reset is asserted asynchronously and released through a ``reset_synchronizer`` in its own domain, and
+``test_mode`` bypasses both. Each reset's minimum length is four ``pclk`` periods (100 ns), which lets the other
+side of the APB crossing see it through its synchronizer.
+
+Full scan uses scan flops with reset, in chains per clock domain. The top has 20 chains, chain 0 holding the
+``pclk`` registers alone, and each lane 4. The flops are swapped after the floorplan and stitched by placement
+after the first global placement, and ``scan_en`` gets a buffer tree. Clock gates (``clock_gate``, on
+sg13g2_slgcp_1) sit on every register group with an enable, with their test enable on ``scan_en``. In the
+``shift`` mode both clocks run at 40 ns with ``scan_en`` and ``test_mode`` high.
+
+Budgets
+-------
+
+Port budgets are the delay outside the block, counted from an external register whose clock latency equals the
+mean latency of the block's port registers (Baraboo-SIC interface, Port timing). Inside the block a port path then
+has the period less the budget less the setup uncertainty: 4.0 ns for samples, 4.45 ns for residuals and 4.85 ns for
+each decoder link. Every port is registered next to its pin, so that is one wire and a register.
+
+The lane registers every port next to its pins. The top's paths to and from a lane are therefore one register to
+one register, through the crossbar. The lane's own budgets are drawn from those paths (see the lane constraints):
+each lane input and output is given half the period outside the lane, which covers the crossbar's muxes and up to
+about 2 mm of buffered wire.
+
+The clock enters at the southwest corner, far from the banks and three of the lanes. It runs as one unbranched trunk
+to the middle of the crossbar band and branches there to the lanes and the bank channels. Insertion delay is at most
+5.1 ns from the pin and skew at most 0.6 ns in the core domain, macros' clock pins included. The lanes' internal
+insertion is held to 1.5 ns, and the top's tree is balanced to the latency in the lanes' timing views. The 5%
+derates take about 0.35 ns of the skew budget on crossbar paths, whose clocks share only the trunk.
+
+The static IR drop of 3% a rail is split as 1.5% in the lane and 1.5% at the top, since the drops add.
+
+Floorplan
+---------
+
+The first floorplan is derived from the estimates and is drawn again from the LEF sizes and the first synthesis
+(see runs/).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - size
+   * - lane cells
+     - 2,300 scan flops at 69 um\ :sup:`2` and 15,700 cells at about 10 um\ :sup:`2`, plus 15% for the tree
+       and repair
+     - 0.36 mm\ :sup:`2`
+   * - lane macros
+     - 596.48 x 118.78 + 236.80 x 118.78 um
+     - 0.10 mm\ :sup:`2`
+   * - lane outline
+     - 0.46 mm\ :sup:`2` at 54%
+     - 0.85 mm\ :sup:`2`
+   * - top cells and banks
+     - 0.34 + 8 x 0.150 mm\ :sup:`2`
+     - 1.54 mm\ :sup:`2`
+   * - top outside the lanes
+     - 1.54 mm\ :sup:`2` at 52%
+     - 2.96 mm\ :sup:`2`
+   * - die
+     - 4 x 0.85 + 2.96 mm\ :sup:`2`, 1.5:1
+     - 6.5 mm\ :sup:`2`, about 3,120 x 2,080 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - south row
+     - the four lanes, ``u_lane0`` at the west, with plain channels of at most 30 um between them and their pins on
+       their north edges
+   * - west strip
+     - the clock pin at the southwest corner and the clock root, the APB pins on the south edge near the corner,
+       the APB bridge, the reset synchronizers and the register file
+   * - bank section
+     - the eight banks in the north, in rows of three that face channels holding their request, read-modify-write
+       and capture logic and the lane-side muxes
+   * - west end of the bank section
+     - the sample unit, with the sample and residual pins on the west edge
+   * - dispatch
+     - on the north edge with the decoder pins, with its lane links routed round the bank rows
+
+The kit's sizes bind the arrangement. Four banks in a row are 3,138 um, wider than the die, so the banks take rows of
+three. A lane is about 700 by 1,200 um. Its 256x48 (596 um) and 256x16 (237 um) are stacked against its south edge
+with their pins facing north, since the two side by side (833 um) do not fit its width. The SRAMs block Metal1 to
+Metal4 and Metal5 runs east-west over them, so only TopMetal1 (3.28 um pitch) crosses a bank row north to south.
+Only the per-lane buses (request, subtrahend and read data, 147 wires a lane, 588 in all) cross a bank row, which is
+about 62% of the 951 TopMetal1 tracks over 3,120 um before the power columns, so the bank rows leave a TopMetal1
+channel in the middle of the die and the lanes' buses are brought up through it.
+
+Lanes route signals on Metal1 to Metal5 and carry power on Metal5 and TopMetal1, with their supply pins on
+TopMetal1. The top routes signals up to TopMetal1 and adds TopMetal2 power over everything, with Metal5 straps
+across the SRAMs' Metal4 supply pins.
+
+Verification
+------------
+
+The specification and a bit-exact Python reference model come before the RTL. The model writes the test cases to
+tests/cases/, and the top-level testbench, written from the specification, reads them and checks every residual and
+estimate bit for bit where bursts share no word, and by the order-free rule where they do. Its runs cover the
+sustained four-lane workload (``bursts_per_s`` and the activity for power), one lane with a queue of single-pass
+bursts at even and odd starts (``burst_cycles``), several passes with a frequency offset, rejected and malformed
+bursts, a late burst at the tail under residual backpressure, backpressure on both outputs, overlapping bursts on two
+lanes, a wrapping index and an odd preset, APB errors, and each reset alone, together, at its minimum length and in
+every cycle of an APB transfer. RTL assertions bound the turnaround at 17 cycles and allow one access per bank edge.
+Two small Murphi models check the bank's read-modify-write pipeline and the APB crossing (model/murphi). The
+project's own scripts cover scan shift through every chain, a four-state simulation after reset, flat timing across
+the hierarchy, and the targets that the sign-off command does not measure.

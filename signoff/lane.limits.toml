@@ -1,0 +1,25 @@
+# Baraboo-SIC lane partition on IHP SG13G2
+
+kind = "block"
+kit = "ihp-sg13g2"
+# A ceiling at twice the estimate of 18,000, since synthesis settings alone move a count by half.
+cells = 36000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.5
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
