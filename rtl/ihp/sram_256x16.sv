@@ -1,0 +1,33 @@
+// Lane store, 256 words of 16 bits
+
+module sram_256x16 (
+    input  logic        clk,
+    input  logic        enable,
+    input  logic        write,
+    input  logic [7:0]  addr,
+    input  logic [15:0] wdata,
+    output logic [15:0] rdata
+);
+
+    // Write whole words, read only when not writing
+    RM_IHPSG13_1P_256x16_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (enable),
+        .A_WEN       (write),
+        .A_REN       (enable & ~write),
+        .A_ADDR      (addr),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (rdata),
+        .A_BM        ({16{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (8'd0),
+        .A_BIST_DIN  (16'd0),
+        .A_BIST_BM   (16'd0)
+    );
+
+endmodule
