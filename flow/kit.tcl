@@ -1,0 +1,55 @@
+# IHP SG13G2 kit files
+
+set kit_root $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set kit_cells $kit_root/sg13g2_stdcell
+set kit_srams $kit_root/sg13g2_sram
+
+set kit_tech_lef $kit_cells/lef/sg13g2_tech.lef
+set kit_cell_lef $kit_cells/lef/sg13g2_stdcell.lef
+set kit_site CoreSite
+
+# Memories used by the design
+set kit_memories {
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_256x16_c2_bm_bist
+    RM_IHPSG13_1P_256x48_c2_bm_bist
+}
+
+# Corners, cells first, since the first Liberty sets the units
+dict set kit_corner slow cells sg13g2_stdcell_slow_1p08V_125C
+dict set kit_corner slow memories slow_1p08V_125C
+dict set kit_corner typ cells sg13g2_stdcell_typ_1p20V_25C
+dict set kit_corner typ memories typ_1p20V_25C
+dict set kit_corner fast cells sg13g2_stdcell_fast_1p32V_m40C
+dict set kit_corner fast memories fast_1p32V_m55C
+
+proc kit_liberty {corner} {
+    global kit_cells kit_srams kit_memories kit_corner
+    set files [list $kit_cells/lib/[dict get $kit_corner $corner cells].lib]
+    foreach memory $kit_memories {
+        lappend files $kit_srams/lib/${memory}_[dict get $kit_corner $corner memories].lib
+    }
+    return $files
+}
+
+proc kit_lef {} {
+    global kit_tech_lef kit_cell_lef kit_srams kit_memories
+    set files [list $kit_tech_lef $kit_cell_lef]
+    foreach memory $kit_memories {
+        lappend files $kit_srams/lef/$memory.lef
+    }
+    return $files
+}
+
+# Cells kept out of synthesis and repair
+# Scan flops come in by the swap after the floorplan, clock gates only through the wrapper, and the hold,
+# tristate, latch and fill cells serve no logic here.
+set kit_dont_use {
+    sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_lgcp_1 sg13g2_sighold
+    sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
+}
+
+set kit_tie_high {sg13g2_tiehi L_HI}
+set kit_tie_low {sg13g2_tielo L_LO}
+set kit_fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
