@@ -1,0 +1,36 @@
+# Baraboo-SIC lane partition
+include = "signoff/lane.limits.toml"
+design = "designs/lane.json"
+
+[files]
+synth = "build/lane/1_synth.v"
+def = "build/lane/6_final.def"
+gds = "build/lane/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lane_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# Lane port budgets: every lane port is registered next to its pin, and the top's paths to a lane run from one
+# register to one register through the crossbar, so each side takes half the period.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and chains stitched after the floorplan and the first global placement"
