@@ -256,6 +256,9 @@ which correlation data arrives. ``sub_mask`` bit 0 enables the subtraction of th
 ``sub_data``, sample 2\ *w*) and bit 1 that of the upper sample (bits 63:32, sample 2\ *w* + 1). A masked-off sample
 is left untouched. A read-modify-write whose subtrahend arrives with ``sub_valid`` low writes nothing.
 
+The load and estimate links are registered at both ends, so their receivers (the lane on ``load``, the dispatch
+on ``est``) never hold ready high on two edges running, and a word moves at most every other cycle.
+
 ``oldest_valid`` and ``oldest_start`` include a loaded burst no later than four edges after its start word (the
 second load word) is transferred, and keep it until its last estimate word is transferred on ``est``. The dispatch
 holds the burst in its own fence entry until 16 edges after the last load word.
@@ -519,8 +522,8 @@ Replica
 
    over *j* = 0 to 1023, with *h*\ [*t*] = 0 outside 0 to ``TAPS`` - 1. The taps *h* are root-raised-cosine values,
    roll-off 0.35, sampled at half chips, scaled to 512 at the peak and rounded. Their table for each ``TAPS`` is the
-   package ``baraboo_taps_pkg``, which is normative. For ``TAPS`` = 16: 1, 4, -12, 12, 27, -63, -40, 284, 512, 284,
-   -40, -63, 27, 12, -12, 4. Chips outside the burst are zero, so the replica has no tails beyond its 2,048 samples.
+   package ``baraboo_taps_pkg``, which is normative. The lane is built with ``TAPS`` = 12, whose taps are -12, 12,
+   27, -63, -40, 284, 512, 284, -40, -63, 27, 12. Chips outside the burst are zero, so the replica has no tails beyond its 2,048 samples.
 
 Phasor
    For a 9-bit phase φ, *T*\ [*i*] = ⌊2047 sin(2π *i*/512) + 0.5⌋ for *i* = 0 to 128, and sin\ :sub:`9`\ (φ) is

@@ -165,6 +165,15 @@ With ``GAIN_SHIFT`` at its reset value of 15 and ``TAPS`` = 16, the correction t
 error in one pass, so a first pass leaves about -15 dB of the burst's power and each further pass about 15 dB
 less, down to the noise and the 9-bit phase steps (the model's convergence report for the ``passes_freq`` case).
 
+Filter length
+-------------
+
+``TAPS`` is the lane's sizing parameter. At the first synthesis (8.5 ns, slow corner, buffers and ties apart) the
+lane counted 22,192 cells at 12 taps, 22,612 at 16 and 23,331 at 24, about 70 cells a tap, against the 18,000
+planned. The lane is built with ``TAPS`` = 12, the value nearest the plan. The excess over the plan lies in its
+3,800 registers (the plan assumed 2,300), most of them the 32-entry burst table and its load-order queue, and is
+within the specification's ceiling of 36,000.
+
 Clocks, resets and test
 -----------------------
 

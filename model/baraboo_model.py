@@ -266,7 +266,7 @@ class Config:
         self.bursts = 0
         self.residuals = 0
         self.flags = 0
-        self.taps = 16
+        self.taps = 12
         self.malformed = 0
         self.rejected = 0
         self.accepted = 0

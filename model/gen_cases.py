@@ -37,7 +37,7 @@ class Plan:
 
 
 class CaseBuilder:
-    def __init__(self, name, seed, preset=0, lane_enable=1, flags=0, code=0x0B3D, gain_shift=15, taps=16):
+    def __init__(self, name, seed, preset=0, lane_enable=1, flags=0, code=0x0B3D, gain_shift=15, taps=12):
         self.name = name
         self.rng = random.Random(seed)
         self.config = model.Config(preset=preset, code=code, gain_shift=gain_shift, lane_enable=lane_enable,

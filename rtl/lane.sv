@@ -1,7 +1,7 @@
 // Baraboo lane
 
 module lane #(
-    parameter int TAPS = 16
+    parameter int TAPS = 12
 ) (
     input  logic        clk,
     // The assertions also read rst_n, in their disable condition, which synthesis drops
