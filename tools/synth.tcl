@@ -1,12 +1,18 @@
 # Synthesis of one level
 
 set root [file normalize [file dirname [info script]]/..]
-source $root/flow/kit.tcl
+
+# Kit description, the product's unless the level names another
+set kit flow/kit.tcl
+if {[info exists ::env(SYNTH_KIT)] && $::env(SYNTH_KIT) ne ""} {
+    set kit $::env(SYNTH_KIT)
+}
+source $root/$kit
 
 set top $::env(SYNTH_TOP)
 set netlist $::env(SYNTH_NETLIST)
 set_thread_count $::env(SYNTH_THREADS)
-puts "synthesis: $top to $netlist"
+puts "synthesis: $top to $netlist, kit $kit"
 
 # Libraries, memories last since the first sets the units
 foreach liberty [kit_liberty slow] {
@@ -36,7 +42,14 @@ set blocks {}
 foreach block $::env(SYNTH_BLOCKS) {
     lappend blocks -blackbox $block
 }
-read_rtl -top $top {*}$blocks {*}$sources
+# Parameters of the top, as NAME=VALUE words
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach parameter $::env(SYNTH_PARAMETERS) {
+        lappend parameters -parameter $parameter
+    }
+}
+read_rtl -top $top {*}$parameters {*}$blocks {*}$sources
 
 # Constraints, which read the sign-off helpers
 read_sdc -read_dir /opt/signoff $root/$::env(SYNTH_SDC)

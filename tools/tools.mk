@@ -9,6 +9,7 @@ SIMULATOR := poppy
 EQUIVALENCE := eqcheck
 
 SYNTH_THREADS ?= 8
+SYNTH_PARAMETERS ?=
 SIM_SEED ?= 1
 
 # Options of the layout tool's own, which the flow's scripts add to OpenROAD's commands
@@ -17,10 +18,12 @@ SIM_SEED ?= 1
 export CLOCK_TREE_OPTIONS := -max_skew 0.2
 
 # Synthesis of a level: $(call synthesize,TOP,SOURCES,SDC,BLOCKS,NETLIST)
+# SYNTH_KIT names the kit description that the script reads; a level on another kit sets it for its netlist.
+SYNTH_KIT ?= flow/kit.tcl
 define synthesize
 	mkdir -p $(dir $(5))
-	SYNTH_TOP=$(1) SYNTH_SOURCES=$(2) SYNTH_SDC=$(3) SYNTH_BLOCKS="$(4)" SYNTH_NETLIST=$(5) \
-	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTHESIS) tools/synth.tcl 2>&1 | tee $(basename $(5)).log
+	SYNTH_TOP=$(1) SYNTH_SOURCES=$(2) SYNTH_SDC=$(3) SYNTH_BLOCKS="$(4)" SYNTH_NETLIST=$(5) SYNTH_KIT=$(SYNTH_KIT) \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" $(SYNTHESIS) tools/synth.tcl 2>&1 | tee $(basename $(5)).log
 endef
 
 # One layout stage: $(call layout,SCRIPT,BUILD_DIR,LOG)
@@ -43,6 +46,7 @@ KIT_SLOW_LIBERTY := $(shell echo 'source flow/kit.tcl; puts [kit_liberty slow]' 
 # The checker refuses inputs in its working folder and paths through links, so it runs in the real
 # folder with its inputs one folder below.
 define prove
+	test -n "$(KIT_SLOW_LIBERTY)" || { echo "equivalence: no Liberty files from flow/kit.tcl"; exit 1; }
 	rm -rf $(6)/eq && mkdir -p $(6)/eq
 	$(SYNTHESIS) ref --top $(1) $(addprefix --lib ,$(KIT_SLOW_LIBERTY)) $(addprefix --blackbox ,$(3)) \
 		-o $(6)/eq/reference.v $(addprefix $(CURDIR)/,$(shell grep -v '^#' $(2)))
