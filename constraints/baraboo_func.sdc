@@ -69,11 +69,13 @@ set_input_delay {*}$core -min 0.0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max 4.25 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0.0 [get_ports $core_scan_out]
 
-# Scan enable reaches both domains, and is free here so that the flow times and repairs the shift paths too
-set_input_delay {*}$core -max 4.25 [get_ports scan_en]
+# Scan enable is free here, so that the flow times and repairs the shift paths too
+# It is timed on clk alone. Its paths into the pclk flops then fall under the crossing bound below, since a
+# pclk input delay of half the period would meet that bound of one core period from the start. It changes
+# only between shift and capture, under the tester's clock, so its tree to every scan flop and clock gate
+# of the die is given the core period less 1 ns outside the block.
+set_input_delay {*}$core -max 1.0 [get_ports scan_en]
 set_input_delay {*}$core -min 0.0 [get_ports scan_en]
-set_input_delay {*}$bus -max 12.5 -add_delay [get_ports scan_en]
-set_input_delay {*}$bus -min 0.0 -add_delay [get_ports scan_en]
 
 # Resets
 # Both resets are asserted asynchronously and released through their own domain's synchronizer. Each port

@@ -4,7 +4,12 @@ set kit_root $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set kit_cells $kit_root/sg13g2_stdcell
 set kit_srams $kit_root/sg13g2_sram
 
-set kit_tech_lef $kit_cells/lef/sg13g2_tech.lef
+# The technology LEF is the flow platform's, which sign-off reads too. Its via rules carry other names
+# than the kit's copy, and a DEF that names the kit's rules is refused there.
+if {![info exists ::env(FLOW_HOME)]} {
+    error "kit: FLOW_HOME is not set, so the technology LEF can't be found"
+}
+set kit_tech_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 set kit_cell_lef $kit_cells/lef/sg13g2_stdcell.lef
 set kit_site CoreSite
 

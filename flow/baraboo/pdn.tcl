@@ -29,4 +29,8 @@ add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
 define_pdn_grid -name lanes -macro -cells {lane} -voltage_domains CORE
 add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
 
+# Keep the TopMetal1 straps off the bus channel while the grid is drawn, and free it again for signals
+set bus_layer [[ord::get_db_tech] findLayer TopMetal1]
+set bus_obstruction [odb::dbObstruction_create $design $bus_layer $bus_x_min $bus_y_min $bus_x_max $bus_y_max]
 pdngen
+odb::dbObstruction_destroy $bus_obstruction

@@ -3,16 +3,30 @@
 source [file dirname [info script]]/setup.tcl
 open_stage 2_floorplan
 
-# Place the cells, timing driven
+# Place the cells
+# Timing-driven placement left some 14,000 buffers on the long nets of this die, which repair took out
+# only in part. Plain placement and the repairs below came out with less area and more slack.
 set density 0.62
-global_placement -timing_driven -density $density
+global_placement -density $density
 
-# Stitch the scan chains by place, chain 0 on pclk and the others on clk, then fit them in
+# Stitch the scan chains by place, then fit them in
+# Chain 0 holds the pclk flops alone. Chains 1 to 16 each take a segment of the top's clk flops and then
+# one lane chain, lane i's chains 0 to 3 in chains 4i + 1 to 4i + 4, and chains 17 to 19 hold top flops
+# alone, one at the west end and two at the east. The segments are sized to even out the chains against
+# the lane's own chains of about 951 flops.
 set chains 20
+set lane_chain_length 951
 stitch_scan_chains [scan_flops pclk] 0 1 scan_en 20.0 sg13g2_buf_1
-stitch_scan_chains [scan_flops clk] 1 [expr {$chains - 1}] scan_en 20.0 sg13g2_buf_1
+set routes [list 17]
+for {set lane 0} {$lane < 4} {incr lane} {
+    for {set index 0} {$index < 4} {incr index} {
+        lappend routes [list [expr {4 * $lane + $index + 1}] u_lane$lane $index]
+    }
+}
+lappend routes 18 19
+stitch_through_partitions [scan_flops clk] $routes $lane_chain_length scan_en 20.0 sg13g2_buf_1
 check_scan_chains $chains
-global_placement -incremental -timing_driven -density $density
+global_placement -incremental -density $density
 
 # Buffer the ports and repair slews, loads and fanout, scan_en's tree among them
 estimate_parasitics -placement
@@ -21,9 +35,12 @@ repair_design
 detailed_placement
 
 # Repair setup against ideal clocks
-# Aim 0.1 ns past the clock, since the wires of the routes come later.
+# The first pass aims 0.1 ns past the clock, for the wires of the routes to come, and changes the
+# failing paths alone: a whole pass sized and buffered every path of the die and took some 8,000
+# buffers to mend 42 endpoints. The second pass closes what the first left.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.1
+repair_timing -setup -setup_margin 0.1 -few_cells
+repair_timing -setup -setup_margin 0.0
 detailed_placement
 check_placement -verbose
 check_scan_chains $chains
@@ -31,6 +48,10 @@ check_scan_chains $chains
 # Check that every supply pin of the placed cells reaches the straps
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Check the macros and that the constraints cover every endpoint
+check_macros
+check_constraints 3_place
 
 estimate_parasitics -placement
 report_stage 3_place

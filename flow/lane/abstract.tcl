@@ -2,13 +2,27 @@
 
 source [file dirname [info script]]/setup.tcl
 
+# Take the constraints without their driving cells
+# The timing model counts an input's driving cell into every arc from that input, clock included, so
+# the top would see each arc longer by the driver's delay and read hold from the lane too optimistic.
+set source [open $block_sdc]
+set views_sdc $block_dir/lane_views.sdc
+set copy [open $views_sdc w]
+foreach line [split [read $source] \n] {
+    if {![string match set_driving_cell* [string trim $line]]} {
+        puts $copy $line
+    }
+}
+close $source
+close $copy
+set block_sdc $views_sdc
+
 # Views come from the latest stage, one corner a session, since a session with several corners
 # writes the slow clock-to-output into the fast view.
 set from $::env(ABSTRACT_FROM)
 set corner $::env(ABSTRACT_CORNER)
-open_stage $from $corner
 set ::clock_tree_built [string match 4_* $from]
-read_constraints
+open_stage $from $corner
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

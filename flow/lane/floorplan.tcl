@@ -86,6 +86,7 @@ foreach store [list $estimates $symbols] {
         [expr {[$box xMax] / double($microns)}] [expr {[$box yMax] / double($microns)}] [$store getOrient]]
 }
 cut_rows -halo_width_x $store_halo -halo_width_y $store_halo
+check_macros
 
 # Keep logic out of the channel, but for repair buffers
 set estimates_box [$estimates getBBox]
@@ -135,6 +136,8 @@ place_pins -hor_layers Metal3 -ver_layers $pin_layer -min_distance $pin_pitch
 
 # Power grid
 source [file dirname [info script]]/pdn.tcl
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
 
 report_design_area
 save_stage 2_floorplan

@@ -32,6 +32,10 @@ check_scan_chains $chains
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Check the macros and that the constraints cover every endpoint
+check_macros
+check_constraints 3_place
+
 estimate_parasitics -placement
 report_stage 3_place
 save_stage 3_place

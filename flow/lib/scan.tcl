@@ -214,6 +214,8 @@ proc scan_loads {net {inverted 0}} {
         set master [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
             lappend found [list flop $inst $inverted]
+        } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> index]} {
+            lappend found [list partition $inst $inverted $index]
         } elseif {[regexp {_(buf|dlygate[0-9a-z]*)_[0-9]+$} $master]} {
             set output [[$inst findITerm X] getNet]
             if {$output ne "NULL"} {
@@ -238,18 +240,33 @@ proc check_scan_chains {count} {
     for {set chain 0} {$chain < $count} {incr chain} {
         set net [[$block findBTerm scan_in\[$chain\]] getNet]
         set length 0
+        set crossings 0
+        set passes {}
         while {1} {
             set loads [scan_loads $net]
-            set next [lsearch -all -inline -index 0 $loads flop]
+            set next [concat [lsearch -all -inline -index 0 $loads flop] [lsearch -all -inline -index 0 $loads partition]]
             if {[llength $next] > 1} {
                 error "scan: chain $chain forks after $length flops"
             }
             if {![llength $next]} {
                 break
             }
-            lassign [lindex $next 0] kind inst inverted
+            lassign [lindex $next 0] kind inst inverted index
             if {$inverted} {
                 error "scan: chain $chain reaches [$inst getName] inverted"
+            }
+
+            # Go on from the partition's own chain
+            if {$kind eq "partition"} {
+                if {[incr crossings] > $count} {
+                    error "scan: chain $chain loops through [$inst getName]"
+                }
+                lappend passes "[$inst getName] chain $index"
+                set net [[$inst findITerm scan_out\[$index\]] getNet]
+                if {$net eq "NULL"} {
+                    error "scan: chain $chain stops at [$inst getName] scan_out\[$index\]"
+                }
+                continue
             }
             incr length
             if {$length > $flops} {
@@ -260,10 +277,99 @@ proc check_scan_chains {count} {
         if {[lsearch -exact [lmap load $loads { lindex $load 1 }] scan_out\[$chain\]] < 0} {
             error "scan: chain $chain ends after $length flops away from scan_out\[$chain\]"
         }
-        puts "scan: chain $chain holds $length flops"
+        if {[llength $passes]} {
+            puts "scan: chain $chain holds $length flops of its own and passes [join $passes {, }]"
+        } else {
+            puts "scan: chain $chain holds $length flops"
+        }
         incr walked $length
     }
     if {$walked != $flops} {
         error "scan: the chains hold $walked of $flops scan flops"
+    }
+}
+
+# Stitch flops into chains that pass through the chains of hardened partitions
+# Each entry of routes gives one chain, from scan_in[chain] to scan_out[chain], as {chain} for the top's
+# flops alone or {chain partition index} for a segment of the top's flops and then the partition's own
+# chain index. The flops are cut into strips west to east in the order of the routes, sized so that the
+# chains come out of equal length with partition_length flops in each partition chain.
+proc stitch_through_partitions {flops routes partition_length enable band buffer} {
+    set block [ord::get_db_block]
+    set enable_net [[$block findBTerm $enable] getNet]
+    set placed {}
+    foreach inst $flops {
+        if {![$inst isPlaced]} {
+            error "scan: [$inst getName] is not placed"
+        }
+        set box [$inst getBBox]
+        lappend placed [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+    set placed [lsort -real -index 1 $placed]
+    set total [llength $placed]
+
+    # Size the top's segments
+    set through 0
+    foreach route $routes {
+        if {[llength $route] == 3} {
+            incr through
+        }
+    }
+    set count [llength $routes]
+    set target [expr {double($total + $through * $partition_length) / $count}]
+    set through_share [expr {max(1, int(round($target - $partition_length)))}]
+    set alone_share [expr {($total - $through * $through_share) / double($count - $through)}]
+    if {$alone_share < 1} {
+        error "scan: $total flops are too few for [expr {$count - $through}] chains of the top alone"
+    }
+
+    set start 0
+    set alone 0
+    foreach route $routes {
+        lassign $route chain partition index
+        if {$partition eq ""} {
+            incr alone
+            set end [expr {int(round($start + $alone_share)) - 1}]
+        } else {
+            set end [expr {$start + $through_share - 1}]
+        }
+        if {$route eq [lindex $routes end]} {
+            set end [expr {$total - 1}]
+        }
+        set order [chain_order [lrange $placed $start $end] $band]
+        set start [expr {$end + 1}]
+
+        # Keep a synchronizer's first stage off the end of the top's segment
+        if {[string match *stage1_q* [[lindex $order end] getName]]} {
+            set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+        }
+
+        set port [$block findBTerm scan_in\[$chain\]]
+        set previous [$port getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block scan_in_$chain]
+            $port connect $previous
+        }
+        foreach inst $order {
+            move_pin $inst SCE $enable_net
+            move_pin $inst SCD $previous
+            set previous [pin_net $inst Q]
+        }
+        set through_note ""
+        if {$partition ne ""} {
+            set holder [$block findInst $partition]
+            if {$holder eq "NULL"} {
+                error "scan: no partition $partition"
+            }
+            set old [[$holder findITerm scan_in\[$index\]] getNet]
+            move_pin $holder scan_in\[$index\] $previous
+            if {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+                remove_unloaded [[lindex [$old getITerms] 0] getInst]
+            }
+            set previous [pin_net $holder scan_out\[$index\]]
+            set through_note ", then $partition chain $index"
+        }
+        drive_port scan_out\[$chain\] $previous $buffer
+        puts "scan: chain $chain has [llength $order] flops of the top$through_note"
     }
 }

@@ -32,10 +32,48 @@ proc read_corner_libraries {corners} {
 }
 
 # Read the constraints and the wire values for estimates
+# Every pattern of an object query in the constraints must match something, so that a renamed port or
+# register fails the stage instead of leaving a constraint that covers nothing. Queries of the objects
+# of another and those with -quiet are free.
 proc read_constraints {} {
     global block_sdc
     puts "stage: constraints $block_sdc"
-    read_sdc $block_sdc
+    set queries {get_ports get_pins get_cells get_nets get_clocks}
+    foreach query $queries {
+        rename ::$query ::stage_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::stage_QUERY {*}$args]
+            if {"-quiet" in $args || "-of_objects" in $args} {
+                return $found
+            }
+            set options {}
+            set patterns {}
+            for {set index 0} {$index < [llength $args]} {incr index} {
+                set word [lindex $args $index]
+                if {$word eq "-filter"} {
+                    lappend options $word [lindex $args [incr index]]
+                } elseif {[string match -* $word]} {
+                    lappend options $word
+                } else {
+                    lappend patterns {*}$word
+                }
+            }
+            foreach pattern $patterns {
+                if {![llength [::stage_QUERY {*}$options [list $pattern]]]} {
+                    error "stage: the constraint's QUERY $pattern matches nothing"
+                }
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $block_sdc} message options]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::stage_$query ::$query
+    }
+    if {$failed} {
+        return -options $options $message
+    }
     set_wire_rc -signal -layers {Metal2 Metal3}
     set_wire_rc -clock -layers {Metal4 Metal5}
 }
@@ -85,4 +123,58 @@ proc report_stage {name} {
     set handle [open $report w]
     puts $handle $summary
     close $handle
+}
+
+# Fail on gaps in the constraints: untimed endpoints, ports without delays, unclocked registers, loops
+proc check_constraints {name} {
+    global block_dir
+    set report $block_dir/$name.constraints.rpt
+    check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -no_clock -loops \
+        -generated_clocks > $report
+    set handle [open $report]
+    set gaps [string trim [read $handle]]
+    close $handle
+    if {$gaps ne ""} {
+        puts $gaps
+        error "stage: the constraints leave gaps, listed in $report"
+    }
+    puts "stage: every endpoint, port and register is constrained"
+}
+
+# Fail on a macro or partition that is not fixed, lies outside the core or overlaps another
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    set faults {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "[$inst getName] is [$inst getPlacementStatus], not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] \
+                || [$box yMax] > [$core yMax]} {
+            lappend faults "[$inst getName] reaches outside the core"
+        }
+    }
+    for {set first 0} {$first < [llength $macros]} {incr first} {
+        set one [[lindex $macros $first] getBBox]
+        for {set second [expr {$first + 1}]} {$second < [llength $macros]} {incr second} {
+            set other [[lindex $macros $second] getBBox]
+            if {[$one xMin] < [$other xMax] && [$other xMin] < [$one xMax] && [$one yMin] < [$other yMax] \
+                    && [$other yMin] < [$one yMax]} {
+                lappend faults "[[lindex $macros $first] getName] overlaps [[lindex $macros $second] getName]"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        puts [join $faults \n]
+        error "stage: [llength $faults] faults of macro placement"
+    }
+    puts "stage: [llength $macros] macros fixed inside the core, none overlapping"
 }

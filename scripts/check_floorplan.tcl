@@ -1,0 +1,434 @@
+# Floorplan and scan check
+
+set root [file normalize [file dirname [info script]]/..]
+source $root/flow/kit.tcl
+source $root/flow/lib/scan.tcl
+
+set database $::env(CHECK_DB)
+puts "check floorplan: reading $database"
+read_db $database
+set block [ord::get_db_block]
+set level [$block getName]
+set microns [expr {double([$block getDefUnits])}]
+set faults 0
+
+proc pass {check text} {
+    puts "PASS  $check: $text"
+}
+
+proc fail {check text} {
+    global faults
+    puts "FAIL  $check: $text"
+    incr faults
+}
+
+proc um {value} {
+    global microns
+    return [expr {$value / $microns}]
+}
+
+proc area_of {box} {
+    return [expr {[um [$box dx]] * [um [$box dy]]}]
+}
+
+# Read one setting of the flow's floorplan script
+proc flow_setting {pattern} {
+    global root level
+    set handle [open $root/flow/$level/floorplan.tcl]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line $pattern $text -> value]} {
+        error "check floorplan: flow/$level/floorplan.tcl has no line like $pattern"
+    }
+    return $value
+}
+
+# Targets of each level
+switch $level {
+    lane {
+        set target_utilization 0.54
+        set top_layer Metal5
+        set supply_layer TopMetal1
+        set chain_count 4
+        set pin_side north
+    }
+    baraboo {
+        set target_utilization 0.52
+        set top_layer TopMetal1
+        set supply_layer TopMetal2
+        set chain_count 20
+        set pin_side ""
+    }
+    default {
+        error "check floorplan: no targets for $level"
+    }
+}
+set tolerance 0.03
+set halo 5.0
+set lane_channel_max 30.0
+set pin_channel_min 20.0
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set macros {}
+set partitions {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [area_of [$inst getBBox]]
+    if {[$master getName] eq "lane"} {
+        lappend partitions $inst
+    } elseif {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set partitions [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $partitions]
+
+# Check the utilization against the target and the flow's setting
+set setting [flow_setting {^set utilization ([0-9.]+)}]
+if {abs($setting - $target_utilization) > 1e-6} {
+    fail utilization "the flow sizes the core at [expr {100 * $setting}]%, the target is [expr {100 * $target_utilization}]%"
+}
+set free_area [area_of $core]
+foreach inst $partitions {
+    set free_area [expr {$free_area - [area_of [$inst getBBox]]}]
+}
+set utilization [expr {($cell_area + $macro_area) / $free_area}]
+set text [format "%.1f%% of %.0f um2 (cells %.0f um2, macros %.0f um2), target %.0f%% +-%.0f" [expr {100 * $utilization}] \
+    $free_area $cell_area $macro_area [expr {100 * $target_utilization}] [expr {100 * $tolerance}]]
+if {abs($utilization - $target_utilization) <= $tolerance} {
+    pass utilization $text
+} else {
+    fail utilization $text
+}
+
+# Check the routing layers against the target and the flow's setting
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set lowest [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
+set highest [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+set setting [flow_setting {^set_routing_layers -signal (\S+)}]
+if {$lowest eq "Metal1" && $highest eq $top_layer && $setting eq "Metal1-$top_layer"} {
+    pass routing "signals on $lowest to $highest"
+} else {
+    fail routing "signals on $lowest to $highest (flow: $setting), target Metal1 to $top_layer"
+}
+set layer_faults {}
+foreach bterm [$block getBTerms] {
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$supply ? $layer ne $supply_layer : [[$box getTechLayer] getRoutingLevel] > $top_level} {
+                lappend layer_faults "pin [$bterm getName] on $layer"
+            }
+        }
+    }
+}
+if {[llength $layer_faults]} {
+    fail routing "[lindex $layer_faults 0] and [expr {[llength $layer_faults] - 1}] more, against signals up to $top_layer and supplies on $supply_layer"
+} else {
+    pass routing "signal pins up to $top_layer, supply pins on $supply_layer"
+}
+
+# Check that every macro and partition is fixed, inside the core and clear of the others
+set fixed [concat $macros $partitions]
+set before $faults
+foreach inst $fixed {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        fail macros "[$inst getName] is [$inst getPlacementStatus]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail macros "[$inst getName] reaches outside the core"
+    }
+}
+foreach inst $fixed {
+    set box [$inst getBBox]
+    foreach other $fixed {
+        set other_box [$other getBBox]
+        if {$inst ne $other && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+                && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            fail macros "[$inst getName] overlaps [$other getName]"
+        }
+    }
+}
+if {$faults == $before} {
+    pass macros "[llength $fixed] macros and partitions fixed inside the core, none overlapping"
+}
+
+# Check the keep-outs: no row and no cell within the halo of a macro or partition
+set keepout [expr {round(($halo - 0.01) * $microns)}]
+set intrusions 0
+foreach inst $fixed {
+    set box [$inst getBBox]
+    set kept [list [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
+        [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] < [lindex $kept 2] && [lindex $kept 0] < [$row_box xMax] && [$row_box yMin] < [lindex $kept 3]
+                && [lindex $kept 1] < [$row_box yMax]} {
+            fail keepout "row [$row getName] reaches into the ${halo} um halo of [$inst getName]"
+            incr intrusions
+            break
+        }
+    }
+}
+if {!$intrusions} {
+    pass keepout "no row within $halo um of [llength $fixed] macros and partitions"
+}
+
+# Side of the die or core that a point lies on
+proc side_of {x y} {
+    global die
+    set distances [list [expr {$y - [$die yMin]}] south [expr {[$die yMax] - $y}] north \
+        [expr {$x - [$die xMin]}] west [expr {[$die xMax] - $x}] east]
+    set nearest [lindex [lsort -integer -stride 2 -index 0 $distances] 1]
+    return $nearest
+}
+
+proc pin_centre {bterm} {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Check the pin sides
+set wrong {}
+set checked 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    lassign [pin_centre $bterm] x y
+    set side [side_of $x $y]
+    if {$level eq "lane"} {
+        set want north
+    } elseif {[string match {sample_*} $name] || [string match {residual_*} $name]} {
+        set want west
+    } elseif {[string match {dec_*} $name]} {
+        set want north
+    } else {
+        set want south
+    }
+    incr checked
+    if {$side ne $want} {
+        lappend wrong "$name on the $side edge, not the $want"
+    }
+}
+if {$level eq "baraboo"} {
+    # Clock at the south-west corner, APB and test pins on the south edge west of the lanes
+    set lane_west [[[lindex $partitions 0] getBBox] xMin]
+    lassign [pin_centre [$block findBTerm clk]] x y
+    if {[um [expr {$x - [$die xMin]}]] > 50.0 || [side_of $x $y] ne "south"} {
+        lappend wrong [format "clk at %.1f %.1f um, not at the south-west corner" [um $x] [um $y]]
+    }
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[regexp {^(pclk|rst_n|presetn|apb_.*|irq|scan_.*|test_mode)$} $name]} {
+            lassign [pin_centre $bterm] x y
+            if {$x > $lane_west} {
+                lappend wrong [format "%s at x %.1f um, east of u_lane0" $name [um $x]]
+            }
+        }
+    }
+}
+if {[llength $wrong]} {
+    foreach line [lrange $wrong 0 9] {
+        fail pins $line
+    }
+} else {
+    pass pins "$checked signal pins on their sides"
+}
+
+# Check the lanes: one row on the south edge, u_lane0 at the west, channels of 30 um at most
+if {$level eq "baraboo"} {
+    set previous ""
+    set row_fault 0
+    foreach inst $partitions {
+        set box [$inst getBBox]
+        if {[$inst getOrient] ne "R0"} {
+            fail lanes "[$inst getName] stands [$inst getOrient], not R0"
+            set row_fault 1
+        }
+        if {[$box yMin] != [$core yMin]} {
+            fail lanes "[$inst getName] stands off the south edge of the core"
+            set row_fault 1
+        }
+        if {$previous ne ""} {
+            set channel [um [expr {[$box xMin] - [[$previous getBBox] xMax]}]]
+            if {$channel < 0 || $channel > $lane_channel_max} {
+                fail lanes [format "channel of %.2f um between %s and %s" $channel [$previous getName] [$inst getName]]
+                set row_fault 1
+            }
+        }
+        set previous $inst
+    }
+    if {!$row_fault} {
+        pass lanes "[llength $partitions] lanes in a row on the south edge, west to east, channels at most $lane_channel_max um"
+    }
+}
+
+# Check that every macro turns its pins to a channel
+# A pin side is free if no other macro or partition, nor the core's edge, lies within the channel width
+# in front of the pins.
+set channel_fault 0
+foreach inst $macros {
+    set master [$inst getMaster]
+    set pin_y {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend pin_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+            }
+        }
+    }
+    set mean [expr {([tcl::mathop::+ {*}$pin_y]) / [llength $pin_y]}]
+    set bottom [expr {$mean < [$master getHeight] / 2.0}]
+    set orient [$inst getOrient]
+    set faces_south [expr {$bottom ? $orient in {R0 MY} : $orient in {MX R180}}]
+    set box [$inst getBBox]
+    set reach [expr {round($pin_channel_min * $microns)}]
+    if {$faces_south} {
+        set front [list [$box xMin] [expr {[$box yMin] - $reach}] [$box xMax] [$box yMin]]
+        set edge_ok [expr {[$box yMin] - $reach >= [$core yMin]}]
+        set facing south
+    } else {
+        set front [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $reach}]]
+        set edge_ok [expr {[$box yMax] + $reach <= [$core yMax]}]
+        set facing north
+    }
+    lassign $front front_x_min front_y_min front_x_max front_y_max
+    set blocked ""
+    foreach other $fixed {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$other_box xMin] < $front_x_max && $front_x_min < [$other_box xMax]
+                && [$other_box yMin] < $front_y_max && $front_y_min < [$other_box yMax]} {
+            set blocked [$other getName]
+        }
+    }
+    if {!$edge_ok || $blocked ne ""} {
+        fail orientation "[$inst getName] ($orient) faces its pins $facing onto [expr {$blocked ne "" ? $blocked : "the core's edge"}]"
+        set channel_fault 1
+    }
+}
+if {!$channel_fault} {
+    pass orientation "[llength $macros] macros face their pins onto a channel of $pin_channel_min um or more"
+}
+
+# Clock port that a flop's clock pin traces back to, through gates and buffers
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set next "NULL"
+        foreach pin {CLK A} {
+            set iterm [$driver findITerm $pin]
+            if {$iterm ne "NULL"} {
+                set next [$iterm getNet]
+                break
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# Check the scan chains: their count, the domain of each and the partitions that they pass
+set flops [scan_flops]
+set seen 0
+set chain_fault 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set port [$block findBTerm scan_in\[$chain\]]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        fail scan "no scan_in\[$chain\]"
+        set chain_fault 1
+        continue
+    }
+    set net [$port getNet]
+    set length 0
+    set domains {}
+    set passes {}
+    set ended 0
+    while {$length <= [llength $flops]} {
+        set loads [scan_loads $net]
+        set next [concat [lsearch -all -inline -index 0 $loads flop] [lsearch -all -inline -index 0 $loads partition]]
+        if {[llength $next] != 1} {
+            set ended [expr {[lsearch -exact [lmap load $loads { lindex $load 1 }] scan_out\[$chain\]] >= 0}]
+            if {[llength $next] > 1} {
+                set ended 0
+            }
+            break
+        }
+        lassign [lindex $next 0] kind inst inverted index
+        if {$kind eq "partition"} {
+            lappend passes "[$inst getName]/$index"
+            set net [[$inst findITerm scan_out\[$index\]] getNet]
+            if {$net eq "NULL"} {
+                break
+            }
+            continue
+        }
+        set domain [clock_root $inst]
+        if {$domain ni $domains} {
+            lappend domains $domain
+        }
+        incr length
+        set net [[$inst findITerm Q] getNet]
+    }
+    incr seen $length
+    if {!$ended} {
+        fail scan "chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\]"
+        set chain_fault 1
+        continue
+    }
+    if {$level eq "baraboo"} {
+        set want_domain [expr {$chain == 0 ? "pclk" : "clk"}]
+        set want_passes {}
+        if {$chain >= 1 && $chain <= 16} {
+            set want_passes [list "u_lane[expr {($chain - 1) / 4}]/[expr {($chain - 1) % 4}]"]
+        }
+    } else {
+        set want_domain clk
+        set want_passes {}
+    }
+    if {$domains ne [list $want_domain] || $passes ne $want_passes} {
+        fail scan "chain $chain holds flops of [join $domains {, }] and passes {$passes}, expected $want_domain and {$want_passes}"
+        set chain_fault 1
+    }
+}
+if {[$block findBTerm scan_in\[$chain_count\]] ne "NULL"} {
+    fail scan "more than $chain_count scan inputs"
+    set chain_fault 1
+}
+if {$seen != [llength $flops]} {
+    fail scan "the chains hold $seen of [llength $flops] scan flops"
+    set chain_fault 1
+}
+if {!$chain_fault} {
+    pass scan "$chain_count chains in order by domain and partition, $seen scan flops"
+}
+
+if {$faults} {
+    puts "check floorplan: $level FAILED, $faults faults"
+    exit 1
+}
+puts "check floorplan: $level passed"
