@@ -92,7 +92,7 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "flow/baraboo_sky130/setup.tcl",
+    "config": "flow/baraboo_sky130/kit.tcl",
     "sdc": [
       "constraints/baraboo_sky130.sdc"
     ]

@@ -28,6 +28,17 @@ name = "*"
 modes = ["func"]
 input_ns = [0.0, 4.25]
 output_ns = [0.0, 4.25]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# In scan shift, at 40 ns, every port gets half the period outside the lane.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
