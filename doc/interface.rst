@@ -359,6 +359,8 @@ The window holds the most recent samples, at most 8,192, in 4,096 words of two s
 on the offset from the tail, (*x* - *tail*) mod 2\ :sup:`24`.
 
 *head* is the index of the next sample to arrive, and *tail* the index of the oldest sample still in the window.
+Samples taken on ``sample`` pass through an input queue of four samples before they enter the window. *head*
+counts the samples in that queue too, so while the window is held full, *tail* can read as low as *head* - 8,196.
 After a core reset both are 0 and the block is disabled. Software writes ``HEAD``, which sets *head* and *tail* to
 the written value and empties the window, and then sets ``CTRL.ENABLE``. Each sample transferred on ``sample`` gets
 the index *head*, and *head* then counts up by one.
@@ -378,7 +380,8 @@ the first eviction sends only that one sample. Every sample that enters the wind
 ``residual`` exactly once, in index order, unless a later preset or core reset discards it.
 
 A sample is in the window, for acceptance, at most 24 cycles after the transfer of the sample that completes its
-word (the upper half). A lower sample whose upper partner has not arrived is not in the window yet, and a preset
+word (the upper half), unless the fence or a full residual queue holds the window full, in which case the
+samples wait in the input queue until the tail can move. A lower sample whose upper partner has not arrived is not in the window yet, and a preset
 discards it. The residual of a sample equals
 the sample less every subtraction that accepted bursts made into it, with each subtraction saturated to the 16-bit
 range (`Signal processing`_).

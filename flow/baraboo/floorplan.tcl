@@ -45,8 +45,11 @@ lassign [size_of [lindex $banks 0]] bank_width bank_height
 #   lane outline (its LEF)         706.08 x 1406.16 um = 0.993 mm2, four lanes 3.971 mm2
 #   top cells after the scan swap  21,530 cells, 0.479 mm2
 #   banks                          8 x 784.48 x 191.34 um = 1.201 mm2
-#   top outside the lanes          (0.479 + 1.201) mm2 / 0.52 = 3.231 mm2
-#   die                            3.971 + 3.231 = 7.202 mm2 at 1.5:1, 3,287.04 x 2,192.40 um
+#   repair allowance               28% of the cells: the first placement grew them from 0.479 to
+#                                  0.615 mm2 (tie cells of flops without reset, port buffers, the
+#                                  fanout trees of the resets and scan_en, and timing repair)
+#   top outside the lanes          (1.28 x 0.479 + 1.201) mm2 / 0.52 = 3.489 mm2
+#   die                            3.971 + 3.489 = 7.460 mm2 at 1.5:1, about 3,345 x 2,230 um
 # The lanes take the south row, u_lane0 at the west, 30 um apart, and the west strip holds what is left
 # of the width (about 358 um). The bank section above them is 771 um high: three rows of banks, 574 um,
 # and two channels of about 98 um that hold the banks' logic, the band between the lanes and row A and
@@ -76,7 +79,8 @@ foreach inst [$design getInsts] {
 }
 set bank_area [expr {8 * $bank_width * $bank_height}]
 set lane_area [expr {$lane_width * $lane_height}]
-set outside_area [expr {($cell_area + $bank_area) / $utilization}]
+set repair_allowance 0.28
+set outside_area [expr {((1.0 + $repair_allowance) * $cell_area + $bank_area) / $utilization}]
 set die_area [expr {4 * $lane_area + $outside_area}]
 set die_width [expr {round(sqrt($aspect * $die_area) / $site_width) * $site_width}]
 set die_height [expr {round($die_width / $aspect / $row_height) * $row_height}]
