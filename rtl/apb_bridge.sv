@@ -37,6 +37,8 @@ module apb_bridge (
     logic        drain_q;
     logic        pending_q;
     logic        setup;
+    logic        missed_setup;
+    logic        answered_q;
     logic        start;
     logic        ready_q;
     logic        slverr_q;
@@ -68,17 +70,19 @@ module apb_bridge (
         wdata_q <= apb_wdata[23:0];
     end
 
-    // Bring the core's flags into pclk
+    // Bring the core's flags into pclk. The acknowledge and alive copies have no reset, because after an APB reset
+    // the bridge must see at once that the core is alive and whether it still answers an access that the reset
+    // dropped.
     synchronizer u_acknowledge_sync (
         .clk   (pclk),
-        .rst_n (rst_n),
+        .rst_n (1'b1),
         .d     (acknowledge),
         .q     (acknowledge_sync)
     );
 
     synchronizer u_alive_sync (
         .clk   (pclk),
-        .rst_n (rst_n),
+        .rst_n (1'b1),
         .d     (core_alive),
         .q     (alive_sync)
     );
@@ -90,15 +94,18 @@ module apb_bridge (
         .q     (irq_sync)
     );
 
-    // Remember a setup phase that comes while the last request is still draining
+    // Remember a setup phase that comes while the last request is still draining, and take up an access phase whose
+    // setup fell into the release of the APB reset
     assign setup = sel_q & ~enable_q;
-    assign start = (setup | pending_q) & ~request_q & ~drain_q;
+    assign missed_setup = sel_q & enable_q & ~answered_q & ~request_q & ~pending_q;
+    assign start = (setup | pending_q | missed_setup) & ~request_q & ~drain_q & ~acknowledge_sync;
 
     always_ff @(posedge pclk or negedge rst_n) begin
         if (!rst_n) begin
             request_q <= 1'b0;
             drain_q <= 1'b0;
             pending_q <= 1'b0;
+            answered_q <= 1'b0;
             ready_q <= 1'b0;
             slverr_q <= 1'b0;
             rdata_q <= 32'd0;
@@ -112,22 +119,29 @@ module apb_bridge (
                 pending_q <= 1'b1;
             end
 
+            // Mark the access phase as answered until the master leaves it
+            if (!enable_q) begin
+                answered_q <= 1'b0;
+            end
+
             // Answer at once while the core is in reset, else raise the request
             if (start && !alive_sync) begin
                 ready_q <= 1'b1;
+                answered_q <= 1'b1;
                 slverr_q <= 1'b1;
                 rdata_q <= 32'd0;
             end else if (start) begin
                 request_q <= 1'b1;
             end
 
-            // End the access on the acknowledge, or with an error if the core goes into reset
+            // End the access on the acknowledge, or with an error if the core goes into reset before it answers
             if (request_q && (acknowledge_sync || !alive_sync)) begin
                 request_q <= 1'b0;
                 drain_q <= 1'b1;
                 ready_q <= 1'b1;
-                slverr_q <= core_slverr | ~alive_sync;
-                rdata_q <= alive_sync ? core_rdata : 32'd0;
+                answered_q <= 1'b1;
+                slverr_q <= acknowledge_sync ? core_slverr : 1'b1;
+                rdata_q <= acknowledge_sync ? core_rdata : 32'd0;
             end
 
             // Wait for the acknowledge to fall before the next request

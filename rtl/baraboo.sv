@@ -32,6 +32,8 @@ module baraboo (
     output logic        irq
 );
 
+    logic             core_clk;
+    logic             bus_clk;
     logic             core_rst_n;
     logic             apb_rst_n;
 
@@ -82,13 +84,17 @@ module baraboo (
     logic [31:0]      queued_sample;
     logic [2:0]       queued_sample_count;
     logic             sample_pop;
+    logic             sample_arrival;
     logic             queued_word_valid;
     logic [31:0]      queued_word;
     logic             word_pop;
     logic             word_open;
+    logic [4:0]       word_held_valid;
+    logic [4:0][31:0] word_held_data;
 
     logic             accept_valid;
     logic [23:0]      accept_start;
+    logic             start_held;
     logic             accept_done;
     logic             accept_granted;
     logic             transit_release;
@@ -117,12 +123,23 @@ module baraboo (
     logic             core_alive;
     logic             core_irq;
 
+    // Drive each clock trunk from one buffer next to its pin
+    clock_buffer u_clk_root (
+        .clk_in  (clk),
+        .clk_out (core_clk)
+    );
+
+    clock_buffer u_pclk_root (
+        .clk_in  (pclk),
+        .clk_out (bus_clk)
+    );
+
     // Leave the chains to the layout flow, which stitches them
     assign scan_out = 20'd0;
 
     reset_control u_reset (
-        .clk        (clk),
-        .pclk       (pclk),
+        .clk        (core_clk),
+        .pclk       (bus_clk),
         .rst_n      (rst_n),
         .presetn    (presetn),
         .test_mode  (test_mode),
@@ -131,7 +148,7 @@ module baraboo (
     );
 
     slot_counter u_slot (
-        .clk        (clk),
+        .clk        (core_clk),
         .rst_n      (core_rst_n),
         .edge_count (edge_count),
         .slot_read  (slot_read),
@@ -143,7 +160,7 @@ module baraboo (
         .WIDTH (32),
         .DEPTH (4)
     ) u_sample_port (
-        .clk        (clk),
+        .clk        (core_clk),
         .rst_n      (core_rst_n),
         .scan_en    (scan_en),
         .port_valid (sample_valid),
@@ -154,14 +171,17 @@ module baraboo (
         .out_valid  (queued_sample_valid),
         .out_data   (queued_sample),
         .out_pop    (sample_pop),
-        .count      (queued_sample_count)
+        .arrival    (sample_arrival),
+        .count      (queued_sample_count),
+        .held_valid (),
+        .held_data  ()
     );
 
     receive_queue #(
         .WIDTH (32),
         .DEPTH (4)
     ) u_decoder_port (
-        .clk        (clk),
+        .clk        (core_clk),
         .rst_n      (core_rst_n),
         .scan_en    (scan_en),
         .port_valid (dec_sym_valid),
@@ -172,11 +192,14 @@ module baraboo (
         .out_valid  (queued_word_valid),
         .out_data   (queued_word),
         .out_pop    (word_pop),
-        .count      ()
+        .arrival    (),
+        .count      (),
+        .held_valid (word_held_valid),
+        .held_data  (word_held_data)
     );
 
     sample_unit u_sample (
-        .clk              (clk),
+        .clk              (core_clk),
         .rst_n            (core_rst_n),
         .scan_en          (scan_en),
         .odd_edge         (edge_count[0]),
@@ -187,6 +210,7 @@ module baraboo (
         .sample_data      (queued_sample),
         .sample_count     (queued_sample_count),
         .sample_pop       (sample_pop),
+        .sample_arrival   (sample_arrival),
         .pending_load     (pending_load),
         .pending_row      (pending_row),
         .pending_data     (pending_data),
@@ -201,6 +225,9 @@ module baraboo (
         .oldest_start     (oldest_start),
         .accept_valid     (accept_valid),
         .accept_start     (accept_start),
+        .start_held       (start_held),
+        .word_held_valid  (word_held_valid),
+        .word_held_data   (word_held_data),
         .accept_done      (accept_done),
         .accept_granted   (accept_granted),
         .transit_release  (transit_release),
@@ -215,7 +242,7 @@ module baraboo (
     // Window banks
     for (genvar bank = 0; bank < 8; bank++) begin : g_bank
         window_bank u_bank (
-            .clk              (clk),
+            .clk              (core_clk),
             .rst_n            (core_rst_n),
             .scan_en          (scan_en),
             .odd_edge         (edge_count[0]),
@@ -240,7 +267,7 @@ module baraboo (
     end
 
     bank_crossbar u_crossbar (
-        .clk              (clk),
+        .clk              (core_clk),
         .rst_n            (core_rst_n),
         .edge_count       (edge_count),
         .lane_req_valid   (lane_req_valid),
@@ -262,7 +289,7 @@ module baraboo (
     );
 
     dispatch u_dispatch (
-        .clk             (clk),
+        .clk             (core_clk),
         .rst_n           (core_rst_n),
         .scan_en         (scan_en),
         .enable          (enable),
@@ -273,6 +300,7 @@ module baraboo (
         .word_open       (word_open),
         .accept_valid    (accept_valid),
         .accept_start    (accept_start),
+        .start_held      (start_held),
         .accept_done     (accept_done),
         .accept_granted  (accept_granted),
         .transit_release (transit_release),
@@ -294,7 +322,7 @@ module baraboo (
 
     // Register access
     apb_bridge u_apb (
-        .pclk        (pclk),
+        .pclk        (bus_clk),
         .rst_n       (apb_rst_n),
         .scan_en     (scan_en),
         .apb_addr    (apb_addr),
@@ -318,7 +346,7 @@ module baraboo (
     );
 
     register_file u_registers (
-        .clk           (clk),
+        .clk           (core_clk),
         .rst_n         (core_rst_n),
         .scan_en       (scan_en),
         .request       (request),
@@ -348,7 +376,7 @@ module baraboo (
 
     // Lanes
     lane u_lane0 (
-        .clk            (clk),
+        .clk            (core_clk),
         .rst_n          (core_rst_n),
         .scan_en        (scan_en),
         .test_mode      (test_mode),
@@ -379,7 +407,7 @@ module baraboo (
     );
 
     lane u_lane1 (
-        .clk            (clk),
+        .clk            (core_clk),
         .rst_n          (core_rst_n),
         .scan_en        (scan_en),
         .test_mode      (test_mode),
@@ -410,7 +438,7 @@ module baraboo (
     );
 
     lane u_lane2 (
-        .clk            (clk),
+        .clk            (core_clk),
         .rst_n          (core_rst_n),
         .scan_en        (scan_en),
         .test_mode      (test_mode),
@@ -441,7 +469,7 @@ module baraboo (
     );
 
     lane u_lane3 (
-        .clk            (clk),
+        .clk            (core_clk),
         .rst_n          (core_rst_n),
         .scan_en        (scan_en),
         .test_mode      (test_mode),

@@ -12,6 +12,7 @@ module dispatch (
     output logic             word_open,
     output logic             accept_valid,
     output logic [23:0]      accept_start,
+    output logic             start_held,
     input  logic             accept_done,
     input  logic             accept_granted,
     output logic             transit_release,
@@ -241,6 +242,7 @@ module dispatch (
 
     assign accept_valid = accept_valid_q;
     assign accept_start = buffer_q[1][23:0];
+    assign start_held = judge_wait_q & ~zero_passes;
     assign transit_release = finish_loaded;
     assign load_valid = load_valid_q;
     assign load_data = load_data_q;

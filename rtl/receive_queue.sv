@@ -15,7 +15,10 @@ module receive_queue #(
     output logic                       out_valid,
     output logic [WIDTH-1:0]           out_data,
     input  logic                       out_pop,
-    output logic [$clog2(DEPTH+1)-1:0] count
+    output logic                       arrival,
+    output logic [$clog2(DEPTH+1)-1:0] count,
+    output logic [DEPTH:0]             held_valid,
+    output logic [DEPTH:0][WIDTH-1:0]  held_data
 );
 
     localparam int POINTER = $clog2(DEPTH);
@@ -94,9 +97,19 @@ module receive_queue #(
         assign entries[entry] = entry_q;
     end
 
+    // Show every word on its way or waiting, the one in the port register last
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_held
+        assign held_valid[entry] = COUNT'(POINTER'(entry) - read_q) < count_q;
+        assign held_data[entry] = entries[entry];
+    end
+
+    assign held_valid[DEPTH] = push;
+    assign held_data[DEPTH] = port_data_q;
+
     assign port_ready = ready_q;
     assign out_valid = count_q != '0;
     assign out_data = entries[read_q];
+    assign arrival = push;
     assign count = count_q;
 
 endmodule

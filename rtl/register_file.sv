@@ -81,9 +81,11 @@ module register_file (
     logic [31:0] reject_count_q;
     logic [31:0] malformed_count_q;
 
+    // Leave the request copy out of reset, so that a request still high from before a core reset never reads as
+    // low and arms the core for a stale access
     synchronizer u_request_sync (
         .clk   (clk),
-        .rst_n (rst_n),
+        .rst_n (1'b1),
         .d     (request),
         .q     (request_sync)
     );

@@ -12,6 +12,7 @@ module sample_unit (
     input  logic [31:0]      sample_data,
     input  logic [2:0]       sample_count,
     output logic             sample_pop,
+    input  logic             sample_arrival,
     output logic [7:0]       pending_load,
     output logic [8:0]       pending_row,
     output logic [63:0]      pending_data,
@@ -26,6 +27,9 @@ module sample_unit (
     input  logic [3:0][23:0] oldest_start,
     input  logic             accept_valid,
     input  logic [23:0]      accept_start,
+    input  logic             start_held,
+    input  logic [4:0]       word_held_valid,
+    input  logic [4:0][31:0] word_held_data,
     output logic             accept_done,
     output logic             accept_granted,
     input  logic             transit_release,
@@ -40,6 +44,7 @@ module sample_unit (
     localparam logic [12:0] WINDOW_WORDS = 13'd4096;
     localparam int RESIDUAL_DEPTH = 8;
 
+    logic [23:0] arrival_head_q;
     logic [23:0] head_q;
     logic [23:0] head_next_q;
     logic [23:0] tail_q;
@@ -95,7 +100,7 @@ module sample_unit (
     logic [24:0]       start_offset_q;
     logic [24:0]       commit_offset_q;
     logic              in_window;
-    logic [6:0]        fence_hit;
+    logic [11:0]       fence_hit;
 
     // Move the tail at the read edge of a taken eviction
     assign taken = |evict_taken;
@@ -110,6 +115,17 @@ module sample_unit (
 
     // Count the words from the tail to the next word to be started
     assign fill_d = preset ? {12'd0, preset_index[0]} : fill_q + {12'd0, pop & ~head_q[0]} - {12'd0, taken};
+
+    // Count the samples taken at the port, which the register reads as the head
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            arrival_head_q <= 24'd0;
+        end else if (preset) begin
+            arrival_head_q <= preset_index;
+        end else if (sample_arrival) begin
+            arrival_head_q <= arrival_head_q + 24'd1;
+        end
+    end
 
     // Advance the committed head over words that their banks have written
     assign advance = commit_word_q != head_word && !pending_busy[commit_word_q[2:0]];
@@ -252,8 +268,10 @@ module sample_unit (
     assign accept_done = accept_done_q;
     assign accept_granted = accept_granted_q;
 
-    // Evict only for a waiting sample that starts a word while the window is full
-    assign remaining = sample_count - 3'(pop);
+    // Evict only for a waiting sample that starts a word while the window is full. A sample in the port register
+    // was transferred already and counts as waiting, which asks for the next eviction early enough to keep up with
+    // a sample every cycle.
+    assign remaining = sample_count + 3'(sample_arrival) - 3'(pop);
     assign waiting = head_d[0] ? (remaining >= 3'd2) : (remaining != 3'd0);
     assign filling = pop & ~head_q[0];
     assign full_after = (fill_q == WINDOW_WORDS && filling == taken) || (fill_q == WINDOW_WORDS - 13'd1 && filling && !taken);
@@ -265,8 +283,15 @@ module sample_unit (
     end
 
     assign fence_hit[4] = transit_valid_q && transit_word_q == tail_d[23:1];
-    assign fence_hit[5] = judge && accept_start[23:1] == tail_d[23:1];
+    assign fence_hit[5] = start_held && accept_start[23:1] == tail_d[23:1];
     assign fence_hit[6] = (judging_q | weighing_q) && judged_start_q[23:1] == tail_d[23:1];
+
+    // Hold it also for every decoder word between the pin and the parser that could be a start at the tail, since
+    // the start is judged a few cycles after its transfer and a sample taken after it must not evict its word first
+    for (genvar word = 0; word < 5; word++) begin : g_word_fence
+        assign fence_hit[7 + word] = word_held_valid[word] && word_held_data[word][23:1] == tail_d[23:1];
+    end
+
     assign fence_clear = ~|fence_hit;
 
     // Reserve room for both samples of every eviction that is on its way
@@ -290,7 +315,10 @@ module sample_unit (
     end
 
     assign sample_pop = pop;
-    assign evict_valid = evict_q;
+
+    // Withdraw a request at the bank's deciding edge if the fence or the enable changed since it was made, because a
+    // start word that arrives in that cycle is judged against the tail before the read is issued
+    assign evict_valid = evict_q & enable & ~preset & fence_clear;
     assign evict_bank = evict_word_q[2:0];
     assign evict_row = evict_word_q[11:3];
 
@@ -317,7 +345,7 @@ module sample_unit (
         .port_data  (residual_data)
     );
 
-    assign head = head_q;
+    assign head = arrival_head_q;
     assign tail = tail_q;
     assign full = ~head_q[0] & (fill_q == WINDOW_WORDS);
 
@@ -339,6 +367,10 @@ module sample_unit (
         @(posedge clk) disable iff (!rst_n) taken |-> !(transit_valid_q && transit_word_q == tail_q[23:1]);
     endproperty
 
+    property eviction_clear_of_held_start;
+        @(posedge clk) disable iff (!rst_n) taken |-> !(start_held && accept_start[23:1] == tail_q[23:1]);
+    endproperty
+
     property one_eviction_in_flight;
         @(posedge clk) disable iff (!rst_n) $onehot0(evict_taken) && $onehot0(evict_data_valid);
     endproperty
@@ -349,6 +381,7 @@ module sample_unit (
 
     check_tail_behind_transit: assert property (tail_behind_transit);
     check_eviction_clear_of_fence: assert property (eviction_clear_of_fence);
+    check_eviction_clear_of_held_start: assert property (eviction_clear_of_held_start);
     check_one_eviction_in_flight: assert property (one_eviction_in_flight);
     check_taken_as_requested: assert property (taken_as_requested);
 
