@@ -1,0 +1,2237 @@
+// Baraboo top-level testbench
+
+module baraboo_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import baraboo_tb_pkg::*;
+
+  localparam int MAX_SAMPLES = 1 << 17;
+  localparam int MAX_ENTRIES = 128;
+  localparam int MAX_REPLICA = MAX_ENTRIES * BURST_SAMPLES;
+  localparam real PCLK_PERIOD_NS = 25.0;
+  localparam real PCLK_PHASE_NS = 3.217;
+  localparam int STALL_CYCLES = 120000;
+  localparam int APB_TIMEOUT_CYCLES = 64;
+  localparam real APB_DRIVE_NS = PCLK_PERIOD_NS / 2.0;
+
+  // Ready modes of the two outputs
+  localparam int READY_HIGH = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
+
+  // Start kinds of an entry
+  localparam int START_FIXED = 0;
+  localparam int START_FUTURE = 1;
+  localparam int START_BEFORE_PRESET = 2;
+  localparam int START_LOWER_ONLY = 3;
+
+  class Entry;
+    int index;
+    bit is_burst;
+    logic [31:0] words[7];
+    int ready;
+    int delay;
+    int case_row;
+    int replica_row;
+    logic [7:0] tag;
+    int passes;
+    int start;
+    int start_kind;
+    bit expect_reject;
+    bit expect_reason;
+    bit exact;
+    bit tight;
+    bit hold_before;
+    bit hold_after_header;
+    bit future_gate;
+    int gate_limit;
+    bit header_sent;
+    bit start_sent;
+    bit all_sent;
+    longint start_cycle;
+    longint last_cycle;
+    longint stall_at_last;
+    bit registered;
+    bit answered;
+    bit accepted;
+    longint done_cycle;
+    logic [63:0] got[8];
+  endclass
+
+  // Clocks
+  real clk_period_ns;
+  real drive_delay;
+  logic clk;
+  logic pclk;
+
+  // Ports
+  logic rst_n;
+  logic presetn;
+  logic sample_valid;
+  logic sample_ready;
+  logic [31:0] sample_data;
+  logic residual_valid;
+  logic residual_ready;
+  logic [31:0] residual_data;
+  logic dec_sym_valid;
+  logic dec_sym_ready;
+  logic [31:0] dec_sym_data;
+  logic dec_est_valid;
+  logic dec_est_ready;
+  logic [63:0] dec_est_data;
+  logic [11:0] apb_addr;
+  logic apb_sel;
+  logic apb_enable;
+  logic apb_write;
+  logic [31:0] apb_wdata;
+  logic [31:0] apb_rdata;
+  logic apb_ready;
+  logic apb_slverr;
+  logic irq;
+  logic scan_en;
+  logic test_mode;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+
+  baraboo dut (
+    .clk            (clk),
+    .pclk           (pclk),
+    .rst_n          (rst_n),
+    .presetn        (presetn),
+    .sample_valid   (sample_valid),
+    .sample_ready   (sample_ready),
+    .sample_data    (sample_data),
+    .residual_valid (residual_valid),
+    .residual_ready (residual_ready),
+    .residual_data  (residual_data),
+    .dec_sym_valid  (dec_sym_valid),
+    .dec_sym_ready  (dec_sym_ready),
+    .dec_sym_data   (dec_sym_data),
+    .dec_est_valid  (dec_est_valid),
+    .dec_est_ready  (dec_est_ready),
+    .dec_est_data   (dec_est_data),
+    .apb_addr       (apb_addr),
+    .apb_sel        (apb_sel),
+    .apb_enable     (apb_enable),
+    .apb_write      (apb_write),
+    .apb_wdata      (apb_wdata),
+    .apb_rdata      (apb_rdata),
+    .apb_ready      (apb_ready),
+    .apb_slverr     (apb_slverr),
+    .irq            (irq),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Bench state
+  string test_name;
+  int error_count;
+  int error_limit;
+  longint cycle;
+  longint last_progress;
+  realtime timeout_ns;
+
+  // Case files
+  logic [32:0] config_mem[16];
+  logic [32:0] sample_mem[MAX_SAMPLES];
+  logic [32:0] burst_mem[MAX_ENTRIES * 8];
+  logic [64:0] estimate_mem[MAX_ENTRIES * 8];
+  logic [32:0] residual_mem[MAX_SAMPLES];
+  logic [32:0] replica_mem[MAX_REPLICA];
+
+  string case_name;
+  int cfg_preset;
+  int cfg_code;
+  int cfg_gain_shift;
+  int cfg_lane_enable;
+  int cfg_samples;
+  int cfg_entries;
+  int cfg_residuals;
+  int cfg_flags;
+  int cfg_taps;
+  int case_lane_enable;
+  int n_samples;
+  int n_residuals;
+  bit exact_residuals;
+  bit partial_run;
+  Entry entries[$];
+  int next_tag;
+  string single_lane_cases[2] = '{"single_even", "single_odd"};
+
+  // Traffic state
+  bit traffic_abort;
+  int threads_alive;
+  bit entries_finished;
+  int samples_sent;
+  int sample_stop_at;
+  longint sample_cycle[MAX_SAMPLES];
+  int tail_after[MAX_SAMPLES + 1];
+  int residual_count;
+  logic [31:0] residual_got[MAX_SAMPLES];
+  int residual_errors;
+  bit collecting;
+  Entry by_tag[256];
+  Entry group_entry;
+  int group_segment;
+  int outstanding;
+  longint estimate_stalls;
+  longint done_cycles[$];
+  int tight_count;
+  int tight_tried;
+  int entry_waiting;
+  int entry_release;
+  bit header_expected;
+
+  // Counts since the last core reset, as the bench saw them
+  int tally_done;
+  int tally_reject;
+  int tally_malformed;
+
+  // Stimulus options
+  int residual_ready_mode;
+  int estimate_ready_mode;
+  int residual_duty;
+  int estimate_duty;
+  bit input_gaps;
+  bit poll_registers;
+  int ready_stall;
+  int estimate_stall;
+
+  // Block state the bench tracks
+  bit core_quiet;
+  bit block_disabled;
+  bit core_reset_seen;
+  logic [2:0] irq_status_model;
+  logic [2:0] irq_enable_model;
+  realtime irq_settle_until;
+  int irq_hold;
+  int irq_unsure;
+  int apb_cycles_min;
+  int apb_cycles_max;
+  int apb_last_cycles;
+  int lanes_seen;
+
+  // Order-free rule
+  int subtract_i[MAX_SAMPLES];
+  int subtract_q[MAX_SAMPLES];
+  int pass_sum[MAX_SAMPLES];
+  int covers[MAX_SAMPLES];
+
+  // Messages
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= error_limit)
+      $display("ERROR [%0.3f ns, cycle %0d] %s", $realtime, cycle, message);
+    if (error_count == error_limit)
+      $display("ERROR further messages suppressed");
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.3f ns, cycle %0d] %s", $realtime, cycle, message);
+  endfunction
+
+  function automatic int irq_margin_ns();
+    return int'(4 * PCLK_PERIOD_NS + 6 * clk_period_ns + 1.0);
+  endfunction
+
+  // Clock generation
+  initial begin
+    string text;
+    clk_period_ns = 8.5;
+    if ($value$plusargs("period_ns=%s", text))
+      clk_period_ns = text.atoreal();
+    drive_delay = clk_period_ns / 2.0;
+    clk = 1'b0;
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #(PCLK_PHASE_NS);
+    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Inputs change at the falling edge. A process that resumes at the rising edge and writes with <= would race
+  // the design's flops in Verilator, which commits such writes before it runs them, and the falling edge adds no
+  // time step of its own.
+  task automatic align();
+    @(posedge clk);
+    #(drive_delay);
+  endtask
+
+  // Output ready drivers
+  initial begin
+    forever begin
+      align();
+      if (ready_stall > 0)
+        ready_stall--;
+      else if (residual_ready_mode == READY_RANDOM && $urandom_range(999) == 0)
+        ready_stall = $urandom_range(300, 40);
+      case (residual_ready_mode)
+        READY_HIGH: residual_ready = 1'b1;
+        READY_LOW:  residual_ready = 1'b0;
+        default:    residual_ready = ready_stall == 0 && $urandom_range(99) < residual_duty;
+      endcase
+      if (estimate_stall > 0)
+        estimate_stall--;
+      else if (estimate_ready_mode == READY_RANDOM && $urandom_range(499) == 0)
+        estimate_stall = $urandom_range(200, 20);
+      case (estimate_ready_mode)
+        READY_HIGH: dec_est_ready = 1'b1;
+        READY_LOW:  dec_est_ready = 1'b0;
+        default:    dec_est_ready = estimate_stall == 0 && $urandom_range(99) < estimate_duty;
+      endcase
+    end
+  end
+
+  // Link rules at every clock edge
+  logic previous_residual_valid;
+  logic previous_residual_ready;
+  logic [31:0] previous_residual_data;
+  logic previous_estimate_valid;
+  logic previous_estimate_ready;
+  logic [63:0] previous_estimate_data;
+
+  always @(negedge rst_n)
+    core_reset_seen = 1'b1;
+
+  always @(posedge clk) begin
+    if (!rst_n || core_quiet) begin
+      if (sample_ready)
+        fail("sample_ready high while the core is in reset or not yet enabled");
+      if (dec_sym_ready)
+        fail("dec_sym_ready high while the core is in reset or not yet enabled");
+      if (residual_valid)
+        fail("residual_valid high while the core is in reset or not yet enabled");
+      if (dec_est_valid)
+        fail("dec_est_valid high while the core is in reset or not yet enabled");
+    end
+    if (rst_n && !core_reset_seen) begin
+      if (previous_residual_valid && !previous_residual_ready) begin
+        if (!residual_valid)
+          fail("residual_valid fell before its transfer");
+        else if (residual_data != previous_residual_data)
+          fail($sformatf("residual_data changed from %08h to %08h before its transfer", previous_residual_data,
+                         residual_data));
+      end
+      if (previous_estimate_valid && !previous_estimate_ready) begin
+        if (!dec_est_valid)
+          fail("dec_est_valid fell before its transfer");
+        else if (dec_est_data != previous_estimate_data)
+          fail($sformatf("dec_est_data changed from %016h to %016h before its transfer", previous_estimate_data,
+                         dec_est_data));
+      end
+    end
+    if (block_disabled && sample_valid && sample_ready)
+      fail("a sample was taken while CTRL.ENABLE was clear");
+    if (block_disabled && dec_sym_valid && dec_sym_ready && header_expected)
+      fail("a header was taken while CTRL.ENABLE was clear");
+    core_reset_seen = 1'b0;
+    previous_residual_valid = residual_valid;
+    previous_residual_ready = residual_ready;
+    previous_residual_data = residual_data;
+    previous_estimate_valid = dec_est_valid;
+    previous_estimate_ready = dec_est_ready;
+    previous_estimate_data = dec_est_data;
+  end
+
+  // Residual collector
+  always @(posedge clk) begin
+    if (residual_valid && residual_ready && rst_n) begin
+      last_progress = cycle;
+      if (!collecting) begin
+        fail($sformatf("residual %08h outside a case", residual_data));
+      end else if (!partial_run && residual_count >= n_residuals) begin
+        fail($sformatf("residual %0d (%08h) beyond the %0d that the case leaves", residual_count, residual_data,
+                       n_residuals));
+      end else begin
+        residual_got[residual_count] = residual_data;
+        if (exact_residuals && residual_count < cfg_residuals && residual_data != residual_mem[residual_count][31:0]) begin
+          residual_errors++;
+          if (residual_errors <= 8)
+            fail($sformatf("%s residual %0d (sample %06h) is %08h, expected %08h", case_name, residual_count,
+                           (cfg_preset + residual_count) & INDEX_MASK, residual_data,
+                           residual_mem[residual_count][31:0]));
+        end
+        residual_count++;
+      end
+    end
+  end
+
+  // Estimate collector
+  always @(posedge clk) begin
+    if (!dec_est_ready || group_entry != null || (dec_est_valid && !dec_est_data[52]))
+      estimate_stalls++;
+    if (dec_est_valid && dec_est_ready && rst_n) begin
+      last_progress = cycle;
+      take_estimate(dec_est_data);
+    end
+  end
+
+  function automatic void take_estimate(logic [63:0] word);
+    logic [7:0] tag;
+    Entry entry;
+    tag = word[63:56];
+    entry = by_tag[tag];
+    if (!collecting) begin
+      fail($sformatf("estimate word outside a case: %s", estimate_text(word)));
+      return;
+    end
+    if (word[52]) begin
+      if (group_entry != null)
+        fail($sformatf("rejection word inside the eight words of tag %02h: %s", group_entry.tag,
+                       estimate_text(word)));
+      if (entry == null) begin
+        fail($sformatf("rejection word for no outstanding burst: %s", estimate_text(word)));
+        return;
+      end
+      if (!entry.expect_reject)
+        fail($sformatf("burst %0d (tag %02h, start %06h) was rejected, expected accepted: %s", entry.index,
+                       tag, entry.start, estimate_text(word)));
+      else if (word != rejection_word(tag, entry.expect_reason))
+        fail($sformatf("rejection word of burst %0d is %016h, expected %016h", entry.index, word,
+                       rejection_word(tag, entry.expect_reason)));
+      if (entry.all_sent && cycle - entry.last_cycle > 64 + (estimate_stalls - entry.stall_at_last))
+        fail($sformatf("rejection of tag %02h left %0d cycles after its last word (%0d stalled)", tag,
+                       cycle - entry.last_cycle, estimate_stalls - entry.stall_at_last));
+      entry.answered = 1'b1;
+      entry.done_cycle = cycle;
+      by_tag[tag] = null;
+      outstanding--;
+      tally_reject++;
+      irq_event(IRQ_REJECTED);
+      if (entry.expect_reject)
+        irq_unsure--;
+      return;
+    end
+    if (group_entry == null) begin
+      if (entry == null) begin
+        fail($sformatf("estimate word for no outstanding burst: %s", estimate_text(word)));
+        return;
+      end
+      if (entry.expect_reject)
+        fail($sformatf("burst %0d (tag %02h) returned estimates, expected rejection reason %0d", entry.index,
+                       tag, entry.expect_reason));
+      group_entry = entry;
+      group_segment = 0;
+    end else if (tag != group_entry.tag) begin
+      fail($sformatf("estimate of tag %02h inside the eight words of tag %02h: %s", tag, group_entry.tag,
+                     estimate_text(word)));
+      return;
+    end
+    entry = group_entry;
+    if (word[55:53] != group_segment[2:0])
+      fail($sformatf("tag %02h word %0d has segment %0d", tag, group_segment, word[55:53]));
+    if (word[52:48] != 5'd0)
+      fail($sformatf("tag %02h segment %0d has flag or reserved bits set: %s", tag, group_segment,
+                     estimate_text(word)));
+    entry.got[group_segment] = word;
+    if (entry.exact && word != estimate_mem[entry.case_row * 8 + group_segment][63:0])
+      fail($sformatf("%s burst %0d segment %0d: %s, expected %s", case_name, entry.index, group_segment,
+                     estimate_text(word), estimate_text(estimate_mem[entry.case_row * 8 + group_segment][63:0])));
+    group_segment++;
+    if (group_segment == 8) begin
+      entry.answered = 1'b1;
+      entry.accepted = 1'b1;
+      entry.done_cycle = cycle;
+      by_tag[tag] = null;
+      group_entry = null;
+      outstanding--;
+      tally_done++;
+      done_cycles.push_back(cycle);
+      irq_event(IRQ_DONE);
+    end
+  endfunction
+
+  // Interrupt model
+  function automatic void irq_event(logic [2:0] bits);
+    irq_status_model = irq_status_model | bits;
+    irq_settle_until = $realtime + irq_margin_ns();
+  endfunction
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      if (apb_ready)
+        fail("apb_ready high during the APB reset");
+      if (irq)
+        fail("irq high during the APB reset");
+    end else if (irq_hold == 0 && irq_unsure <= 0 && $realtime > irq_settle_until) begin
+      if (irq !== |(irq_status_model & irq_enable_model))
+        fail($sformatf("irq is %b with IRQ_STATUS %03b and IRQ_ENABLE %03b", irq, irq_status_model,
+                       irq_enable_model));
+    end
+  end
+
+  always @(negedge presetn)
+    irq_settle_until = $realtime + 1.0e9;
+
+  always @(posedge presetn)
+    irq_settle_until = $realtime + 8 * PCLK_PERIOD_NS;
+
+  // Watchdog
+  initial begin
+    #1;
+    while ($realtime < timeout_ns)
+      #(10000.0);
+    fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, $realtime));
+    finish_bench();
+  end
+
+  task automatic finish_bench();
+    note($sformatf("APB access length %0d to %0d pclk cycles", apb_cycles_min, apb_cycles_max));
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: test %s, %0d errors", test_name, error_count);
+      $fatal(1, "test %s failed", test_name);
+    end
+  endtask
+
+  // APB master
+  task automatic apb(input bit write, input logic [11:0] address, input logic [31:0] data,
+                     output logic [31:0] rdata, output bit slverr, output bit dropped, input bit immediate = 1'b0);
+    int count;
+    bit irq_register;
+    irq_register = write && (address == REG_IRQ_STATUS || address == REG_IRQ_ENABLE);
+    rdata = 32'h0;
+    slverr = 1'b0;
+    dropped = 1'b0;
+    if (!immediate) begin
+      @(posedge pclk);
+      #(APB_DRIVE_NS);
+    end
+    if (!presetn) begin
+      dropped = 1'b1;
+      return;
+    end
+    if (irq_register)
+      irq_hold++;
+    apb_sel = 1'b1;
+    apb_enable = 1'b0;
+    apb_write = write;
+    apb_addr = address;
+    apb_wdata = data;
+    @(posedge pclk or negedge presetn);
+    if (presetn)
+      #(APB_DRIVE_NS);
+    if (!presetn) begin
+      apb_sel = 1'b0;
+      apb_enable = 1'b0;
+      dropped = 1'b1;
+    end else begin
+      apb_enable = 1'b1;
+      count = 0;
+      forever begin
+        @(posedge pclk or negedge presetn);
+        if (!presetn) begin
+          apb_sel = 1'b0;
+          apb_enable = 1'b0;
+          dropped = 1'b1;
+          break;
+        end
+        count++;
+        if (apb_ready) begin
+          rdata = apb_rdata;
+          slverr = apb_slverr;
+          break;
+        end
+        if (count > APB_TIMEOUT_CYCLES) begin
+          fail($sformatf("APB %s of %s got no apb_ready in %0d cycles", write ? "write" : "read",
+                         register_name(address), count));
+          dropped = 1'b1;
+          break;
+        end
+      end
+      if (presetn) begin
+        #(APB_DRIVE_NS);
+        apb_sel = 1'b0;
+        apb_enable = 1'b0;
+        apb_write = $urandom;
+        apb_addr = $urandom;
+        apb_wdata = $urandom;
+      end
+      if (!dropped) begin
+        last_progress = cycle;
+        apb_last_cycles = count + 1;
+        if (count + 1 < apb_cycles_min)
+          apb_cycles_min = count + 1;
+        if (count + 1 > apb_cycles_max)
+          apb_cycles_max = count + 1;
+      end
+    end
+    if (irq_register) begin
+      irq_hold--;
+      if (!slverr && !dropped) begin
+        if (address == REG_IRQ_ENABLE)
+          irq_enable_model = data[2:0];
+        else
+          irq_status_model = irq_status_model & ~data[2:0];
+      end
+      irq_settle_until = $realtime + irq_margin_ns();
+    end
+    if (!write && slverr && rdata != 32'h0)
+      fail($sformatf("read of %s ended with apb_slverr and returned %08h, not 0", register_name(address), rdata));
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit slverr;
+    bit dropped;
+    apb(1'b1, address, data, rdata, slverr, dropped);
+    if (slverr || dropped)
+      fail($sformatf("write of %08h to %s ended with apb_slverr", data, register_name(address)));
+  endtask
+
+  task automatic reg_write_error(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit slverr;
+    bit dropped;
+    apb(1'b1, address, data, rdata, slverr, dropped);
+    if (!slverr)
+      fail($sformatf("write of %08h to %s ended without apb_slverr", data, register_name(address)));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    bit slverr;
+    bit dropped;
+    apb(1'b0, address, 32'h0, data, slverr, dropped);
+    if (slverr || dropped)
+      fail($sformatf("read of %s ended with apb_slverr", register_name(address)));
+  endtask
+
+  task automatic reg_read_error(input logic [11:0] address);
+    logic [31:0] data;
+    bit slverr;
+    bit dropped;
+    apb(1'b0, address, 32'h0, data, slverr, dropped);
+    if (!slverr)
+      fail($sformatf("read of %s ended without apb_slverr (data %08h)", register_name(address), data));
+  endtask
+
+  task automatic reg_check(input logic [11:0] address, input logic [31:0] expected, input string context_text = "");
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data != expected)
+      fail($sformatf("%s reads %08h, expected %08h %s", register_name(address), data, expected, context_text));
+  endtask
+
+  task automatic check_reset_values(input string context_text);
+    logic [11:0] address;
+    for (int offset = 0; offset <= 'h2C; offset += 4) begin
+      address = offset[11:0];
+      reg_check(address, reset_value(address), context_text);
+    end
+  endtask
+
+  // Resets
+  task automatic core_reset_effects();
+    traffic_abort = 1'b1;
+    sample_valid = 1'b0;
+    dec_sym_valid = 1'b0;
+    core_quiet = 1'b1;
+    block_disabled = 1'b0;
+    collecting = 1'b0;
+    tally_done = 0;
+    tally_reject = 0;
+    tally_malformed = 0;
+    irq_status_model = 3'b000;
+    irq_enable_model = 3'b000;
+    irq_unsure = 0;
+    irq_settle_until = $realtime + 4 * PCLK_PERIOD_NS + 1.0;
+    for (int tag = 0; tag < 256; tag++)
+      by_tag[tag] = null;
+    group_entry = null;
+    outstanding = 0;
+    header_expected = 1'b1;
+  endtask
+
+  task automatic wait_threads();
+    while (threads_alive > 0)
+      @(posedge clk);
+    traffic_abort = 1'b0;
+  endtask
+
+  function automatic real minimum_reset_ns();
+    real length;
+    length = 100.0;
+    if (12 * clk_period_ns > length)
+      length = 12 * clk_period_ns;
+    if (4 * PCLK_PERIOD_NS > length)
+      length = 4 * PCLK_PERIOD_NS;
+    return length;
+  endfunction
+
+  task automatic power_on_reset();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    core_reset_effects();
+    repeat (20) @(posedge clk);
+    #(1.3);
+    presetn = 1'b1;
+    #(7.1);
+    rst_n = 1'b1;
+    repeat (6) @(posedge pclk);
+    wait_threads();
+    note("resets released");
+  endtask
+
+  // Case files
+  task automatic load_case(input string name);
+    string folder;
+    int running_ready;
+    int own_residuals;
+    int malformed_words;
+    int rejected;
+    int accepted;
+    bit tag_used[256];
+    Entry entry;
+
+    case_name = name;
+    folder = {"tests/cases/", name, "/"};
+    note($sformatf("loading case %s", folder));
+    for (int i = 0; i < 16; i++)
+      config_mem[i] = {1'b1, 32'h0};
+    $readmemh({folder, "config.hex"}, config_mem);
+    for (int i = 0; i < 16; i++)
+      if (config_mem[i][32])
+        fail($sformatf("%s: config.hex has no line %0d", name, i));
+    cfg_preset = int'(config_mem[0][31:0]);
+    cfg_code = int'(config_mem[1][31:0]);
+    cfg_gain_shift = int'(config_mem[2][31:0]);
+    cfg_lane_enable = int'(config_mem[3][31:0]);
+    cfg_samples = int'(config_mem[4][31:0]);
+    cfg_entries = int'(config_mem[5][31:0]);
+    cfg_residuals = int'(config_mem[6][31:0]);
+    cfg_flags = int'(config_mem[7][31:0]);
+    cfg_taps = int'(config_mem[8][31:0]);
+    if (cfg_preset > INDEX_MASK || cfg_code > 'hFFFF || cfg_gain_shift > 15 || cfg_lane_enable > 15 ||
+        cfg_lane_enable == 0 || cfg_samples > MAX_SAMPLES || cfg_samples < 1 || cfg_entries > MAX_ENTRIES ||
+        cfg_residuals > cfg_samples || cfg_flags > 7) begin
+      fail($sformatf("%s: config.hex holds values out of range", name));
+      finish_bench();
+    end
+    for (int i = 12; i < 16; i++)
+      if (config_mem[i][31:0] != 32'h0)
+        fail($sformatf("%s: config.hex line %0d is %08h, not 0", name, i, config_mem[i][31:0]));
+
+    for (int i = 0; i < cfg_samples; i++)
+      sample_mem[i] = {1'b1, 32'h0};
+    $readmemh({folder, "samples.hex"}, sample_mem, 0, cfg_samples - 1);
+    for (int i = 0; i < cfg_samples; i++)
+      if (sample_mem[i][32]) begin
+        fail($sformatf("%s: samples.hex ends at line %0d of %0d", name, i, cfg_samples));
+        break;
+      end
+    if (cfg_entries > 0) begin
+      for (int i = 0; i < cfg_entries * 8; i++) begin
+        burst_mem[i] = {1'b1, 32'h0};
+        estimate_mem[i] = {1'b1, 64'h0};
+      end
+      $readmemh({folder, "bursts.hex"}, burst_mem, 0, cfg_entries * 8 - 1);
+      $readmemh({folder, "expect_est.hex"}, estimate_mem, 0, cfg_entries * 8 - 1);
+      for (int i = 0; i < cfg_entries * 8; i++)
+        if (burst_mem[i][32] || estimate_mem[i][64]) begin
+          fail($sformatf("%s: bursts.hex or expect_est.hex ends at line %0d of %0d", name, i, cfg_entries * 8));
+          break;
+        end
+      for (int i = 0; i < cfg_entries * BURST_SAMPLES; i++)
+        replica_mem[i] = {1'b1, 32'h0};
+      $readmemh({folder, "replica.hex"}, replica_mem, 0, cfg_entries * BURST_SAMPLES - 1);
+      for (int i = 0; i < cfg_entries * BURST_SAMPLES; i++)
+        if (replica_mem[i][32]) begin
+          fail($sformatf("%s: replica.hex ends at line %0d of %0d", name, i, cfg_entries * BURST_SAMPLES));
+          break;
+        end
+    end
+    if (cfg_residuals > 0) begin
+      for (int i = 0; i < cfg_residuals; i++)
+        residual_mem[i] = {1'b1, 32'h0};
+      $readmemh({folder, "expect_res.hex"}, residual_mem, 0, cfg_residuals - 1);
+      for (int i = 0; i < cfg_residuals; i++)
+        if (residual_mem[i][32]) begin
+          fail($sformatf("%s: expect_res.hex ends at line %0d of %0d", name, i, cfg_residuals));
+          break;
+        end
+    end
+
+    // Entries in the order of the link
+    entries.delete();
+    running_ready = 0;
+    malformed_words = 0;
+    rejected = 0;
+    accepted = 0;
+    for (int tag = 0; tag < 256; tag++)
+      tag_used[tag] = 1'b0;
+    for (int row = 0; row < cfg_entries; row++) begin
+      entry = new();
+      for (int word = 0; word < 7; word++)
+        entry.words[word] = burst_mem[row * 8 + word][31:0];
+      if (int'(burst_mem[row * 8 + 7][31:0]) > running_ready)
+        running_ready = int'(burst_mem[row * 8 + 7][31:0]);
+      entry.ready = running_ready;
+      entry.delay = 32;
+      entry.case_row = row;
+      entry.replica_row = row;
+      entry.is_burst = entry.words[0][31:24] == MARKER;
+      if (entry.is_burst) begin
+        entry.tag = entry.words[0][23:16];
+        entry.passes = int'(entry.words[0][15:12]);
+        entry.start = int'(entry.words[1][23:0]);
+        entry.start_kind = START_FIXED;
+        entry.expect_reject = estimate_mem[row * 8][52];
+        entry.expect_reason = estimate_mem[row * 8][51];
+        entry.exact = !cfg_flags[0];
+        if (tag_used[entry.tag])
+          fail($sformatf("%s: tag %02h is used twice", name, entry.tag));
+        tag_used[entry.tag] = 1'b1;
+        if (entry.expect_reject) begin
+          rejected++;
+          if (estimate_mem[row * 8][63:0] != rejection_word(entry.tag, entry.expect_reason))
+            fail($sformatf("%s: entry %0d has rejection word %016h", name, row, estimate_mem[row * 8][63:0]));
+          if (entry.expect_reason != (entry.passes == 0))
+            fail($sformatf("%s: entry %0d has %0d passes and rejection reason %0d", name, row, entry.passes,
+                           entry.expect_reason));
+        end else begin
+          accepted++;
+          for (int k = 0; k < 8; k++)
+            if (estimate_mem[row * 8 + k][63:56] != entry.tag || estimate_mem[row * 8 + k][55:53] != k)
+              fail($sformatf("%s: entry %0d estimate %0d is %016h", name, row, k, estimate_mem[row * 8 + k][63:0]));
+        end
+      end else begin
+        entry.passes = 7;
+        for (int word = 0; word < 7; word++) begin
+          if (entry.words[word][31:24] == MARKER)
+            fail($sformatf("%s: entry %0d has a header in word %0d", name, row, word));
+          malformed_words++;
+        end
+      end
+      entries.push_back(entry);
+    end
+    for (int tag = 255; tag >= 0; tag--)
+      if (!tag_used[tag]) begin
+        next_tag = tag;
+        break;
+      end
+
+    // Cross-checks of the case files
+    own_residuals = residuals_after(cfg_preset, cfg_samples);
+    if (own_residuals != cfg_residuals)
+      fail($sformatf("%s: the window leaves %0d residuals after %0d samples, config.hex says %0d", name,
+                     own_residuals, cfg_samples, cfg_residuals));
+    if (int'(config_mem[9][31:0]) != malformed_words || int'(config_mem[10][31:0]) != rejected ||
+        int'(config_mem[11][31:0]) != accepted)
+      fail($sformatf("%s: config.hex counts %0d malformed, %0d rejected, %0d accepted; the entries give %0d, %0d, %0d",
+                     name, config_mem[9][31:0], config_mem[10][31:0], config_mem[11][31:0], malformed_words,
+                     rejected, accepted));
+
+    build_tails(cfg_samples);
+    case_lane_enable = cfg_lane_enable;
+    n_samples = cfg_samples;
+    n_residuals = cfg_residuals;
+    exact_residuals = !cfg_flags[0];
+    partial_run = 1'b0;
+    residual_ready_mode = cfg_flags[1] ? READY_RANDOM : READY_HIGH;
+    estimate_ready_mode = cfg_flags[2] ? READY_RANDOM : READY_HIGH;
+    for (int i = 0; i < entries.size(); i++)
+      entries[i].index = i;
+    note($sformatf("case %s: preset %06h, CODE %04h, GAIN_SHIFT %0d, LANE_EN %01h, %0d samples, %0d entries (%0d accepted, %0d rejected, %0d malformed words), %0d residuals, flags %0d, TAPS %0d",
+                   name, cfg_preset, cfg_code, cfg_gain_shift, cfg_lane_enable, cfg_samples, cfg_entries, accepted,
+                   rejected, malformed_words, cfg_residuals, cfg_flags, cfg_taps));
+  endtask
+
+  // Tail after each number of samples has entered the window, with evictions on demand
+  function automatic void build_tails(int count);
+    int tail;
+    int index;
+    tail = cfg_preset;
+    tail_after[0] = tail;
+    for (int i = 0; i < count; i++) begin
+      index = (cfg_preset + i) & INDEX_MASK;
+      if ((index & 1) == 0 && word_distance(index, tail) == WINDOW_WORDS)
+        tail = ((tail | 1) + 1) & INDEX_MASK;
+      tail_after[i + 1] = tail;
+    end
+  endfunction
+
+  // Residuals that on-demand eviction leaves after count samples from a preset
+  function automatic int residuals_after(int preset, int count);
+    int tail;
+    int index;
+    tail = preset;
+    for (int i = 0; i < count; i++) begin
+      index = (preset + i) & INDEX_MASK;
+      if ((index & 1) == 0 && word_distance(index, tail) == WINDOW_WORDS)
+        tail = ((tail | 1) + 1) & INDEX_MASK;
+    end
+    return index_offset(tail, preset);
+  endfunction
+
+  // Bench bursts built from a case burst's words and replica
+  function automatic Entry bench_burst(int donor, int start, int passes, int ready, bit expect_reject,
+                                       bit expect_reason);
+    Entry entry;
+    entry = new();
+    for (int word = 0; word < 7; word++)
+      entry.words[word] = burst_mem[donor * 8 + word][31:0];
+    entry.is_burst = 1'b1;
+    entry.tag = fresh_tag();
+    entry.passes = passes;
+    entry.words[0][23:16] = entry.tag;
+    entry.words[0][15:12] = passes[3:0];
+    entry.start = start & INDEX_MASK;
+    entry.words[1][23:0] = entry.start[23:0];
+    entry.start_kind = START_FIXED;
+    entry.ready = ready;
+    entry.delay = 32;
+    entry.case_row = -1;
+    entry.replica_row = donor;
+    entry.expect_reject = expect_reject;
+    entry.expect_reason = expect_reason;
+    entry.exact = 1'b0;
+    return entry;
+  endfunction
+
+  function automatic logic [7:0] fresh_tag();
+    bit used;
+    logic [7:0] tag;
+    for (int attempt = 0; attempt < 256; attempt++) begin
+      used = 1'b0;
+      foreach (entries[i])
+        if (entries[i].is_burst && entries[i].tag == next_tag[7:0])
+          used = 1'b1;
+      if (by_tag[next_tag] != null)
+        used = 1'b1;
+      if (!used) begin
+        tag = next_tag[7:0];
+        next_tag = (next_tag + 255) & 255;
+        return tag;
+      end
+      next_tag = (next_tag + 255) & 255;
+    end
+    fail("no free tag");
+    return 8'hFF;
+  endfunction
+
+  function automatic Entry junk_entry(int count, int ready);
+    Entry entry;
+    entry = new();
+    entry.is_burst = 1'b0;
+    for (int word = 0; word < 7; word++) begin
+      entry.words[word] = $urandom;
+      if (entry.words[word][31:24] == MARKER)
+        entry.words[word][31:24] = 8'h5B;
+    end
+    entry.passes = count;
+    entry.ready = ready;
+    entry.delay = 32;
+    entry.case_row = -1;
+    entry.replica_row = -1;
+    return entry;
+  endfunction
+
+  function automatic void renumber_entries();
+    int running;
+    running = 0;
+    foreach (entries[i]) begin
+      entries[i].index = i;
+      if (entries[i].ready > running)
+        running = entries[i].ready;
+      entries[i].ready = running;
+    end
+  endfunction
+
+  // A resident burst whose fence could hold the window full before the word of index enters
+  function automatic bit fence_near(int index);
+    for (int tag = 0; tag < 256; tag++)
+      if (by_tag[tag] != null && !by_tag[tag].expect_reject &&
+          word_distance(index, by_tag[tag].start) >= WINDOW_WORDS - 16)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Samples that a waiting burst allows
+  function automatic bit sample_allowed(int position);
+    int index;
+    index = (cfg_preset + position) & INDEX_MASK;
+    foreach (entries[i]) begin
+      if (entries[i].ready > position)
+        break;
+      if (!entries[i].is_burst || entries[i].start_sent)
+        continue;
+      if (!entries[i].expect_reject && entries[i].start_kind == START_FIXED &&
+          word_distance(index, entries[i].start) >= WINDOW_WORDS)
+        return 1'b0;
+      if (entries[i].future_gate && position >= entries[i].gate_limit)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Sample driver
+  task automatic sample_thread();
+    bit transferred;
+    threads_alive++;
+    forever begin
+      @(posedge clk);
+      if (traffic_abort) begin
+        sample_valid = 1'b0;
+        break;
+      end
+      if (sample_valid && sample_ready) begin
+        sample_cycle[samples_sent] = cycle;
+        samples_sent++;
+        last_progress = cycle;
+        transferred = 1'b1;
+      end else begin
+        transferred = !sample_valid;
+      end
+      #(drive_delay);
+      if (traffic_abort) begin
+        sample_valid = 1'b0;
+        break;
+      end
+      if (transferred) begin
+        if (samples_sent < n_samples && samples_sent < sample_stop_at && sample_allowed(samples_sent) &&
+            (!input_gaps || $urandom_range(99) < 80)) begin
+          sample_valid = 1'b1;
+          sample_data = sample_mem[samples_sent][31:0];
+        end else begin
+          sample_valid = 1'b0;
+          sample_data = $urandom;
+        end
+      end
+    end
+    threads_alive--;
+  endtask
+
+  // Burst link driver
+  // Called a little after an edge; returns a little after the edge of the transfer
+  task automatic send_word(input logic [31:0] word, output longint transfer_cycle, output bit aborted);
+    aborted = 1'b0;
+    dec_sym_valid = 1'b1;
+    dec_sym_data = word;
+    forever begin
+      @(posedge clk);
+      if (traffic_abort) begin
+        dec_sym_valid = 1'b0;
+        aborted = 1'b1;
+        return;
+      end
+      if (dec_sym_ready)
+        break;
+    end
+    transfer_cycle = cycle;
+    last_progress = cycle;
+    #(drive_delay);
+    dec_sym_valid = 1'b0;
+    dec_sym_data = $urandom;
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) begin
+      if (traffic_abort)
+        return;
+      align();
+    end
+  endtask
+
+  task automatic entry_thread();
+    Entry entry;
+    longint transfer_cycle;
+    longint completing_cycle;
+    bit aborted;
+    int completing;
+    int position;
+    bit tight;
+    threads_alive++;
+    aborted = 1'b0;
+    align();
+    for (int i = 0; i < entries.size() && !aborted; i++) begin
+      entry = entries[i];
+      while (samples_sent < entry.ready && !traffic_abort)
+        align();
+      if (traffic_abort)
+        break;
+
+      // Resolve starts that depend on the window
+      if (entry.start_kind == START_FUTURE) begin
+        entry.start = (cfg_preset + samples_sent + 2 * WINDOW_WORDS) & INDEX_MASK;
+        entry.future_gate = 1'b1;
+        entry.gate_limit = samples_sent + 2 * WINDOW_WORDS;
+      end else if (entry.start_kind == START_BEFORE_PRESET) begin
+        entry.start = (cfg_preset - 2) & INDEX_MASK;
+      end else if (entry.start_kind == START_LOWER_ONLY) begin
+        position = samples_sent + 2;
+        if (((cfg_preset + position) & 1) == 0)
+          position++;
+        sample_stop_at = position;
+        while (samples_sent < position && !traffic_abort)
+          align();
+        wait_cycles(40);
+        entry.start = (cfg_preset + position - BURST_SAMPLES) & INDEX_MASK;
+      end
+      if (entry.is_burst) begin
+        entry.words[1][23:0] = entry.start[23:0];
+        completing = index_offset((entry.start + BURST_SAMPLES - 1) | 1, cfg_preset);
+        tight = 1'b0;
+        if (!entry.expect_reject && completing < n_samples) begin
+          while (samples_sent <= completing && !traffic_abort)
+            align();
+          tight = entry.tight && residual_ready_mode == READY_HIGH &&
+                  !fence_near((cfg_preset + completing) & INDEX_MASK) &&
+                  index_offset(tail_after[completing + 1], cfg_preset) <= residual_count + 8;
+          // Samples that a full window holds in the input queue are not in it yet
+          while (residual_count < index_offset(tail_after[completing + 1], cfg_preset) && !traffic_abort)
+            align();
+        end
+        if (tight) begin
+          completing_cycle = sample_cycle[completing];
+          while (cycle < completing_cycle + 23 && !traffic_abort)
+            align();
+        end else begin
+          wait_cycles(entry.delay);
+        end
+      end else begin
+        wait_cycles(entry.delay);
+      end
+      if (entry.hold_before) begin
+        entry_waiting = i;
+        while (entry_release != i && !traffic_abort)
+          align();
+      end
+      if (traffic_abort)
+        break;
+
+      if (!entry.is_burst) begin
+        for (int word = 0; word < entry.passes && word < 7 && !aborted; word++) begin
+          send_word(entry.words[word], transfer_cycle, aborted);
+          if (!aborted) begin
+            tally_malformed++;
+            irq_event(IRQ_MALFORMED);
+          end
+          if (input_gaps && !aborted)
+            wait_cycles($urandom_range(3));
+        end
+        entry.all_sent = !aborted;
+        continue;
+      end
+
+      for (int word = 0; word < 7 && !aborted; word++) begin
+        if (word == 1 && tight)
+          while (cycle < completing_cycle + 24 && !traffic_abort)
+            align();
+        send_word(entry.words[word], transfer_cycle, aborted);
+        if (aborted)
+          break;
+        if (word == 0) begin
+          header_expected = 1'b0;
+          entry.header_sent = 1'b1;
+          if (entry.hold_after_header) begin
+            entry_waiting = i;
+            while (entry_release != i && !traffic_abort)
+              align();
+          end
+        end
+        if (word == 1) begin
+          entry.start_sent = 1'b1;
+          entry.start_cycle = transfer_cycle;
+          if (tight && transfer_cycle == completing_cycle + 24)
+            tight_count++;
+          if (tight)
+            tight_tried++;
+          if (by_tag[entry.tag] != null)
+            fail($sformatf("bench sent tag %02h while it was outstanding", entry.tag));
+          by_tag[entry.tag] = entry;
+          entry.registered = 1'b1;
+          outstanding++;
+          if (entry.expect_reject)
+            irq_unsure++;
+          if (entry.start_kind == START_LOWER_ONLY)
+            sample_stop_at = 1 << 30;
+        end
+        if (word == 6) begin
+          header_expected = 1'b1;
+          entry.all_sent = 1'b1;
+          entry.last_cycle = transfer_cycle;
+          entry.stall_at_last = estimate_stalls;
+        end
+        if (input_gaps && word < 6 && $urandom_range(3) == 0)
+          wait_cycles($urandom_range(5));
+      end
+    end
+    entries_finished = !traffic_abort;
+    threads_alive--;
+  endtask
+
+  // Case flow
+  task automatic configure_case(input bit clear_status = 1'b1);
+    logic [31:0] data;
+    block_disabled = 1'b0;
+    reg_write(REG_CTRL, case_lane_enable << 4);
+    reg_write(REG_CODE, cfg_code);
+    reg_write(REG_GAIN_SHIFT, cfg_gain_shift);
+    reg_write(REG_HEAD, cfg_preset);
+    reg_check(REG_CODE, cfg_code);
+    reg_check(REG_GAIN_SHIFT, cfg_gain_shift);
+    reg_check(REG_HEAD, cfg_preset, "after the preset");
+    reg_check(REG_TAIL, cfg_preset, "after the preset");
+    reg_check(REG_CTRL, case_lane_enable << 4);
+    if (clear_status)
+      reg_write(REG_IRQ_STATUS, 32'h7);
+    block_disabled = 1'b1;
+  endtask
+
+  // The drivers start before ENABLE is set, so that a sample offered early is counted when it is taken
+  task automatic start_traffic();
+    logic [31:0] data;
+    wait_threads();
+    samples_sent = 0;
+    sample_stop_at = 1 << 30;
+    residual_count = 0;
+    residual_errors = 0;
+    entries_finished = 1'b0;
+    group_entry = null;
+    outstanding = 0;
+    done_cycles.delete();
+    entry_waiting = -1;
+    entry_release = -1;
+    header_expected = 1'b1;
+    collecting = 1'b1;
+    last_progress = cycle;
+    fork
+      sample_thread();
+      entry_thread();
+    join_none
+    @(posedge clk);
+    core_quiet = 1'b0;
+    block_disabled = 1'b0;
+    reg_write(REG_CTRL, (case_lane_enable << 4) | 1);
+    reg_read(REG_STATUS, data);
+    if (data[0] != 1'b1 || data[3] != 1'b0 || data[31:8] != 24'h0)
+      fail($sformatf("STATUS reads %08h after the enable", data));
+  endtask
+
+  function automatic bit traffic_done();
+    return entries_finished && outstanding == 0 && samples_sent >= n_samples &&
+           (partial_run || residual_count >= n_residuals);
+  endfunction
+
+  function automatic void report_stall();
+    int waiting;
+    waiting = -1;
+    foreach (entries[i])
+      if (!entries[i].all_sent && waiting < 0)
+        waiting = i;
+    fail($sformatf("%s: no progress for %0d cycles: %0d of %0d samples, %0d of %0d residuals, entry %0d waiting, %0d outstanding, sample_ready %b, dec_sym_ready %b",
+                   case_name, cycle - last_progress, samples_sent, n_samples, residual_count, n_residuals, waiting,
+                   outstanding, sample_ready, dec_sym_ready));
+  endfunction
+
+  task automatic poll_once();
+    logic [31:0] status;
+    logic [31:0] head;
+    logic [31:0] tail;
+    int sent_before;
+    int residuals_before;
+    int head_offset;
+    int tail_offset;
+    reg_read(REG_STATUS, status);
+    lanes_seen |= status[7:4];
+    if (!block_disabled && status[0] != 1'b1)
+      fail($sformatf("STATUS %08h shows the block disabled", status));
+    if ((status[7:4] & ~case_lane_enable[3:0]) != 4'h0)
+      fail($sformatf("STATUS %08h shows a busy lane that LANE_EN %01h does not enable", status,
+                     case_lane_enable));
+    if (status[31:8] != 24'h0 || status[3] != 1'b0)
+      fail($sformatf("STATUS %08h has unused bits set", status));
+    sent_before = samples_sent;
+    reg_read(REG_HEAD, head);
+    head_offset = index_offset(int'(head), cfg_preset);
+    if (head[31:24] != 8'h0 || head_offset + 3 < sent_before || head_offset > samples_sent)
+      fail($sformatf("HEAD reads %08h with %0d to %0d samples sent from %06h", head, sent_before, samples_sent,
+                     cfg_preset));
+    sent_before = samples_sent;
+    residuals_before = residual_count;
+    reg_read(REG_TAIL, tail);
+    tail_offset = index_offset(int'(tail), cfg_preset);
+    if (tail[31:24] != 8'h0 || tail_offset < residuals_before || tail_offset > samples_sent ||
+        tail_offset + 2 * WINDOW_WORDS + 4 < sent_before)
+      fail($sformatf("TAIL reads %08h with %0d residuals and %0d to %0d samples from %06h", tail,
+                     residuals_before, sent_before, samples_sent, cfg_preset));
+  endtask
+
+  task automatic wait_traffic(input longint limit_cycles = 0);
+    longint next_poll;
+    longint next_report;
+    longint started;
+    started = cycle;
+    next_poll = cycle + 1500;
+    next_report = cycle + 10000;
+    while (!traffic_done()) begin
+      @(posedge clk);
+      if (cycle - last_progress > STALL_CYCLES) begin
+        report_stall();
+        abort_traffic();
+        return;
+      end
+      if (limit_cycles > 0 && cycle - started > limit_cycles) begin
+        fail($sformatf("%s did not finish in %0d cycles", case_name, limit_cycles));
+        abort_traffic();
+        return;
+      end
+      if (cycle >= next_report) begin
+        note($sformatf("%s: %0d/%0d samples, %0d/%0d residuals, %0d done, %0d rejected, %0d outstanding", case_name,
+                       samples_sent, n_samples, residual_count, n_residuals, done_cycles.size(), tally_reject,
+                       outstanding));
+        next_report = cycle + 10000;
+      end
+      if (poll_registers && cycle >= next_poll) begin
+        poll_once();
+        next_poll = cycle + 1500 + $urandom_range(500);
+      end
+    end
+  endtask
+
+  task automatic abort_traffic();
+    traffic_abort = 1'b1;
+    sample_valid = 1'b0;
+    dec_sym_valid = 1'b0;
+    wait_threads();
+  endtask
+
+  function automatic int gain_magnitude(logic [63:0] word);
+    int part_i;
+    int part_q;
+    part_i = int'($signed(word[15:0]));
+    part_q = int'($signed(word[31:16]));
+    if (part_i < 0)
+      part_i = -part_i;
+    if (part_q < 0)
+      part_q = -part_q;
+    return part_i > part_q ? part_i : part_q;
+  endfunction
+
+  // Order-free rule over the residuals received, with the estimates the block reported
+  task automatic check_order_free(input string label);
+    int covered;
+    int worst;
+    int failures;
+    int position;
+    int d_i;
+    int d_q;
+    int expected_i;
+    int expected_q;
+    int error_i;
+    int error_q;
+    int limit;
+    logic [31:0] replica;
+    Entry entry;
+    for (int i = 0; i < residual_count; i++) begin
+      subtract_i[i] = 0;
+      subtract_q[i] = 0;
+      pass_sum[i] = 0;
+      covers[i] = 0;
+    end
+    foreach (entries[e]) begin
+      entry = entries[e];
+      if (!entry.is_burst || !entry.accepted)
+        continue;
+      for (int n = 0; n < BURST_SAMPLES; n++) begin
+        position = index_offset(entry.start + n, cfg_preset);
+        if (position >= residual_count)
+          continue;
+        replica = replica_mem[entry.replica_row * BURST_SAMPLES + n][31:0];
+        final_subtraction(replica, int'($signed(entry.got[n >> 8][47:32])), n & 255,
+                          int'($signed(entry.got[n >> 8][15:0])), int'($signed(entry.got[n >> 8][31:16])), d_i, d_q);
+        subtract_i[position] += d_i;
+        subtract_q[position] += d_q;
+        pass_sum[position] += (entry.passes - 1) * (4 + gain_magnitude(entry.got[n >> 8]) / 256);
+        covers[position]++;
+      end
+    end
+    covered = 0;
+    worst = 0;
+    failures = 0;
+    for (int i = 0; i < residual_count; i++) begin
+      expected_i = saturate(longint'(sample_i(sample_mem[i][31:0])) - subtract_i[i]);
+      expected_q = saturate(longint'(sample_q(sample_mem[i][31:0])) - subtract_q[i]);
+      error_i = sample_i(residual_got[i]) - expected_i;
+      error_q = sample_q(residual_got[i]) - expected_q;
+      if (error_i < 0)
+        error_i = -error_i;
+      if (error_q < 0)
+        error_q = -error_q;
+      limit = pass_sum[i];
+      if (covers[i] > 0)
+        covered++;
+      if (error_i > worst)
+        worst = error_i;
+      if (error_q > worst)
+        worst = error_q;
+      if (error_i > limit || error_q > limit) begin
+        failures++;
+        if (failures <= 8)
+          fail($sformatf("%s residual %0d (sample %06h) is (%0d, %0d), order-free value (%0d, %0d) within %0d", label,
+                         i, (cfg_preset + i) & INDEX_MASK, sample_i(residual_got[i]), sample_q(residual_got[i]),
+                         expected_i, expected_q, limit));
+      end
+    end
+    note($sformatf("%s: order-free rule over %0d residuals, %0d covered, largest deviation %0d, %0d outside", label,
+                   residual_count, covered, worst, failures));
+  endtask
+
+  task automatic finish_case(input bit disable_after = 1'b1);
+    logic [31:0] data;
+    int head_expected;
+    int tail_expected;
+    int window_words;
+    repeat (300) @(posedge clk);
+    abort_traffic();
+    if (exact_residuals)
+      note($sformatf("%s: %0d residuals compared bit for bit, %0d differ", case_name, residual_count,
+                     residual_errors));
+    check_order_free(case_name);
+    foreach (entries[i])
+      if (entries[i].is_burst && !entries[i].answered && (entries[i].registered || !partial_run))
+        fail($sformatf("%s: burst %0d (tag %02h) got no answer", case_name, i, entries[i].tag));
+    if (!partial_run) begin
+      head_expected = (cfg_preset + n_samples) & INDEX_MASK;
+      tail_expected = (cfg_preset + n_residuals) & INDEX_MASK;
+      reg_check(REG_HEAD, head_expected, "at the end of the case");
+      reg_check(REG_TAIL, tail_expected, "at the end of the case");
+      window_words = word_distance(head_expected, tail_expected);
+      reg_check(REG_STATUS, {30'h0, window_words == WINDOW_WORDS, 1'b1}, "at the end of the case");
+    end
+    reg_check(REG_DONE_COUNT, tally_done);
+    reg_check(REG_REJECT_COUNT, tally_reject);
+    reg_check(REG_MALFORMED_COUNT, tally_malformed);
+    reg_check(REG_IRQ_STATUS, irq_status_model);
+    if (disable_after) begin
+      reg_write(REG_CTRL, case_lane_enable << 4);
+      block_disabled = 1'b1;
+      reg_read(REG_STATUS, data);
+      if (data[0] != 1'b0)
+        fail($sformatf("STATUS reads %08h after ENABLE was cleared", data));
+    end
+    collecting = 1'b0;
+    note($sformatf("%s finished: %0d samples, %0d residuals, %0d bursts done, %0d rejected, %0d malformed words",
+                   case_name, samples_sent, residual_count, done_cycles.size(), tally_reject, tally_malformed));
+  endtask
+
+  task automatic run_case(input string name, input int lanes = -1);
+    load_case(name);
+    if (lanes > 0)
+      case_lane_enable = lanes;
+    configure_case();
+    start_traffic();
+    wait_traffic();
+    finish_case();
+  endtask
+
+  function automatic real mean_completion_cycles();
+    if (done_cycles.size() < 2)
+      return 0.0;
+    return real'(done_cycles[done_cycles.size() - 1] - done_cycles[0]) / real'(done_cycles.size() - 1);
+  endfunction
+
+  // Scenarios
+  task automatic test_workload();
+    real mean;
+    real rate;
+    longint first_cycle;
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    poll_registers = 1'b1;
+    lanes_seen = 0;
+    load_case("workload");
+    configure_case();
+    first_cycle = cycle;
+    $display("FIGURE workload_from_ns %0.0f", $realtime);
+    start_traffic();
+    wait_traffic();
+    $display("FIGURE workload_to_ns %0.0f", $realtime);
+    finish_case();
+    mean = mean_completion_cycles();
+    if (done_cycles.size() < 8 || mean <= 0.0) begin
+      fail($sformatf("workload completed %0d bursts, too few to measure", done_cycles.size()));
+    end else begin
+      rate = 1.0e9 / (mean * clk_period_ns);
+      note($sformatf("workload: %0d completions, mean %0.1f cycles apart, %0d cycles in all", done_cycles.size(),
+                     mean, cycle - first_cycle));
+      $display("FIGURE bursts_per_s %0d", longint'(rate));
+      if (mean > 1.0e9 / (109000.0 * 8.5))
+        fail($sformatf("four lanes complete a burst every %0.1f cycles, more than the %0.1f that 109,000 per second at 8.5 ns needs",
+                       mean, 1.0e9 / (109000.0 * 8.5)));
+    end
+    if (lanes_seen != 4'hF)
+      fail($sformatf("STATUS showed busy lanes %01h during the workload, not all four", lanes_seen));
+  endtask
+
+  task automatic test_single_lane();
+    real interval_sum;
+    int interval_count;
+    int tight_wanted;
+    real mean;
+    interval_sum = 0.0;
+    interval_count = 0;
+    tight_count = 0;
+    tight_tried = 0;
+    tight_wanted = 0;
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    poll_registers = 1'b1;
+    foreach (single_lane_cases[c]) begin
+      load_case(single_lane_cases[c]);
+      if (c == 1) begin
+        case_lane_enable = 4'h8;
+        note("single_odd runs on lane 3 alone");
+      end
+      foreach (entries[i])
+        if (entries[i].is_burst) begin
+          entries[i].tight = 1'b1;
+          tight_wanted++;
+        end
+      configure_case();
+      start_traffic();
+      wait_traffic();
+      finish_case();
+      if (done_cycles.size() >= 2) begin
+        interval_sum += real'(done_cycles[done_cycles.size() - 1] - done_cycles[0]);
+        interval_count += done_cycles.size() - 1;
+        note($sformatf("%s: mean %0.1f cycles between completions", case_name, mean_completion_cycles()));
+      end
+    end
+    note($sformatf("%0d of %0d bursts were sent for the 24-cycle latency point, %0d of them met it exactly",
+                   tight_tried, tight_wanted, tight_count));
+    if (tight_count == 0)
+      fail("no start word met the 24-cycle latency point, so the latency check did not run");
+    if (interval_count < 6) begin
+      fail("too few completions to measure burst_cycles");
+    end else begin
+      mean = interval_sum / interval_count;
+      $display("FIGURE burst_cycles %0d", longint'(mean + 0.5));
+      if (mean > 4300.0)
+        fail($sformatf("a single lane completes a burst every %0.1f cycles, more than 4,300", mean));
+    end
+  endtask
+
+  task automatic test_passes_freq();
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    poll_registers = 1'b1;
+    run_case("passes_freq");
+  endtask
+
+  task automatic test_backpressure();
+    reg_write(REG_IRQ_ENABLE, 32'h6);
+    load_case("single_odd");
+    residual_ready_mode = READY_RANDOM;
+    estimate_ready_mode = READY_RANDOM;
+    residual_duty = 45;
+    estimate_duty = 30;
+    input_gaps = 1'b1;
+    poll_registers = 1'b1;
+    configure_case();
+    start_traffic();
+    wait_traffic();
+    finish_case();
+  endtask
+
+  task automatic test_wrap();
+    poll_registers = 1'b1;
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    run_case("wrap");
+    run_case("wrap_odd");
+  endtask
+
+  // Pairs on the same words, sent back to back with a few cycles between them
+  task automatic test_overlap();
+    int start;
+    Entry first;
+    Entry second;
+    poll_registers = 1'b1;
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    run_case("overlap");
+
+    note("overlap on one lane");
+    run_case("overlap", 1);
+
+    note("pairs of bursts on the same words, on lanes 0 and 1");
+    load_case("workload");
+    case_lane_enable = 4'h3;
+    exact_residuals = 1'b0;
+    begin
+      Entry pairs[$];
+      for (int pair = 0; pair < 4; pair++) begin
+        start = (cfg_preset + 1000 + 3000 * pair + (pair & 1)) & INDEX_MASK;
+        first = bench_burst(2 * pair, start, 1, index_offset(start + BURST_SAMPLES - 1, cfg_preset) + 2, 1'b0,
+                            1'b0);
+        second = bench_burst(2 * pair + 1, start, 1, first.ready, 1'b0, 1'b0);
+        second.delay = pair;
+        pairs.push_back(first);
+        pairs.push_back(second);
+      end
+      entries = pairs;
+    end
+    renumber_entries();
+    n_samples = index_offset(entries[entries.size() - 1].start, cfg_preset) + BURST_SAMPLES + 2 * WINDOW_WORDS + 64;
+    n_residuals = residuals_after(cfg_preset, n_samples);
+    configure_case();
+    start_traffic();
+    wait_traffic();
+    finish_case();
+  endtask
+
+  task automatic test_reject();
+    logic [31:0] data;
+    Entry entry;
+    int count;
+    check_reset_values("before any access");
+
+    // Error responses on an idle block
+    reg_read_error(12'h001);
+    reg_read_error(12'h002);
+    reg_read_error(12'h003);
+    reg_write_error(12'h005, 32'h1);
+    reg_check(REG_CTRL, 32'hF0, "after a misaligned write");
+    reg_read_error(12'h030);
+    reg_read_error(12'hFFC);
+    reg_write_error(12'h030, 32'h1);
+    for (int offset = 0; offset <= 'h2C; offset += 4)
+      if (read_only(offset[11:0])) begin
+        reg_write_error(offset[11:0], 32'hFFFF_FFFF);
+        reg_check(offset[11:0], reset_value(offset[11:0]), "after a write to a read-only register");
+      end
+
+    // Unused bits
+    reg_write(REG_CTRL, 32'hFFFF_FF0E);
+    reg_check(REG_CTRL, 32'h0000_0000, "after writing ones to its unused bits");
+    reg_write(REG_CTRL, 32'h0000_00F0);
+    reg_write(REG_CODE, 32'hABCD_1234);
+    reg_check(REG_CODE, 32'h0000_1234);
+    reg_write(REG_GAIN_SHIFT, 32'hFFFF_FFF3);
+    reg_check(REG_GAIN_SHIFT, 32'h0000_0003);
+    reg_write(REG_HEAD, 32'hFF12_3457);
+    reg_check(REG_HEAD, 32'h0012_3457);
+    reg_check(REG_TAIL, 32'h0012_3457);
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFF8);
+    reg_check(REG_IRQ_ENABLE, 32'h0);
+    reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    reg_check(REG_IRQ_STATUS, 32'h0);
+
+    // The case, with rejections and malformed words of the bench's own
+    load_case("reject");
+    poll_registers = 1'b1;
+    estimate_ready_mode = READY_RANDOM;
+    estimate_duty = 70;
+    count = entries.size();
+    entry = bench_burst(0, 0, 0, entries[2].ready, 1'b1, 1'b1);
+    entry.start = entries[0].start;
+    entry.words[1][23:0] = entry.start[23:0];
+    entries.insert(3, entry);
+    entry = bench_burst(0, 0, 1, entries[3].ready, 1'b1, 1'b0);
+    entry.start_kind = START_FUTURE;
+    entries.insert(4, entry);
+    entries.insert(5, junk_entry(1, entries[4].ready));
+    entry = bench_burst(0, 0, 1, entries[5].ready, 1'b1, 1'b0);
+    entry.start_kind = START_BEFORE_PRESET;
+    entries.insert(6, entry);
+    entry = bench_burst(0, 0, 1, entries[6].ready, 1'b1, 1'b0);
+    entry.start_kind = START_LOWER_ONLY;
+    entries.insert(7, entry);
+    renumber_entries();
+
+    // Hold a later accepted burst after its header, to disable the block under it
+    for (int i = 8; i < entries.size(); i++)
+      if (entries[i].is_burst && !entries[i].expect_reject && entries[i].case_row >= 0) begin
+        entries[i].hold_after_header = 1'b1;
+        note($sformatf("burst %0d (tag %02h) will be held after its header", i, entries[i].tag));
+        break;
+      end
+    note($sformatf("reject case with %0d entries of the bench added", entries.size() - count));
+
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    configure_case();
+    start_traffic();
+
+    // Registers that a running block refuses
+    reg_write_error(REG_HEAD, 32'h0000_0100);
+    reg_write_error(REG_CODE, 32'h0000_5555);
+    reg_write_error(REG_GAIN_SHIFT, 32'h0000_0001);
+    reg_check(REG_CODE, cfg_code, "after a refused write");
+    reg_check(REG_GAIN_SHIFT, cfg_gain_shift, "after a refused write");
+    poll_once();
+
+    // Clear ENABLE under a burst whose header was taken
+    while (entry_waiting < 0 && !traffic_done() && !traffic_abort)
+      @(posedge clk);
+    if (entry_waiting >= 0) begin
+      entry = entries[entry_waiting];
+      reg_write(REG_CTRL, case_lane_enable << 4);
+      note($sformatf("ENABLE cleared after the header of burst %0d", entry.index));
+      entry_release = entry.index;
+      while (!entry.all_sent && !traffic_abort)
+        @(posedge clk);
+      repeat (4) @(posedge clk);
+      block_disabled = 1'b1;
+      note("the rest of the held burst was taken with ENABLE clear");
+      repeat (400) @(posedge clk);
+      reg_read(REG_STATUS, data);
+      if (data[0] != 1'b0 || data[7:4] == 4'h0)
+        fail($sformatf("STATUS reads %08h while disabled with a burst resident", data));
+      reg_write_error(REG_CODE, 32'h0000_5555);
+      reg_write_error(REG_HEAD, 32'h0000_0100);
+      reg_check(REG_CODE, cfg_code, "after a write refused for a busy lane");
+      block_disabled = 1'b0;
+      reg_write(REG_CTRL, (case_lane_enable << 4) | 1);
+    end else begin
+      fail("no burst was held after its header");
+    end
+    wait_traffic();
+    finish_case();
+
+    // Interrupt status and enables
+    if (irq_status_model != 3'b111)
+      fail($sformatf("the bench expected all three IRQ_STATUS bits, model %03b", irq_status_model));
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    repeat (8) @(posedge pclk);
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    reg_check(REG_IRQ_STATUS, 32'h3);
+    repeat (8) @(posedge pclk);
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    repeat (8) @(posedge pclk);
+    reg_write(REG_IRQ_STATUS, 32'h0);
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    repeat (8) @(posedge pclk);
+    reg_write(REG_IRQ_STATUS, 32'h2);
+    reg_check(REG_IRQ_STATUS, 32'h0);
+    repeat (8) @(posedge pclk);
+    reg_check(REG_REJECT_COUNT, tally_reject);
+    note($sformatf("irq followed IRQ_STATUS and IRQ_ENABLE; %0d rejected, %0d malformed words", tally_reject,
+                   tally_malformed));
+  endtask
+
+  task automatic test_tail();
+    logic [31:0] data;
+    logic [31:0] tail;
+    logic [31:0] head;
+    int tail_index;
+    int old_index;
+    int held;
+    Entry entry;
+    Entry late;
+    poll_registers = 1'b0;
+    reg_write(REG_IRQ_ENABLE, 32'h6);
+
+    // The case burst that starts at the tail of a full window
+    load_case("tail");
+    held = -1;
+    foreach (entries[i])
+      if (entries[i].is_burst && !entries[i].expect_reject &&
+          index_offset(entries[i].start, cfg_preset) + 2 * WINDOW_WORDS == entries[i].ready)
+        held = i;
+    if (held < 0) begin
+      fail("the tail case has no burst at the tail of a full window");
+      return;
+    end
+    entry = bench_burst(entries[held].case_row, entries[held].start - 2, 1, entries[held].ready, 1'b1, 1'b0);
+    entry.hold_before = 1'b1;
+    entries.insert(held, entry);
+    renumber_entries();
+    configure_case();
+    start_traffic();
+    while (entry_waiting != held && !traffic_abort && !traffic_done())
+      @(posedge clk);
+    residual_ready_mode = READY_LOW;
+    repeat (200) @(posedge clk);
+    reg_read(REG_STATUS, data);
+    if (data[1] != 1'b1)
+      fail($sformatf("STATUS reads %08h with the window full", data));
+    reg_check(REG_TAIL, entries[held + 1].start, "with the window full and residual_ready low");
+    note($sformatf("window full at tail %06h; a burst at %06h must be rejected and one at the tail accepted",
+                   entries[held + 1].start, entry.start));
+    entry_release = held;
+    while (!entries[held + 1].start_sent && !traffic_abort)
+      @(posedge clk);
+    repeat (100) @(posedge clk);
+    residual_ready_mode = READY_RANDOM;
+    wait_traffic();
+    finish_case();
+
+    // A late burst at a tail that residual backpressure set
+    note("late burst at the tail that residual backpressure leaves");
+    load_case("tail");
+    exact_residuals = 1'b0;
+    entries.delete();
+    residual_ready_mode = READY_HIGH;
+    n_samples = cfg_samples;
+    n_residuals = cfg_residuals;
+    configure_case();
+    start_traffic();
+    while (samples_sent < 2 * WINDOW_WORDS + 600 && !traffic_abort)
+      @(posedge clk);
+    residual_ready_mode = READY_LOW;
+    held = samples_sent;
+    do begin
+      held = samples_sent;
+      repeat (200) @(posedge clk);
+    end while (samples_sent != held && !traffic_abort);
+    reg_read(REG_STATUS, data);
+    if (data[1] != 1'b1)
+      fail($sformatf("STATUS reads %08h with the window full and residual_ready low", data));
+    reg_read(REG_TAIL, tail);
+    reg_check(REG_TAIL, tail, "a second time while stalled");
+    reg_check(REG_HEAD, (cfg_preset + samples_sent) & INDEX_MASK, "while stalled");
+    tail_index = int'(tail);
+    if (word_distance((cfg_preset + samples_sent) & INDEX_MASK, tail_index) < WINDOW_WORDS ||
+        index_offset((cfg_preset + samples_sent) & INDEX_MASK, tail_index) > 2 * WINDOW_WORDS + 4)
+      fail($sformatf("TAIL %06h and HEAD %06h do not describe a full window and input queue while stalled",
+                     tail_index, (cfg_preset + samples_sent) & INDEX_MASK));
+    old_index = (cfg_preset + residual_count) & INDEX_MASK;
+    if (old_index == tail_index)
+      old_index = (tail_index - 1) & INDEX_MASK;
+    note($sformatf("stalled with %0d samples, %0d residuals left, TAIL %06h; bursts at %06h and %06h follow",
+                   samples_sent, residual_count, tail_index, old_index, tail_index));
+    entry = bench_burst(0, old_index, 1, 0, 1'b1, 1'b0);
+    late = bench_burst(0, tail_index, 1, 0, 1'b0, 1'b0);
+    if (index_offset(tail_index, cfg_preset) + BURST_SAMPLES + 2 * WINDOW_WORDS + 64 < n_samples)
+      n_samples = index_offset(tail_index, cfg_preset) + BURST_SAMPLES + 2 * WINDOW_WORDS + 64;
+    n_residuals = residuals_after(cfg_preset, n_samples);
+    send_more_entries(entry, late);
+    while (!late.start_sent && !traffic_abort)
+      @(posedge clk);
+    repeat (50) @(posedge clk);
+    residual_ready_mode = READY_RANDOM;
+    wait_traffic();
+    finish_case();
+  endtask
+
+  // Start a second entry thread for entries added to a running case
+  task automatic send_more_entries(input Entry first, input Entry second);
+    entries_finished = 1'b0;
+    entries.push_back(first);
+    entries.push_back(second);
+    renumber_entries();
+    first.ready = samples_sent;
+    second.ready = samples_sent;
+    fork
+      entry_thread();
+    join_none
+    @(posedge clk);
+  endtask
+
+  // Core reset alone in the middle of traffic
+  task automatic test_reset_core();
+    logic [31:0] data;
+    logic [31:0] rdata;
+    bit slverr;
+    bit dropped;
+    int tail_before;
+    poll_registers = 1'b0;
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    load_case("wrap");
+    configure_case();
+    start_traffic();
+    while (done_cycles.size() < 1 && !traffic_abort)
+      @(posedge clk);
+    repeat (300) @(posedge clk);
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    note("core reset during an APB access, with bursts resident");
+
+    // Assert the core reset in the first access cycle of a read
+    fork
+      begin
+        apb(1'b0, REG_ID, 32'h0, rdata, slverr, dropped);
+      end
+      begin
+        repeat (2) @(posedge pclk);
+        #(4.3);
+        if (!apb_sel)
+          fail("the access ended before the core reset");
+        rst_n = 1'b0;
+        core_reset_effects();
+      end
+    join
+    if (!slverr)
+      fail($sformatf("an access in progress at the core reset ended without apb_slverr (data %08h)", rdata));
+    wait_threads();
+    repeat (5) @(posedge pclk);
+    apb(1'b1, REG_IRQ_ENABLE, 32'h7, rdata, slverr, dropped);
+    if (!slverr)
+      fail("a write during the core reset ended without apb_slverr");
+    reg_read_error(REG_ID);
+    reg_read_error(REG_HEAD);
+
+    // Release just after a pclk edge and start an access in that cycle
+    @(posedge pclk);
+    #(0.2);
+    rst_n = 1'b1;
+    apb(1'b1, REG_GAIN_SHIFT, 32'h5, rdata, slverr, dropped, 1'b1);
+    note($sformatf("write in the first cycle after the core reset ended %s", slverr ? "with apb_slverr" : "normally"));
+    reg_check(REG_GAIN_SHIFT, slverr ? 32'hF : 32'h5, "after the write in the first cycle after the reset");
+    reg_write(REG_GAIN_SHIFT, 32'hF);
+
+    // Quiet until preset and enabled, with the next case's first sample offered and held
+    align();
+    sample_valid = 1'b1;
+    sample_data = sample_mem[0][31:0];
+    check_reset_values("after the core reset");
+    repeat (200) @(posedge clk);
+
+    // Preset and resume
+    note("preset and resume after the core reset");
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    run_case("wrap");
+  endtask
+
+  // APB reset in the middle of traffic and in each cycle of a transfer
+  task automatic test_reset_apb();
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit slverr;
+    bit dropped;
+    int length;
+    logic [2:0] enable_before;
+    poll_registers = 1'b0;
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    load_case("single_odd");
+    configure_case();
+    start_traffic();
+    while (done_cycles.size() < 1 && !traffic_abort)
+      @(posedge clk);
+
+    // Length of an undisturbed access
+    apb(1'b0, REG_ID, 32'h0, rdata, slverr, dropped);
+    length = apb_last_cycles;
+    note($sformatf("APB reset in each of the %0d cycles of an access", length));
+    for (int point = 0; point < length; point++) begin
+      enable_before = irq_enable_model;
+      value = (point & 1) ? 32'h5 : 32'h4;
+      irq_hold++;
+      fork
+        begin
+          apb(point[1], point[1] ? REG_IRQ_ENABLE : REG_ID, value, rdata, slverr, dropped);
+        end
+        begin
+          repeat (point + 1) @(posedge pclk);
+          #(2.9 + 0.8 * point);
+          presetn = 1'b0;
+        end
+      join
+      if (!dropped && point + 1 < length)
+        fail($sformatf("the access ended before the APB reset in its cycle %0d", point));
+      if (!dropped)
+        note($sformatf("the access ended before the APB reset in its last cycle %0d", point));
+      #(minimum_reset_ns() + 17.0);
+      @(posedge pclk);
+      #(0.2);
+      presetn = 1'b1;
+      apb(1'b0, REG_ID, 32'h0, rdata, slverr, dropped, 1'b1);
+      if (slverr || dropped || rdata != ID_VALUE)
+        fail($sformatf("the first access after the APB reset at point %0d returned %08h, apb_slverr %b", point,
+                       rdata, slverr));
+      reg_read(REG_IRQ_ENABLE, rdata);
+      if (point[1] && rdata[2:0] != enable_before && rdata != value)
+        fail($sformatf("IRQ_ENABLE reads %08h after a dropped write of %08h over %03b", rdata, value, enable_before));
+      if (!point[1] && rdata[2:0] != enable_before)
+        fail($sformatf("IRQ_ENABLE reads %08h after a dropped read", rdata));
+      irq_enable_model = rdata[2:0];
+      irq_settle_until = $realtime + irq_margin_ns();
+      irq_hold--;
+      repeat ($urandom_range(7)) @(posedge pclk);
+    end
+    note("APB reset alone in the middle of traffic");
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    wait_traffic();
+    finish_case();
+  endtask
+
+  // Both resets at the minimum length, alone and together
+  task automatic test_reset_both();
+    logic [31:0] rdata;
+    bit slverr;
+    bit dropped;
+    real length;
+    length = minimum_reset_ns();
+    poll_registers = 1'b0;
+    note($sformatf("minimum reset length %0.1f ns", length));
+
+    // Core reset alone
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    load_case("wrap");
+    configure_case();
+    start_traffic();
+    while (done_cycles.size() < 1 && !traffic_abort)
+      @(posedge clk);
+    #(3.7);
+    rst_n = 1'b0;
+    core_reset_effects();
+    #(length);
+    rst_n = 1'b1;
+    wait_threads();
+    note("core reset alone at the minimum length");
+    repeat (4) @(posedge pclk);
+    check_reset_values("after the shortest core reset");
+
+    // APB reset alone, in traffic
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    load_case("wrap");
+    configure_case();
+    start_traffic();
+    while (done_cycles.size() < 2 && !traffic_abort)
+      @(posedge clk);
+    #(1.9);
+    presetn = 1'b0;
+    #(length);
+    presetn = 1'b1;
+    note("APB reset alone at the minimum length");
+    reg_check(REG_ID, ID_VALUE, "after the shortest APB reset");
+    reg_check(REG_IRQ_ENABLE, 32'h4, "after the shortest APB reset");
+    reg_check(REG_CTRL, (case_lane_enable << 4) | 1, "after the shortest APB reset");
+    poll_once();
+    wait_traffic();
+    finish_case(1'b0);
+
+    // Both together
+    #(2.3);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    core_reset_effects();
+    #(length);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    wait_threads();
+    note("both resets together at the minimum length");
+    repeat (4) @(posedge pclk);
+    check_reset_values("after the shortest joint reset");
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    load_case("wrap");
+    partial_run = 1'b0;
+    configure_case();
+    start_traffic();
+    while (done_cycles.size() < 1 && !traffic_abort)
+      @(posedge clk);
+    partial_run = 1'b1;
+    abort_traffic();
+    repeat (2000) begin
+      if (outstanding == 0)
+        break;
+      @(posedge clk);
+    end
+    while (outstanding > 0 && cycle - last_progress < STALL_CYCLES)
+      @(posedge clk);
+    finish_case();
+  endtask
+
+  // The order-free rule on the reference model's own residuals and estimates, with no traffic
+  task automatic test_rules();
+    string names[9] = '{"single_even", "single_odd", "passes_freq", "reject", "wrap", "wrap_odd", "overlap",
+                        "workload", "tail"};
+    foreach (names[c]) begin
+      load_case(names[c]);
+      foreach (entries[i])
+        if (entries[i].is_burst && !entries[i].expect_reject) begin
+          entries[i].accepted = 1'b1;
+          for (int k = 0; k < 8; k++)
+            entries[i].got[k] = estimate_mem[entries[i].case_row * 8 + k][63:0];
+        end
+      for (int i = 0; i < cfg_residuals; i++)
+        residual_got[i] = residual_mem[i][31:0];
+      residual_count = cfg_residuals;
+      check_order_free({names[c], " reference"});
+    end
+  endtask
+
+  // Any case by name
+  task automatic test_case();
+    string name;
+    if (!$value$plusargs("case=%s", name)) begin
+      fail("test=case needs +case=NAME");
+      return;
+    end
+    poll_registers = 1'b1;
+    run_case(name);
+  endtask
+
+  // Main sequence
+  bit setup_done = 1'b0;
+  bit test_done = 1'b0;
+  initial begin
+    error_count = 0;
+    if (!$value$plusargs("max_errors=%d", error_limit))
+      error_limit = 60;
+    cycle = 0;
+    threads_alive = 0;
+    traffic_abort = 1'b0;
+    collecting = 1'b0;
+    core_quiet = 1'b1;
+    block_disabled = 1'b0;
+    core_reset_seen = 1'b0;
+    irq_status_model = 3'b000;
+    irq_enable_model = 3'b000;
+    irq_settle_until = 0.0;
+    irq_hold = 0;
+    irq_unsure = 0;
+    apb_cycles_min = 1 << 30;
+    apb_cycles_max = 0;
+    residual_ready_mode = READY_HIGH;
+    estimate_ready_mode = READY_HIGH;
+    residual_duty = 60;
+    estimate_duty = 60;
+    input_gaps = 1'b0;
+    poll_registers = 1'b0;
+    ready_stall = 0;
+    estimate_stall = 0;
+    outstanding = 0;
+    samples_sent = 0;
+    header_expected = 1'b1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    sample_valid = 1'b0;
+    sample_data = 32'h0;
+    dec_sym_valid = 1'b0;
+    dec_sym_data = 32'h0;
+    residual_ready = 1'b0;
+    dec_est_ready = 1'b0;
+    apb_addr = 12'h0;
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+    apb_wdata = 32'h0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 20'h0;
+    timeout_ns = 4.0e6;
+    build_sine_table();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    #(0.001);
+    note($sformatf("test %s, clk period %0.3f ns, pclk period %0.1f ns", test_name, clk_period_ns, PCLK_PERIOD_NS));
+    power_on_reset();
+    check_reset_values("after the power-on reset");
+    setup_done = 1'b1;
+    wait (test_done);
+    note($sformatf("test %s ended", test_name));
+    finish_bench();
+  end
+
+  // One process for each test
+  // Each test runs in a process of its own, so that the simulator compiles each test apart instead of one
+  // function holding every test, which took over twenty minutes to compile.
+  initial begin
+    wait (setup_done);
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "single_lane") begin
+      test_single_lane();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "passes_freq") begin
+      test_passes_freq();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "reject") begin
+      test_reject();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "tail") begin
+      test_tail();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "overlap") begin
+      test_overlap();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "wrap") begin
+      test_wrap();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "reset_apb") begin
+      test_reset_apb();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "reset_both") begin
+      test_reset_both();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "case") begin
+      test_case();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "rules") begin
+      test_rules();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (!(test_name inside {"rules", "workload", "single_lane", "passes_freq", "reject", "tail", "backpressure", "overlap", "wrap", "reset_core", "reset_apb", "reset_both", "case"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      test_done = 1'b1;
+    end
+  end
+
+endmodule
