@@ -12,6 +12,18 @@ lane_FLOW := flow/lane
 lane_VIEWS_FROM ?= 4_clock
 $(eval $(call block_stages,lane))
 
+# GDS of the routed lane, with the kit's layouts of the cells and memories merged in
+KIT_LEF = $(shell echo 'source flow/kit.tcl; puts [kit_lef]' | tclsh)
+KIT_GDS = $(shell echo 'source flow/kit.tcl; puts [kit_gds]' | tclsh)
+KIT_LAYOUT_TECH = $(shell echo 'source flow/kit.tcl; puts $$kit_layout_tech' | tclsh)
+
+gds-lane: $(lane_DIR)/6_final.gds
+.PHONY: gds-lane
+
+$(lane_DIR)/6_final.gds: $(lane_DIR)/6_final.odb scripts/merge_gds.py flow/kit.tcl
+	klayout -zz -r scripts/merge_gds.py -rd def=$(lane_DIR)/6_final.def -rd gds=$@ -rd tech=$(KIT_LAYOUT_TECH) \
+		-rd lefs="$(KIT_LEF)" -rd cells="$(KIT_GDS)" 2>&1 | tee $(lane_DIR)/6_final.gds.log
+
 # Lane cell counts at other filter lengths, for the choice of TAPS
 taps_DIR ?= build/taps
 TAPS_CHOICES ?= 12 16 24
@@ -109,7 +121,7 @@ ci:
 
 # Design rules and testbench of the top, by the sign-off command
 ci-design:
-	signoff run signoff/baraboo.toml -j 4 --only lock,design,bench --out $(ci_DIR)/signoff_design
+	signoff run signoff/baraboo.toml -j 6 --only lock,design,bench,mutants --out $(ci_DIR)/signoff_design
 
 # Lane from a clean folder through placement, with the flow's checks of constraints, macros and supplies
 ci-lane:
