@@ -264,10 +264,19 @@ def case_single_odd():
 
 
 def case_passes_freq():
-    builder = CaseBuilder("passes_freq", 103, lane_enable=0x3)
-    errors = (95, -70, 110, -40)
-    for index, offset in enumerate(spaced_offsets(builder, 200, 4, 60, 0)):
-        builder.burst(offset, passes=3 + (index & 1), w0_error=errors[index], amplitude=builder.uniform(6000, 14000))
+    # Two bursts a lane, so that every lane's rotators and estimator run several passes bit for bit
+    builder = CaseBuilder("passes_freq", 103, lane_enable=0xF)
+    errors = (95, -70, 110, -40, 60, -120, 30, -85)
+    for index, offset in enumerate(spaced_offsets(builder, 200, 8, 60, 0)):
+        builder.burst(offset, passes=2 + (index % 3), w0_error=errors[index], amplitude=builder.uniform(6000, 14000))
+    return builder
+
+
+def case_small():
+    # A short exact case for the reset runs
+    builder = CaseBuilder("small", 110, lane_enable=0xF)
+    for offset in spaced_offsets(builder, 150, 2, 40, 0):
+        builder.burst(offset)
     return builder
 
 
@@ -336,6 +345,7 @@ CASE_BUILDERS = {
     "overlap": case_overlap,
     "workload": case_workload,
     "tail": case_tail,
+    "small": case_small,
 }
 
 
