@@ -64,6 +64,28 @@ here. Area is the design area that the placer reports, macros included where not
      - 571,639
      - 52.1% outside the lanes
      - `top utilization`_
+   * - top-3
+     - top, RTL with the bench's fixes
+     - detailed placement
+     - 0.000 (+0.64 worst)
+     - 0.000
+     - not judged
+     - not run
+     - not run
+     - 555,939
+     - 51.5% outside the lanes
+     - `top utilization`_
+   * - sky130
+     - flat reference, 12.5 ns
+     - synthesis
+     - +0.08 by the synthesis estimate (-4.51 before repair, ideal clocks)
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - 7,816,230 (macros included)
+     - not placed
+     - `sky130 reference`_
 
 taps
 ----
@@ -102,3 +124,32 @@ check passed.
 
 What was not checked: neither run has a clock tree or routing, the lane views were written from the placed lane,
 and hold was not judged.
+
+sky130 reference
+----------------
+
+The same RTL with the sky130 wrappers was synthesized flat at 12.5 ns against the ss corner
+(sky130_fd_sc_hd__ss_100C_1v60), with the SRAMs' typical view, which is the only one the kit ships. It counts 87,161
+cells (20,271 registers, 546 clock gates, 28 SRAMs), every instance mapped to a kit cell or SRAM, as the project's
+mapping check reports. The synthesis estimate of the layout meets 12.5 ns with 0.08 ns to spare, and its report
+before repair, with ideal clocks and wires by fanout, shows -4.51 ns, dominated by nets of high fanout whose buffers
+are left to layout. The eleven bench runs pass on the netlist with the kit's cell and SRAM models at 12.5 ns, in
+five to eight seconds each. SRAM timing rests on a typical-only view, so the timing figures are estimates.
+
+bench build time
+----------------
+
+The first build of the top-level testbench in the simulator took over twenty minutes, nearly all of it compiling
+one function of about 300,000 lines: every test was reached from one ``case`` statement in one process, and the
+simulator inlined all the tests' tasks into it. Each test now runs in its own process, and the build takes about
+two minutes on four jobs (build/tb, build/lead_tb). The sign-off bench check, eleven runs included, then took 115 s,
+with 17.8 s of simulation.
+
+mutants
+-------
+
+The first mutant run at the top (sign-off ``mutants``, seed 0) passed both bars in 526 s on six jobs and left six
+survivors: a lost reset of a burst-table tag, ``lane_free`` of lane 0 stuck at 1, a low product bit of lane 3's gain
+rotator, two bits of an estimator state constant on lane 2, and an estimator enable stuck at 1 on lane 1. The bit
+exact multi-pass case had run on lanes 0 and 1 alone, so the case now gives every lane two multi-pass bursts, and
+the bench gets a check that ``dec_sym_ready`` stays low while every enabled lane holds 32 bursts.
