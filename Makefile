@@ -154,3 +154,23 @@ ci-floorplan:
 	CHECK_DB=$(ci_DIR)/lane/3_place.odb $(LAYOUT) -exit scripts/check_floorplan.tcl
 	CHECK_DB=$(ci_DIR)/baraboo/3_place.odb $(LAYOUT) -exit scripts/check_floorplan.tcl
 .PHONY: ci-design ci-lane ci-equiv-lane ci-early-lane ci-top ci-early-top ci-early-sky130 ci-floorplan
+
+# Reference model, its tables and test cases
+rtl-tables:
+	python3 model/taps.py
+
+cases:
+	python3 model/gen_cases.py
+
+model-check:
+	python3 model/taps.py --check
+	python3 model/gen_cases.py --check
+	python3 model/baraboo_model.py tests/cases/*/
+	python3 model/measure.py ranges
+	python3 model/measure.py bound
+	python3 model/measure.py change
+
+# Protocol models, outside CI (Debian package rumur)
+model:
+	bash model/murphi/run.sh
+.PHONY: rtl-tables cases model-check model

@@ -7,7 +7,6 @@ import sys
 
 import taps as tables
 
-ORDER_FREE_LIMIT = 24
 INDEX_MOD = 1 << 24
 WORD_MOD = INDEX_MOD >> 1
 WINDOW_WORDS = 4096
@@ -381,11 +380,17 @@ def run_case(config, samples_i, samples_q, entries, on_pass=None):
     return result
 
 
+def order_free_allowance(passes, gain):
+    """The specification's order-free allowance of one burst's segment: (P - 1) (4 + floor(|g| / 256))."""
+    return (passes - 1) * (4 + max(abs(gain[0]), abs(gain[1])) // 256)
+
+
 def order_free_reference(config, samples_i, samples_q, bursts):
-    """sat(input - sum of rnd12(u(w_k) g_k)) and the passes that cover each sample."""
+    """sat(input - sum of rnd12(u(w_k) g_k)), the passes that cover each sample and its allowance."""
     total_i = [0] * len(samples_i)
     total_q = [0] * len(samples_q)
     cover = [0] * len(samples_i)
+    allowance = [0] * len(samples_i)
     for burst in bursts:
         if not burst.accepted:
             continue
@@ -397,20 +402,21 @@ def order_free_reference(config, samples_i, samples_q, bursts):
                 total_i[start + n] += term_i[n]
                 total_q[start + n] += term_q[n]
                 cover[start + n] += burst.passes
+                allowance[start + n] += order_free_allowance(burst.passes, burst.gains[k])
     reference_i = [sat(x - t) for x, t in zip(samples_i, total_i)]
     reference_q = [sat(x - t) for x, t in zip(samples_q, total_q)]
-    return reference_i, reference_q, cover
+    return reference_i, reference_q, cover, allowance
 
 
 def order_free_check(config, samples_i, samples_q, result):
     """Largest difference a covering pass, and the samples beyond the specification's limit."""
-    reference_i, reference_q, cover = order_free_reference(config, samples_i, samples_q, result.bursts)
+    reference_i, reference_q, cover, allowance = order_free_reference(config, samples_i, samples_q, result.bursts)
     worst = 0.0
     misses = 0
     for position in range(len(samples_i)):
         difference = max(abs(result.window_i[position] - reference_i[position]),
                          abs(result.window_q[position] - reference_q[position]))
-        if difference > ORDER_FREE_LIMIT * cover[position]:
+        if difference > allowance[position]:
             misses += 1
         if cover[position]:
             worst = max(worst, difference / cover[position])

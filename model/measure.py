@@ -13,7 +13,6 @@ SPEC_TAPS_16 = [1, 4, -12, 12, 27, -63, -40, 284, 512, 284, -40, -63, 27, 12, -1
 SPEC_ANGLES = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1]
 SPEC_P_LIMIT = 745
 SPEC_U_LIMIT = 1055
-SPEC_ORDER_FREE = 24
 
 
 class Checker:
@@ -129,6 +128,7 @@ def bound(args):
     by_passes = {}
     by_gain = {}
     single_max = 0
+    misses = 0
     for trial in range(args.trials):
         builder = gen_cases.CaseBuilder("bound", args.seed + trial)
         overlap = trial % 2 == 1
@@ -136,14 +136,16 @@ def bound(args):
                                                     args.bursts)
         builder.config.samples = len(samples_i)
         result = model.run_case(builder.config, samples_i, samples_q, entries)
-        reference_i, reference_q, cover = model.order_free_reference(builder.config, samples_i, samples_q,
-                                                                     result.bursts)
+        reference_i, reference_q, cover, allowance = model.order_free_reference(builder.config, samples_i,
+                                                                                samples_q, result.bursts)
         for position in range(len(samples_i)):
             if not cover[position]:
                 continue
             difference = max(abs(result.window_i[position] - reference_i[position]),
                              abs(result.window_q[position] - reference_q[position]))
             worst_raw = max(worst_raw, difference)
+            if difference > allowance[position]:
+                misses += 1
             worst = max(worst, difference / cover[position])
             by_passes[cover[position]] = max(by_passes.get(cover[position], 0), difference)
             if cover[position] == 1:
@@ -167,8 +169,8 @@ def bound(args):
     for bucket in sorted(by_gain):
         print(f"    {bucket:5d} to {bucket + 2000:5d}: {by_gain[bucket]:.2f}")
     checker.expect(single_max == 0, f"a single pass of one burst matches the rule exactly (largest {single_max})")
-    checker.expect(worst <= SPEC_ORDER_FREE,
-                   f"worst {worst:.2f} a pass of a burst, the specification's limit is {SPEC_ORDER_FREE}")
+    checker.expect(misses == 0, f"{misses} samples beyond the specification's allowance, (P - 1) (4 + |g| / 256) "
+                   f"a burst")
     return checker.failures
 
 
@@ -205,11 +207,12 @@ def change(args):
             after_i = model.rnd(v_i * q_i - v_q * q_q, 12)
             after_q = model.rnd(v_i * q_q + v_q * q_i, 12)
             worst = max(worst, abs(before_i - after_i), abs(before_q - after_q))
-        # A two-pass burst changes its frequency once, and the rule allows it two passes
+        # A two-pass burst changes its frequency once, and the rule allows it one pass beyond the first
         print(f"    |p| = {part} in each part (|u| up to {round(part * math.sqrt(2))}): worst {worst}", flush=True)
-        checker.expect(worst <= 2 * SPEC_ORDER_FREE,
-                       f"one frequency change at |p| = {part} leaves {worst}, a two-pass burst is allowed "
-                       f"{2 * SPEC_ORDER_FREE}")
+        allowed = model.order_free_allowance(2, (16000, 0))
+        checker.expect(worst <= allowed,
+                       f"one frequency change at |p| = {part} leaves {worst}, a two-pass burst at |g| = 16,000 is "
+                       f"allowed {allowed}")
     return checker.failures
 
 
