@@ -34,6 +34,12 @@ define simulate
 	$(SIMULATOR) sim -f $(1) --top $(2) --seed $(SIM_SEED) +define+FUNCTIONAL 2>&1 | tee $(3)
 endef
 
+# Simulation of a gate netlist from an unknown start, with the cells' timing checks off:
+# $(call simulate_gates,FILE_LIST,TOP,LOG)
+define simulate_gates
+	$(SIMULATOR) sim -f $(1) --top $(2) --seed $(SIM_SEED) -nospecify +define+FUNCTIONAL 2>&1 | tee $(3)
+endef
+
 # Lint of sources against the kit's models: $(call lint,FILE_LIST)
 define lint
 	$(SIMULATOR) sim -f $(1) --lint-only +define+FUNCTIONAL
@@ -70,7 +76,9 @@ synth-$(1): $$($(1)_DIR)/1_synth.v
 floorplan-$(1): $$($(1)_DIR)/2_floorplan.odb
 place-$(1): $$($(1)_DIR)/3_place.odb
 clock-$(1): $$($(1)_DIR)/4_clock.odb
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) clock-$(1) equiv-$(1)
+global-$(1): $$($(1)_DIR)/5_1_global.odb
+route-$(1): $$($(1)_DIR)/6_final.odb
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) clock-$(1) global-$(1) route-$(1) views-$(1) equiv-$(1)
 
 equiv-$(1): $$($(1)_DIR)/1_synth.v
 	$$(call prove,$$($(1)_TOP),$$($(1)_SOURCES),$$($(1)_BLOCKS),$$<,$$($(1)_DIR)/1_synth_stages,$$($(1)_DIR))
@@ -89,6 +97,26 @@ $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/2_floorplan.odb $$($(1)_FLOW)/place.tcl
 
 $$($(1)_DIR)/4_clock.odb: $$($(1)_DIR)/3_place.odb $$($(1)_FLOW)/clock.tcl
 	$$($(1)_ENV) $$(call layout,$$($(1)_FLOW)/clock.tcl,$$($(1)_DIR),$$($(1)_DIR)/4_clock.log)
+
+# The routing stages check their results after saving them, so a failed check removes the database
+$$($(1)_DIR)/5_1_global.odb: $$($(1)_DIR)/4_clock.odb $$($(1)_FLOW)/global_route.tcl
+	$$($(1)_ENV) $$(call layout,$$($(1)_FLOW)/global_route.tcl,$$($(1)_DIR),$$($(1)_DIR)/5_1_global.log) \
+		|| { rm -f $$@; exit 1; }
+
+$$($(1)_DIR)/5_2_route.odb: $$($(1)_DIR)/5_1_global.odb $$($(1)_FLOW)/route.tcl
+	$$($(1)_ENV) $$(call layout,$$($(1)_FLOW)/route.tcl,$$($(1)_DIR),$$($(1)_DIR)/5_2_route.log) \
+		|| { rm -f $$@; exit 1; }
+
+$$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/5_2_route.odb $$($(1)_FLOW)/finish.tcl
+	$$($(1)_ENV) $$(call layout,$$($(1)_FLOW)/finish.tcl,$$($(1)_DIR),$$($(1)_DIR)/6_final.log) \
+		|| { rm -f $$@; exit 1; }
+
+# Timing views and LEF abstract of the routed partition, one corner a session
+views-$(1): $$($(1)_DIR)/$(1)_slow.lib $$($(1)_DIR)/$(1)_typ.lib $$($(1)_DIR)/$(1)_fast.lib
+
+$$($(1)_DIR)/$(1)_%.lib: $$($(1)_DIR)/6_final.odb $$($(1)_FLOW)/abstract.tcl
+	ABSTRACT_FROM=6_final ABSTRACT_CORNER=$$* $$($(1)_ENV) \
+		$$(call layout,$$($(1)_FLOW)/abstract.tcl,$$($(1)_DIR),$$($(1)_DIR)/views_$$*.log)
 
 # Views of a partition for its parent, from the stage named by NAME_VIEWS_FROM
 abstract-$(1): $$($(1)_DIR)/$$($(1)_VIEWS_FROM).odb $$($(1)_FLOW)/abstract.tcl
