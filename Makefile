@@ -174,3 +174,24 @@ model-check:
 model:
 	bash model/murphi/run.sh
 .PHONY: rtl-tables cases model-check model
+
+# Four-state check after reset, on the RTL and on the synthesized netlists
+xcheck_DIR ?= build/xcheck
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+xcheck:
+	mkdir -p $(xcheck_DIR)
+	printf '%s\n' --timescale 1ns/1ps -I rtl $(KIT_MODELS) $(DESIGN_FILES) tests/xcheck/xcheck_tb.sv > $(xcheck_DIR)/rtl.f
+	$(call simulate,$(xcheck_DIR)/rtl.f,xcheck_tb,$(xcheck_DIR)/rtl.log)
+
+xcheck-netlist: $(baraboo_DIR)/1_synth.v $(lane_DIR)/1_synth.v
+	mkdir -p $(xcheck_DIR)
+	printf '%s\n' --timescale 1ns/1ps $(KIT_MODELS) $^ tests/xcheck/xcheck_tb.sv > $(xcheck_DIR)/netlist.f
+	$(call simulate_gates,$(xcheck_DIR)/netlist.f,xcheck_tb,$(xcheck_DIR)/netlist.log)
+.PHONY: xcheck xcheck-netlist
