@@ -13,6 +13,9 @@ set kit_tech_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 set kit_cell_lef $kit_cells/lef/sg13g2_stdcell.lef
 set kit_site CoreSite
 
+# Extraction rules
+set kit_extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
 # Memories used by the design
 set kit_memories {
     RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -36,6 +39,17 @@ proc kit_liberty {corner} {
     }
     return $files
 }
+
+# Layouts of the cells and memories, and KLayout's technology for the kit
+proc kit_gds {} {
+    global kit_cells kit_srams kit_memories
+    set files [list $kit_cells/gds/sg13g2_stdcell.gds]
+    foreach memory $kit_memories {
+        lappend files $kit_srams/gds/$memory.gds
+    }
+    return $files
+}
+set kit_layout_tech $::env(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
 
 proc kit_lef {} {
     global kit_tech_lef kit_cell_lef kit_srams kit_memories

@@ -21,6 +21,15 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# The top's window banks, which the lane's bench (the top-level testbench) instantiates around it
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every partition has the test controller's test_mode pin; the lane has no reset synchronizer or test mux of its own to bypass"
+
 # Lane port budgets: every lane port is registered next to its pin, and the top's paths to a lane run from one
 # register to one register through the crossbar, so each side takes half the period.
 [[timing.port]]

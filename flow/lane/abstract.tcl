@@ -6,7 +6,7 @@ source [file dirname [info script]]/setup.tcl
 # The timing model counts an input's driving cell into every arc from that input, clock included, so
 # the top would see each arc longer by the driver's delay and read hold from the lane too optimistic.
 set source [open $block_sdc]
-set views_sdc $block_dir/lane_views.sdc
+set views_sdc $block_dir/lane_views_$::env(ABSTRACT_CORNER).sdc
 set copy [open $views_sdc w]
 foreach line [split [read $source] \n] {
     if {![string match set_driving_cell* [string trim $line]]} {
@@ -21,12 +21,16 @@ set block_sdc $views_sdc
 # writes the slow clock-to-output into the fast view.
 set from $::env(ABSTRACT_FROM)
 set corner $::env(ABSTRACT_CORNER)
-set ::clock_tree_built [string match 4_* $from]
+set ::clock_tree_built [regexp {^[4-6]_} $from]
 open_stage $from $corner
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {[string match 6_* $from]} {
+    extract_parasitics -for_timing -ext_model_file $kit_extraction_rules
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name lane_$corner $block_dir/lane_$corner.lib
 puts "abstract: $block_dir/lane_$corner.lib from $from"

@@ -125,6 +125,38 @@ proc report_stage {name} {
     close $handle
 }
 
+# Report the latest clock arrival at the registers, clock gates apart, and at the macros, and return the
+# latest at the registers
+proc report_clock_arrivals {} {
+    set arrivals {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set cell [get_cells -of_objects $pin]
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && [get_property $cell is_sequential] && ![get_property $cell is_clock_gate]} {
+            lappend arrivals $arrival
+        }
+    }
+    if {![llength $arrivals]} {
+        error "stage: no register has a clock arrival"
+    }
+    set arrivals [lsort -real $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "stage: %d register clock pins from %.3f to %.3f ns, mean %.3f ns" [llength $arrivals] \
+        [lindex $arrivals 0] [lindex $arrivals end] $mean]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                puts [format "stage: %s at %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+            }
+        }
+    }
+    return [lindex $arrivals end]
+}
+
 # Fail on gaps in the constraints: untimed endpoints, ports without delays, unclocked registers, loops
 proc check_constraints {name} {
     global block_dir
