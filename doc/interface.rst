@@ -317,7 +317,8 @@ Acceptance
    in ``REJECT_COUNT`` and sets ``IRQ_STATUS.REJECTED``. Its remaining words are still taken and dropped. An
    accepted burst is loaded into a lane with a free slot, chosen in turn among the lanes that ``CTRL.LANE_EN``
    enables: the first such lane at or after a pointer that starts at lane 0 after reset and moves past each lane
-   chosen. ``dec_sym_ready`` stays low while no enabled lane has a free slot.
+   chosen. When no enabled lane has a free slot, the dispatch still takes the next burst's header and start
+   word and judges it, and then holds ``dec_sym_ready`` low until a lane frees a slot and takes that burst.
 
 Estimate format
 ---------------
@@ -598,7 +599,8 @@ Order-free rule
    / 256⌋), where *u* is the replica rotator's output as above, *P*\ :sub:`b` the burst's pass count and
    \|\ *g*\ \| the larger magnitude of the gain's two parts. A single pass is exact. Each later pass that changes
    a frequency can leave one step of the 9-bit phase between φ(*w*) and φ(*w'*) + φ(*w* - *w'*), which the bound
-   covers for every gain.
+   covers for every gain whose magnitude does not fall from one pass to the next. A burst whose gain shrinks
+   after a frequency change can exceed it, since the bound is taken from the final gain.
 
 Latency
    A sample is in the window 24 cycles after the sample that completes its word. A rejection word leaves within

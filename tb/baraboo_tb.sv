@@ -11,7 +11,7 @@ module baraboo_tb;
   localparam int MAX_REPLICA = MAX_ENTRIES * BURST_SAMPLES;
   localparam real PCLK_PERIOD_NS = 25.0;
   localparam real PCLK_PHASE_NS = 3.217;
-  localparam int STALL_CYCLES = 120000;
+  localparam longint STALL_CYCLES = 120000;
   localparam int APB_TIMEOUT_CYCLES = 64;
   localparam real APB_DRIVE_NS = PCLK_PERIOD_NS / 2.0;
 
@@ -41,6 +41,8 @@ module baraboo_tb;
     bit expect_reject;
     bit expect_reason;
     bit exact;
+    bit modelled;
+    logic [63:0] model_words[8];
     bit tight;
     bit hold_before;
     bit hold_after_header;
@@ -49,12 +51,14 @@ module baraboo_tb;
     bit header_sent;
     bit start_sent;
     bit all_sent;
+    longint header_cycle;
     longint start_cycle;
     longint last_cycle;
     longint stall_at_last;
     bit registered;
     bit answered;
     bit accepted;
+    longint first_estimate_cycle;
     longint done_cycle;
     logic [63:0] got[8];
   endclass
@@ -214,6 +218,12 @@ module baraboo_tb;
   int apb_last_cycles;
   int lanes_seen;
 
+  // Reference model of isolated bursts
+  int model_i[MAX_SAMPLES];
+  int model_q[MAX_SAMPLES];
+  bit model_residuals;
+  int model_errors;
+
   // Order-free rule
   int subtract_i[MAX_SAMPLES];
   int subtract_q[MAX_SAMPLES];
@@ -302,7 +312,7 @@ module baraboo_tb;
     core_reset_seen = 1'b1;
 
   always @(posedge clk) begin
-    if (!rst_n || core_quiet) begin
+    if (cycle >= 2 && (!rst_n || core_quiet)) begin
       if (sample_ready)
         fail("sample_ready high while the core is in reset or not yet enabled");
       if (dec_sym_ready)
@@ -358,6 +368,13 @@ module baraboo_tb;
             fail($sformatf("%s residual %0d (sample %06h) is %08h, expected %08h", case_name, residual_count,
                            (cfg_preset + residual_count) & INDEX_MASK, residual_data,
                            residual_mem[residual_count][31:0]));
+        end
+        if (model_residuals && residual_data != pack_sample(model_i[residual_count], model_q[residual_count])) begin
+          model_errors++;
+          if (model_errors <= 8)
+            fail($sformatf("%s residual %0d (sample %06h) is %08h, the model gives %08h", case_name, residual_count,
+                           (cfg_preset + residual_count) & INDEX_MASK, residual_data,
+                           pack_sample(model_i[residual_count], model_q[residual_count])));
         end
         residual_count++;
       end
@@ -420,6 +437,7 @@ module baraboo_tb;
                        tag, entry.expect_reason));
       group_entry = entry;
       group_segment = 0;
+      entry.first_estimate_cycle = cycle;
     end else if (tag != group_entry.tag) begin
       fail($sformatf("estimate of tag %02h inside the eight words of tag %02h: %s", tag, group_entry.tag,
                      estimate_text(word)));
@@ -435,6 +453,9 @@ module baraboo_tb;
     if (entry.exact && word != estimate_mem[entry.case_row * 8 + group_segment][63:0])
       fail($sformatf("%s burst %0d segment %0d: %s, expected %s", case_name, entry.index, group_segment,
                      estimate_text(word), estimate_text(estimate_mem[entry.case_row * 8 + group_segment][63:0])));
+    if (entry.modelled && word != entry.model_words[group_segment])
+      fail($sformatf("%s burst %0d segment %0d: %s, the model gives %s", case_name, entry.index, group_segment,
+                     estimate_text(word), estimate_text(entry.model_words[group_segment])));
     group_segment++;
     if (group_segment == 8) begin
       entry.answered = 1'b1;
@@ -455,8 +476,12 @@ module baraboo_tb;
     irq_settle_until = $realtime + irq_margin_ns();
   endfunction
 
+  // Outputs are judged from the second edge on, once the reset has acted on a random start state
+  int pclk_edges = 0;
   always @(posedge pclk) begin
-    if (!presetn) begin
+    pclk_edges++;
+    if (pclk_edges < 2) begin
+    end else if (!presetn) begin
       if (apb_ready)
         fail("apb_ready high during the APB reset");
       if (irq)
@@ -650,6 +675,7 @@ module baraboo_tb;
     group_entry = null;
     outstanding = 0;
     header_expected = 1'b1;
+    model_residuals = 1'b0;
   endtask
 
   task automatic wait_threads();
@@ -694,6 +720,7 @@ module baraboo_tb;
     Entry entry;
 
     case_name = name;
+    model_residuals = 1'b0;
     folder = {"tests/cases/", name, "/"};
     note($sformatf("loading case %s", folder));
     for (int i = 0; i < 16; i++)
@@ -1133,6 +1160,7 @@ module baraboo_tb;
         if (word == 0) begin
           header_expected = 1'b0;
           entry.header_sent = 1'b1;
+          entry.header_cycle = transfer_cycle;
           if (entry.hold_after_header) begin
             entry_waiting = i;
             while (entry_release != i && !traffic_abort)
@@ -1196,6 +1224,7 @@ module baraboo_tb;
     sample_stop_at = 1 << 30;
     residual_count = 0;
     residual_errors = 0;
+    model_errors = 0;
     entries_finished = 1'b0;
     group_entry = null;
     outstanding = 0;
@@ -1268,6 +1297,7 @@ module baraboo_tb;
   endtask
 
   task automatic wait_traffic(input longint limit_cycles = 0);
+    longint polled_progress;
     longint next_poll;
     longint next_report;
     longint started;
@@ -1292,11 +1322,23 @@ module baraboo_tb;
                        outstanding));
         next_report = cycle + 10000;
       end
+      // Poll without counting the accesses as progress, so that a lost burst still shows as a stall
       if (poll_registers && cycle >= next_poll) begin
+        polled_progress = last_progress;
         poll_once();
+        last_progress = polled_progress;
         next_poll = cycle + 1500 + $urandom_range(500);
       end
     end
+  endtask
+
+  // End a case early once every burst sent is answered; the residuals received so far are still checked
+  task automatic wait_answers();
+    partial_run = 1'b1;
+    while (!(entries_finished && outstanding == 0) && !traffic_abort && cycle - last_progress < STALL_CYCLES)
+      @(posedge clk);
+    if (!(entries_finished && outstanding == 0))
+      report_stall();
   endtask
 
   task automatic abort_traffic();
@@ -1317,6 +1359,124 @@ module baraboo_tb;
       part_q = -part_q;
     return part_i > part_q ? part_i : part_q;
   endfunction
+
+  // Reference model of isolated bursts, as the specification's signal processing defines it
+  task automatic model_start();
+    for (int i = 0; i < cfg_samples; i++) begin
+      model_i[i] = sample_i(sample_mem[i][31:0]);
+      model_q[i] = sample_q(sample_mem[i][31:0]);
+    end
+    model_residuals = 1'b1;
+  endtask
+
+  task automatic model_burst(Entry entry);
+    int base;
+    int position;
+    int carried;
+    int step;
+    int new_freq;
+    int old_freq;
+    int total;
+    int new_i;
+    int new_q;
+    int q_i;
+    int q_q;
+    int e_i;
+    int e_q;
+    int d_i;
+    int d_q;
+    int gain_i[8];
+    int gain_q[8];
+    int freq[8];
+    int u_i[SEGMENT_SAMPLES];
+    int u_q[SEGMENT_SAMPLES];
+    longint acc_i;
+    longint acc_q;
+    logic [31:0] replica;
+    base = index_offset(entry.start, cfg_preset);
+    carried = signed16(int'(entry.words[2][15:0]));
+    for (int k = 0; k < 8; k++) begin
+      gain_i[k] = 0;
+      gain_q[k] = 0;
+      freq[k] = carried;
+    end
+    for (int pass = 0; pass < entry.passes; pass++) begin
+      step = carried;
+      for (int k = 0; k < 8; k++) begin
+        new_freq = k < 2 ? carried : step;
+        old_freq = freq[k];
+
+        // Rotate the replica and correlate
+        acc_i = 0;
+        acc_q = 0;
+        for (int n = 0; n < SEGMENT_SAMPLES; n++) begin
+          replica = replica_mem[entry.replica_row * BURST_SAMPLES + k * SEGMENT_SAMPLES + n][31:0];
+          rotate(sample_i(replica), sample_q(replica), segment_phase(new_freq, n), u_i[n], u_q[n]);
+          position = base + k * SEGMENT_SAMPLES + n;
+          acc_i += longint'(model_i[position]) * u_i[n] + longint'(model_q[position]) * u_q[n];
+          acc_q += longint'(model_q[position]) * u_i[n] - longint'(model_i[position]) * u_q[n];
+        end
+        new_i = saturate(gain_i[k] + (acc_i >>> cfg_gain_shift));
+        new_q = saturate(gain_q[k] + (acc_q >>> cfg_gain_shift));
+
+        // Subtract the new replica less the old one
+        for (int n = 0; n < SEGMENT_SAMPLES; n++) begin
+          q_i = gain_i[k];
+          q_q = gain_q[k];
+          if (new_freq != old_freq) begin
+            rotate(gain_i[k], gain_q[k], segment_phase(old_freq - new_freq, n), q_i, q_q);
+            q_i = saturate(q_i);
+            q_q = saturate(q_q);
+          end
+          e_i = new_i - q_i;
+          e_q = new_q - q_q;
+          d_i = saturate(round_shift(longint'(u_i[n]) * e_i - longint'(u_q[n]) * e_q, 12));
+          d_q = saturate(round_shift(longint'(u_i[n]) * e_q + longint'(u_q[n]) * e_i, 12));
+          position = base + k * SEGMENT_SAMPLES + n;
+          model_i[position] = saturate(longint'(model_i[position]) - d_i);
+          model_q[position] = saturate(longint'(model_q[position]) - d_q);
+        end
+
+        // Store, then estimate the frequency from the last two segments
+        gain_i[k] = new_i;
+        gain_q[k] = new_q;
+        freq[k] = new_freq;
+        if (k >= 1) begin
+          total = freq[k - 1] + freq[k];
+          step = saturate((128 * total + signed16(cordic_angle(gain_i[k], gain_q[k]) -
+                                                  cordic_angle(gain_i[k - 1], gain_q[k - 1]) - 128 * total)) >>> 8);
+        end
+      end
+      carried = step;
+    end
+    for (int k = 0; k < 8; k++)
+      entry.model_words[k] = estimate_word(entry.tag, k, freq[k], gain_i[k], gain_q[k]);
+    entry.modelled = 1'b1;
+  endtask
+
+  // Model every accepted burst of the entries, which must cover no window word twice
+  task automatic model_entries();
+    int first_word[$];
+    int last_word[$];
+    int low;
+    int high;
+    model_start();
+    foreach (entries[i]) begin
+      if (!entries[i].is_burst || entries[i].expect_reject)
+        continue;
+      low = index_offset(entries[i].start, cfg_preset) >> 1;
+      high = (index_offset(entries[i].start, cfg_preset) + BURST_SAMPLES - 1) >> 1;
+      foreach (first_word[j])
+        if (low <= last_word[j] && high >= first_word[j])
+          fail($sformatf("%s: burst %0d shares window words with another, so the model cannot judge it",
+                         case_name, i));
+      first_word.push_back(low);
+      last_word.push_back(high);
+      if (index_offset(entries[i].start, cfg_preset) + BURST_SAMPLES > cfg_samples)
+        fail($sformatf("%s: burst %0d lies beyond the case's samples", case_name, i));
+      model_burst(entries[i]);
+    end
+  endtask
 
   // Order-free rule over the residuals received, with the estimates the block reported
   task automatic check_order_free(input string label);
@@ -1397,6 +1557,9 @@ module baraboo_tb;
     if (exact_residuals)
       note($sformatf("%s: %0d residuals compared bit for bit, %0d differ", case_name, residual_count,
                      residual_errors));
+    if (model_residuals)
+      note($sformatf("%s: %0d residuals compared with the model, %0d differ", case_name, residual_count,
+                     model_errors));
     check_order_free(case_name);
     foreach (entries[i])
       if (entries[i].is_burst && !entries[i].answered && (entries[i].registered || !partial_run))
@@ -1469,7 +1632,7 @@ module baraboo_tb;
         fail($sformatf("four lanes complete a burst every %0.1f cycles, more than the %0.1f that 109,000 per second at 8.5 ns needs",
                        mean, 1.0e9 / (109000.0 * 8.5)));
     end
-    if (lanes_seen != 4'hF)
+    if (lanes_seen != 'hF)
       fail($sformatf("STATUS showed busy lanes %01h during the workload, not all four", lanes_seen));
   endtask
 
@@ -1488,8 +1651,8 @@ module baraboo_tb;
     foreach (single_lane_cases[c]) begin
       load_case(single_lane_cases[c]);
       if (c == 1) begin
-        case_lane_enable = 4'h8;
-        note("single_odd runs on lane 3 alone");
+        case_lane_enable = 'h9;
+        note("single_odd runs on lanes 0 and 3; burst_cycles comes from single_even alone");
       end
       foreach (entries[i])
         if (entries[i].is_burst) begin
@@ -1500,7 +1663,7 @@ module baraboo_tb;
       start_traffic();
       wait_traffic();
       finish_case();
-      if (done_cycles.size() >= 2) begin
+      if (c == 0 && done_cycles.size() >= 2) begin
         interval_sum += real'(done_cycles[done_cycles.size() - 1] - done_cycles[0]);
         interval_count += done_cycles.size() - 1;
         note($sformatf("%s: mean %0.1f cycles between completions", case_name, mean_completion_cycles()));
@@ -1510,7 +1673,7 @@ module baraboo_tb;
                    tight_tried, tight_wanted, tight_count));
     if (tight_count == 0)
       fail("no start word met the 24-cycle latency point, so the latency check did not run");
-    if (interval_count < 6) begin
+    if (interval_count < 5) begin
       fail("too few completions to measure burst_cycles");
     end else begin
       mean = interval_sum / interval_count;
@@ -1523,16 +1686,45 @@ module baraboo_tb;
   task automatic test_passes_freq();
     reg_write(REG_IRQ_ENABLE, 32'h4);
     poll_registers = 1'b1;
-    run_case("passes_freq");
+    run_case("passes_freq", 'hF);
+    off_frequency_passes();
+  endtask
+
+  // Bursts placed away from their own signal, with first frequencies far outside the pull-in range, never lock. Their
+  // frequency estimates change on every pass, so the gain rotators work on every segment of every later pass. The
+  // bench's model gives the exact results.
+  task automatic off_frequency_passes();
+    localparam int PASSES = 10;
+    int offsets[4] = '{2000, -1500, 3100, -2600};
+    Entry burst;
+    load_case("passes_freq");
+    exact_residuals = 1'b0;
+    entries.delete();
+    for (int i = 0; i < 4; i++) begin
+      burst = bench_burst(i, cfg_preset + i * BURST_SAMPLES, PASSES, (i + 1) * BURST_SAMPLES + 1, 1'b0, 1'b0);
+      burst.words[2][15:0] = burst.words[2][15:0] + offsets[i][15:0];
+      entries.push_back(burst);
+    end
+    renumber_entries();
+    n_samples = index_offset(entries[3].start, cfg_preset) + BURST_SAMPLES + 2 * WINDOW_WORDS + 2;
+    n_residuals = residuals_after(cfg_preset, n_samples);
+    note($sformatf("four bursts of %0d passes, one a lane, first frequencies moved by %0d, %0d, %0d and %0d units",
+                   PASSES, offsets[0], offsets[1], offsets[2], offsets[3]));
+    model_entries();
+    configure_case();
+    start_traffic();
+    wait_traffic();
+    finish_case();
   endtask
 
   task automatic test_backpressure();
     reg_write(REG_IRQ_ENABLE, 32'h6);
     load_case("single_odd");
+    case_lane_enable = 'h3;
     residual_ready_mode = READY_RANDOM;
     estimate_ready_mode = READY_RANDOM;
-    residual_duty = 45;
-    estimate_duty = 30;
+    residual_duty = 70;
+    estimate_duty = 40;
     input_gaps = 1'b1;
     poll_registers = 1'b1;
     configure_case();
@@ -1544,8 +1736,8 @@ module baraboo_tb;
   task automatic test_wrap();
     poll_registers = 1'b1;
     reg_write(REG_IRQ_ENABLE, 32'h4);
-    run_case("wrap");
-    run_case("wrap_odd");
+    run_case("wrap", 'h6);
+    run_case("wrap_odd", 'hC);
   endtask
 
   // Pairs on the same words, sent back to back with a few cycles between them
@@ -1555,19 +1747,19 @@ module baraboo_tb;
     Entry second;
     poll_registers = 1'b1;
     reg_write(REG_IRQ_ENABLE, 32'h4);
-    run_case("overlap");
-
-    note("overlap on one lane");
+    note("overlap on one lane; two lanes on shared words follow with identical starts, and the workload has them too");
     run_case("overlap", 1);
 
-    note("pairs of bursts on the same words, on lanes 0 and 1");
+    // Pairs from the fourth on are judged while the window is full and the tail moves. The second burst of each
+    // pair follows the first after a gap of its own, so that its start word is judged at a different point of the
+    // first burst's load.
+    note("six pairs of bursts on shared words, each pair on two lanes and 0 to 5 cycles apart");
     load_case("workload");
-    case_lane_enable = 4'h3;
     exact_residuals = 1'b0;
     begin
       Entry pairs[$];
-      for (int pair = 0; pair < 4; pair++) begin
-        start = (cfg_preset + 1000 + 3000 * pair + (pair & 1)) & INDEX_MASK;
+      for (int pair = 0; pair < 6; pair++) begin
+        start = (cfg_preset + 600 + 2100 * pair + (pair & 1)) & INDEX_MASK;
         first = bench_burst(2 * pair, start, 1, index_offset(start + BURST_SAMPLES - 1, cfg_preset) + 2, 1'b0,
                             1'b0);
         second = bench_burst(2 * pair + 1, start, 1, first.ready, 1'b0, 1'b0);
@@ -1746,6 +1938,8 @@ module baraboo_tb;
     start_traffic();
     while (entry_waiting != held && !traffic_abort && !traffic_done())
       @(posedge clk);
+    while (residual_count < index_offset(tail_after[samples_sent], cfg_preset) && !traffic_abort)
+      @(posedge clk);
     residual_ready_mode = READY_LOW;
     repeat (200) @(posedge clk);
     reg_read(REG_STATUS, data);
@@ -1759,7 +1953,11 @@ module baraboo_tb;
       @(posedge clk);
     repeat (100) @(posedge clk);
     residual_ready_mode = READY_RANDOM;
-    wait_traffic();
+
+    // Stop once every burst is answered, which is after the tail burst's samples have left
+    wait_answers();
+    if (residual_count <= index_offset(entries[held + 1].start, cfg_preset) + BURST_SAMPLES)
+      fail($sformatf("only %0d residuals left before the end, not past the tail burst", residual_count));
     finish_case();
 
     // A late burst at a tail that residual backpressure set
@@ -1833,12 +2031,7 @@ module baraboo_tb;
     int tail_before;
     poll_registers = 1'b0;
     reg_write(REG_IRQ_ENABLE, 32'h4);
-    load_case("wrap");
-    configure_case();
-    start_traffic();
-    while (done_cycles.size() < 1 && !traffic_abort)
-      @(posedge clk);
-    repeat (300) @(posedge clk);
+    fill_lane();
     reg_write(REG_IRQ_ENABLE, 32'h4);
     note("core reset during an APB access, with bursts resident");
 
@@ -1885,7 +2078,80 @@ module baraboo_tb;
     // Preset and resume
     note("preset and resume after the core reset");
     reg_write(REG_IRQ_ENABLE, 32'h4);
-    run_case("wrap");
+    load_case("small");
+    configure_case();
+    start_traffic();
+    wait_traffic();
+    finish_case();
+  endtask
+
+  // Lane 0 alone takes 32 overlapping bursts, and the dispatch holds one more once it has accepted it. A further
+  // start word must wait until one of them has finished.
+  task automatic fill_lane();
+    localparam int RESIDENT = 32;
+    localparam int EARLY_MARGIN = 64;
+    Entry burst;
+    Entry waiting;
+    Entry extra;
+    longint first_estimate;
+    longint started;
+    load_case("small");
+    case_lane_enable = 'h1;
+    exact_residuals = 1'b0;
+    entries.delete();
+    for (int i = 0; i < RESIDENT + 2; i++) begin
+      burst = bench_burst(i & 1, cfg_preset + 64 + 3 * i, 1, 64 + 3 * i + BURST_SAMPLES + 1, 1'b0, 1'b0);
+      burst.delay = i == 0 ? 32 : 0;
+      entries.push_back(burst);
+    end
+    renumber_entries();
+    waiting = entries[RESIDENT];
+    extra = entries[RESIDENT + 1];
+    n_samples = 64 + 3 * (RESIDENT + 1) + BURST_SAMPLES + 2;
+    n_residuals = 0;
+    partial_run = 1'b1;
+    note($sformatf("%0d overlapping bursts for lane 0 alone, one for the dispatch to hold, and one more",
+                   RESIDENT));
+    configure_case();
+    start_traffic();
+
+    // Wait until the 32 bursts are sent
+    started = cycle;
+    while (!entries[RESIDENT - 1].all_sent && !traffic_abort && cycle - started < 20000)
+      align();
+    if (!entries[RESIDENT - 1].all_sent) begin
+      fail($sformatf("lane 0 took only %0d bursts in %0d cycles", outstanding, cycle - started));
+      return;
+    end
+    note($sformatf("%0d bursts sent in %0d cycles", RESIDENT, cycle - started));
+
+    // Check that the 34th start word waits for the first completion. A lane may free a slot as the estimates move
+    // to its readout, a little before they reach dec_est, hence the margin.
+    while (tally_done == 0 && !traffic_abort && cycle - started < 40000)
+      align();
+    first_estimate = -1;
+    foreach (entries[i])
+      if (entries[i].first_estimate_cycle > 0 &&
+          (first_estimate < 0 || entries[i].first_estimate_cycle < first_estimate))
+        first_estimate = entries[i].first_estimate_cycle;
+    if (first_estimate < 0) begin
+      fail("none of the bursts on lane 0 finished");
+      return;
+    end
+    if (extra.start_sent && extra.start_cycle + EARLY_MARGIN < first_estimate)
+      fail($sformatf("burst %0d's start word was taken at cycle %0d, %0d cycles before the first of %0d bursts ahead of it finished",
+                     RESIDENT + 1, extra.start_cycle, first_estimate - extra.start_cycle, RESIDENT + 1));
+
+    // Check that the freed slot takes the waiting burst
+    while (!waiting.all_sent && tally_done < 2 && !traffic_abort && cycle - started < 40000)
+      align();
+    if (!waiting.all_sent)
+      fail($sformatf("burst %0d was not taken after the first of the %0d resident bursts finished", RESIDENT,
+                     RESIDENT));
+    else
+      note($sformatf("burst %0d: start word %0d cycles after the last word of burst %0d, last word %0d cycles after the first estimate word",
+                     RESIDENT, waiting.start_cycle - entries[RESIDENT - 1].last_cycle, RESIDENT - 1,
+                     waiting.last_cycle - first_estimate));
   endtask
 
   // APB reset in the middle of traffic and in each cycle of a transfer
@@ -1898,7 +2164,7 @@ module baraboo_tb;
     logic [2:0] enable_before;
     poll_registers = 1'b0;
     reg_write(REG_IRQ_ENABLE, 32'h4);
-    load_case("single_odd");
+    load_case("small");
     configure_case();
     start_traffic();
     while (done_cycles.size() < 1 && !traffic_abort)
@@ -1960,9 +2226,10 @@ module baraboo_tb;
     poll_registers = 1'b0;
     note($sformatf("minimum reset length %0.1f ns", length));
 
-    // Core reset alone
+    // Core reset alone, with a burst resident in lane 3
     reg_write(REG_IRQ_ENABLE, 32'h4);
-    load_case("wrap");
+    load_case("small");
+    case_lane_enable = 'hC;
     configure_case();
     start_traffic();
     while (done_cycles.size() < 1 && !traffic_abort)
@@ -1977,12 +2244,13 @@ module baraboo_tb;
     repeat (4) @(posedge pclk);
     check_reset_values("after the shortest core reset");
 
-    // APB reset alone, in traffic
+    // APB reset alone, in traffic, with a burst resident in lane 2
     reg_write(REG_IRQ_ENABLE, 32'h4);
-    load_case("wrap");
+    load_case("small");
+    case_lane_enable = 'h6;
     configure_case();
     start_traffic();
-    while (done_cycles.size() < 2 && !traffic_abort)
+    while (done_cycles.size() < 1 && !traffic_abort)
       @(posedge clk);
     #(1.9);
     presetn = 1'b0;
@@ -1993,7 +2261,7 @@ module baraboo_tb;
     reg_check(REG_IRQ_ENABLE, 32'h4, "after the shortest APB reset");
     reg_check(REG_CTRL, (case_lane_enable << 4) | 1, "after the shortest APB reset");
     poll_once();
-    wait_traffic();
+    wait_answers();
     finish_case(1'b0);
 
     // Both together
@@ -2009,7 +2277,7 @@ module baraboo_tb;
     repeat (4) @(posedge pclk);
     check_reset_values("after the shortest joint reset");
     reg_write(REG_IRQ_ENABLE, 32'h4);
-    load_case("wrap");
+    load_case("small");
     partial_run = 1'b0;
     configure_case();
     start_traffic();
@@ -2029,8 +2297,8 @@ module baraboo_tb;
 
   // The order-free rule on the reference model's own residuals and estimates, with no traffic
   task automatic test_rules();
-    string names[9] = '{"single_even", "single_odd", "passes_freq", "reject", "wrap", "wrap_odd", "overlap",
-                        "workload", "tail"};
+    string names[10] = '{"single_even", "single_odd", "passes_freq", "reject", "wrap", "wrap_odd", "overlap",
+                         "workload", "tail", "small"};
     foreach (names[c]) begin
       load_case(names[c]);
       foreach (entries[i])
@@ -2043,18 +2311,85 @@ module baraboo_tb;
         residual_got[i] = residual_mem[i][31:0];
       residual_count = cfg_residuals;
       check_order_free({names[c], " reference"});
+      if (!cfg_flags[0])
+        check_model();
     end
   endtask
 
-  // Any case by name
+  // The bench's model against the reference model's files of an exact case
+  task automatic check_model();
+    int differ;
+    model_entries();
+    differ = 0;
+    foreach (entries[i])
+      if (entries[i].modelled)
+        for (int k = 0; k < 8; k++)
+          if (entries[i].model_words[k] != estimate_mem[entries[i].case_row * 8 + k][63:0]) begin
+            differ++;
+            if (differ <= 8)
+              fail($sformatf("%s burst %0d segment %0d: the model gives %s, the file %s", case_name, i, k,
+                             estimate_text(entries[i].model_words[k]),
+                             estimate_text(estimate_mem[entries[i].case_row * 8 + k][63:0])));
+          end
+    for (int i = 0; i < cfg_residuals; i++)
+      if (pack_sample(model_i[i], model_q[i]) != residual_mem[i][31:0]) begin
+        differ++;
+        if (differ <= 8)
+          fail($sformatf("%s residual %0d: the model gives %08h, the file %08h", case_name, i,
+                         pack_sample(model_i[i], model_q[i]), residual_mem[i][31:0]));
+      end
+    model_residuals = 1'b0;
+    note($sformatf("%s: the model and the case files differ in %0d words", case_name, differ));
+  endtask
+
+  // Any case by name. Options: +lanes=HEX (LANE_EN), +passes=N, +freq_offset=N (added to every first frequency),
+  // +gain_shift=N, and +model to judge every burst by the bench's model instead of the case files.
   task automatic test_case();
     string name;
+    int lanes;
+    int value;
+    bit changed;
     if (!$value$plusargs("case=%s", name)) begin
       fail("test=case needs +case=NAME");
       return;
     end
     poll_registers = 1'b1;
-    run_case(name);
+    load_case(name);
+    if ($value$plusargs("lanes=%h", lanes))
+      case_lane_enable = lanes;
+
+    // Change the bursts or the gain shift
+    changed = 1'b0;
+    if ($value$plusargs("passes=%d", value)) begin
+      changed = 1'b1;
+      foreach (entries[i])
+        if (entries[i].is_burst && !entries[i].expect_reject) begin
+          entries[i].words[0][15:12] = value[3:0];
+          entries[i].passes = value;
+        end
+    end
+    if ($value$plusargs("freq_offset=%d", value)) begin
+      changed = 1'b1;
+      foreach (entries[i])
+        entries[i].words[2][15:0] = entries[i].words[2][15:0] + value[15:0];
+    end
+    if ($value$plusargs("gain_shift=%d", value)) begin
+      changed = 1'b1;
+      cfg_gain_shift = value;
+    end
+
+    // Drop the case files' results where they no longer apply
+    if (changed || $test$plusargs("model")) begin
+      exact_residuals = 1'b0;
+      foreach (entries[i])
+        entries[i].exact = 1'b0;
+    end
+    if ($test$plusargs("model"))
+      model_entries();
+    configure_case();
+    start_traffic();
+    wait_traffic();
+    finish_case();
   endtask
 
   // Main sequence

@@ -140,8 +140,8 @@ package baraboo_tb_pkg;
   function automatic void rotate(input int x_i, input int x_q, input int phase, output int y_i, output int y_q);
     longint c;
     longint s;
-    c = cos9(phase);
-    s = sin9(phase);
+    c = longint'(cos9(phase));
+    s = longint'(sin9(phase));
     y_i = int'(round_shift(x_i * c - x_q * s, 11));
     y_q = int'(round_shift(x_i * s + x_q * c, 11));
   endfunction
@@ -160,7 +160,49 @@ package baraboo_tb_pkg;
     d_q = int'(round_shift(product_q, 12));
   endfunction
 
+  // CORDIC angle of a gain in units of 2 pi / 2^16
+  localparam int CORDIC_STEPS = 14;
+  localparam int CORDIC_ANGLE[CORDIC_STEPS] = '{8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1};
+
+  function automatic int cordic_angle(int x, int y);
+    int big_x;
+    int big_y;
+    int next_x;
+    int angle;
+    big_x = 16 * x;
+    big_y = 16 * y;
+    angle = 0;
+    if (big_x < 0) begin
+      big_x = -big_x;
+      big_y = -big_y;
+      angle = 32768;
+    end
+    for (int i = 0; i < CORDIC_STEPS; i++) begin
+      if (big_y >= 0) begin
+        next_x = big_x + (big_y >>> i);
+        big_y = big_y - (big_x >>> i);
+        angle += CORDIC_ANGLE[i];
+      end else begin
+        next_x = big_x - (big_y >>> i);
+        big_y = big_y + (big_x >>> i);
+        angle -= CORDIC_ANGLE[i];
+      end
+      big_x = next_x;
+    end
+    return angle & 'hFFFF;
+  endfunction
+
+  function automatic int signed16(int value);
+    logic [15:0] low;
+    low = value[15:0];
+    return int'($signed(low));
+  endfunction
+
   // Estimate words
+  function automatic logic [63:0] estimate_word(logic [7:0] tag, int segment, int frequency, int gain_i, int gain_q);
+    return {tag, segment[2:0], 5'd0, frequency[15:0], gain_q[15:0], gain_i[15:0]};
+  endfunction
+
   function automatic logic [63:0] rejection_word(logic [7:0] tag, bit zero_passes);
     return {tag, 3'd0, 1'b1, zero_passes, 3'd0, 48'd0};
   endfunction
