@@ -153,3 +153,18 @@ survivors: a lost reset of a burst-table tag, ``lane_free`` of lane 0 stuck at 1
 rotator, two bits of an estimator state constant on lane 2, and an estimator enable stuck at 1 on lane 1. The bit
 exact multi-pass case had run on lanes 0 and 1 alone, so the case now gives every lane two multi-pass bursts, and
 the bench gets a check that ``dec_sym_ready`` stays low while every enabled lane holds 32 bursts.
+
+The second run (build/tb2_mutants, same draw) caught 29 of 30 mutants over all modules and 19 of 20 in control
+logic, with two survivors. The first is a lost reset of a burst-table tag, which every load writes before the burst's
+estimate words, the only place it shows, can read it, and a core reset empties every slot, so its reset value never
+reaches an output. The second holds lane 1's frequency-register enable high; about twenty runs with other
+settings on lane 1 (multi-pass bursts, frequency errors up to 32,000 units, other gain shifts, long estimate
+stalls, odd presets, the index wrap, 40 queued bursts) gave outputs equal to the unmutated design's. That is
+evidence, not a proof: each estimate is first read at the next segment's start, and the extra loads seem never to
+be read. A third survivor of the second draw, which lost a burst in the dispatch, was caught once the overlap run
+sent pairs on all four lanes.
+
+The order-free rule cannot see estimator faults, since it checks residuals against the block's own reported
+estimates: the workload, overlap and backpressure runs passed with the estimator mutants active, and only exact
+comparisons caught them. The bench's own model of the arithmetic now makes exact checks wherever bursts share no
+word.
