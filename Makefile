@@ -48,6 +48,21 @@ baraboo_ENV := LANE_DIR=$(lane_DIR)
 baraboo_VIEWS := $(lane_DIR)/lane.lef
 $(eval $(call block_stages,baraboo))
 
+# GDS of the routed top, with the kit's layouts and the routed lanes' GDS merged in
+gds-baraboo: $(baraboo_DIR)/6_final.gds
+.PHONY: gds-baraboo
+
+$(baraboo_DIR)/6_final.gds: $(baraboo_DIR)/6_final.odb $(lane_DIR)/6_final.gds scripts/merge_gds.py flow/kit.tcl
+	klayout -zz -r scripts/merge_gds.py -rd def=$(baraboo_DIR)/6_final.def -rd gds=$@ -rd tech=$(KIT_LAYOUT_TECH) \
+		-rd lefs="$(KIT_LEF) $(lane_DIR)/lane.lef" -rd cells="$(KIT_GDS) $(lane_DIR)/6_final.gds" 2>&1 \
+		| tee $(baraboo_DIR)/6_final.gds.log
+
+# Clock insertion and skew of the routed top, with the lanes' registers at the latency of their views
+clock-report-baraboo: $(baraboo_DIR)/6_final.odb $(lane_DIR)/lane_slow.lib scripts/clock_report.tcl
+	CLOCK_DEF=$(baraboo_DIR)/6_final.def LANE_DIR=$(lane_DIR) $(LAYOUT) -exit scripts/clock_report.tcl 2>&1 \
+		| tee $(baraboo_DIR)/clock_report.log
+.PHONY: clock-report-baraboo
+
 # Wrappers against the kit's models
 lint-wrappers:
 	$(call lint,flow/wrappers.f)

@@ -86,6 +86,28 @@ here. Area is the design area that the placer reports, macros included where not
      - 7,816,230 (macros included)
      - not placed
      - `sky130 reference`_
+   * - lane-route
+     - lane, routed
+     - final database, GDS, views
+     - +0.584 routed; +0.733 at sign-off
+     - 0.000
+     - +0.078 routed; +0.109 at sign-off (fast corner, shift)
+     - 0
+     - 0 (router and KLayout)
+     - 561,437 (with the stores)
+     - 57.9%
+     - `lane route`_
+   * - top-route
+     - top, trial route
+     - detailed route, not converged
+     - -3.105 routed; -3.866 at sign-off
+     - -886.6
+     - +0.037 at sign-off
+     - 62 gcell edges over
+     - 1,401 router markers
+     - 5,825,699 (lanes and banks included)
+     - 73% of the die
+     - `top route trial`_
 
 taps
 ----
@@ -168,3 +190,70 @@ The order-free rule cannot see estimator faults, since it checks residuals again
 estimates: the workload, overlap and backpressure runs passed with the estimator mutants active, and only exact
 comparisons caught them. The bench's own model of the arithmetic now makes exact checks wherever bursts share no
 word.
+
+lane route
+----------
+
+The lane went from placement through the clock tree, global and detailed routing, fill, a GDS and its three timing
+views (build/lane_route). The first tree gave the stores a branch of their own, which clocked them 0.15 ns before
+the registers, and capped leaf clusters at 60 um, which gave seven levels and 1,560 buffers; once extracted, the
+registers' clocks reached 1.495 ns, the whole of the lane's 1.5 ns budget::
+
+    flops 3802 min 1.343600 max 1.495108 mean 1.4239424860599645
+
+The stores' clock pins are now joined to the nearest ungated leaf after the tree, leaf clusters span 100 um and the
+trunk uses buf_16, which took routed insertion to 1.181 to 1.324 ns with 1,059 buffers. Metal2 stayed at 0.6 in
+global routing because 0.65 left one gcell edge a track over beside the bank pins. The first full sign-off found
+three Metal1 spacing markers (M1.e) along the top edge of the 256x48 store, whose LEF gives its edge metal only as
+one obstruction; a Metal1 routing blockage 1 um round each store cleared them. Sign-off on the final files::
+
+    PASS  slack        42 of 42     PASS  electrical 19 of 19   PASS  routing 6 of 6
+    PASS  antenna      1 of 1       PASS  clocks     10 of 10   PASS  lvs     11 of 11
+    PASS  drc          3 of 3
+    figures: wire_length_um=1.3561e+06 period_ns=8.5 setup_slack_ns=0.73326 hold_slack_ns=0.10913
+
+The same run failed bench, coverage, mutants, gatesim, power and ir because the lane's configuration lacked the
+banks' SRAM, which the top-level bench around the lane instantiates, failed structure on the unread ``test_mode``
+pin, and failed record for want of a row in runs/signoff.csv. With the SRAM named, power read 14.07 mW and the
+static drop 0.05% (0.6 mV). The flow extracts with the kit's nominal rules while sign-off scales capacitance by 1.12
+at the slow corner, so the flow's insertion figure reads some tens of picoseconds low.
+
+top route trial
+---------------
+
+The top was carried from placement through the clock tree and global route on the routed lane's views, and one
+trial went on to detailed routing (build/baraboo, trials in build/baraboo/try_*). None reached a clean route, so
+the top has no final database, GDS or sign-off yet.
+
+The clock tree is a trunk of eight buf_16 from the root at the south-west pin, one every 390 um, north through
+the west strip and east along the band to a tap at its middle, reached at 1.12 ns. Gated clocks get their trees in
+a first call of the tree builder and the tap in a second, because in one call the gated registers came 0.4 to
+1.1 ns late. At placement estimates the top's registers were clocked at 2.74 to 2.90 ns, the banks at 2.73 to
+2.81 ns and the lanes' clock pins at 1.59 to 1.65 ns (0.99 to 1.16 ns more inside, from the views). Hold into the
+banks' data pins took about 2,700 hold buffers.
+
+Global route on the placement-stage floorplan overflowed along the 117 um band between the lanes and bank row A,
+where the lanes' buses meet the crossbar and the banks' logic::
+
+    Total          2295926        798722           34.79%            54 / 25 / 95940
+
+A trial floorplan with a taller bank section (band 230 um, channel 190 um, die 3,347.52 x 2,415.42 um), placement at
+a density of 0.35 and a capacity cut on Metal2 alone of 0.1 brought the first route to 10 tracks over. Repair
+after global routing then left 60 to 75 gcell edges over, all within 300 um of the bus channel's mouth, over
+lane 1's bus pins, and setup at -1.83 ns on lane ``sub_data`` into the far banks' result registers. A trial
+detailed route from 62 edges over went from 19,910 to 1,401 markers in 13 minutes and stopped, most of them at
+that mouth. Sign-off on it::
+
+    PASS  clocks       16 of 16 items passed (clock_latency_ns 3.155, clock_skew_ns 0.371)
+    FAIL  slack        setup/func/slow_1p08V_125C: -3.866 ns, u_lane2/est_valid to u_dispatch.u_merge.g_entry[0].entry_q[0]; 1285 of 16479 endpoints miss
+    FAIL  electrical   slew/func/slow_1p08V_125C: 470 pins over
+    FAIL  antenna      433 nets break an antenna rule
+    FAIL  routing      router_violations 1786
+
+The project's clock report on that trial read 3.531 ns of insertion against 5.1 and 0.801 ns of skew against 0.6.
+The taller die also put the top at 46.0% outside the lanes, under the 52 ±3 target, so the committed floorplan stays
+the placement-stage one, and the trial's changes are only recorded here. The cause to fix next is the floorplan:
+the bus channel's mouth sits right over lane 1's bus pins, where the crossbar, the four lanes' buses and the
+banks' request logic all meet. The lanes' bus pins and the channel must be moved apart, or more of the crossbar
+moved north of the band, and the estimate link from the lanes to the dispatch in the north-west corner, which
+missed setup by 3.9 ns, needs a register stage or a dispatch nearer the lanes.

@@ -1,0 +1,114 @@
+# Top global route
+
+source [file dirname [info script]]/setup.tcl
+open_stage 4_clock {slow fast}
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set design [ord::get_db_block]
+
+# Put a diode beside each lane input and beside each gate that a lane drives
+# The check here sees a lane only by its abstract, while in the merged layout a wire that crosses a lane's
+# edge reaches gates on either side through metal that only the full layout shows. Each such gate gets a
+# diode of its own, whatever either level routes.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+    global design diode_master diodes
+    set diode [odb::dbInst_create $design $diode_master lane_diode_$diodes]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
+}
+foreach lane [$design getInsts] {
+    if {[[$lane getMaster] getName] ne "lane"} {
+        continue
+    }
+    foreach iterm [$lane getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                error "global route: [$lane getName]/[[$iterm getMTerm] getName] has no shape"
+            }
+            add_diode $net $x [expr {$y + round(2.0 * [$design getDefUnits])}]
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                    lassign [[$load getInst] getLocation] x y
+                    add_diode $net $x $y
+                }
+            }
+        }
+    }
+}
+puts "global route: $diodes diodes at the lanes' edges"
+detailed_placement
+global_connect
+
+# Keep Metal1 wires a micron clear of the banks
+# The banks' LEF gives the wide Metal1 along their edges as one obstruction, so the router can run a wire
+# 0.21 um beside it, where the kit's rule M1.e asks 0.22 um.
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set clearance [expr {round(1.0 * [$design getDefUnits])}]
+foreach inst [$design getInsts] {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+        set box [$inst getBBox]
+        odb::dbObstruction_create $design $metal1 [expr {[$box xMin] - $clearance}] \
+            [expr {[$box yMin] - $clearance}] [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]
+    }
+}
+
+# Route with a small capacity cut on Metal2 alone
+# The lane's cuts (0.6 on Metal2, 0.5 on Metal3, 0.15 above) overflowed here by 17,400 tracks, most of it
+# east-west on Metal3 in the band by the bus channel's mouth. Cuts of 0.3 and 0.2 left 860 tracks, 0.2
+# and 0.1 left 200, and 0.1 on Metal2 alone left 10. TopMetal1 keeps all of its tracks, since it alone
+# crosses the bank rows north to south.
+set_routing_layers -signal Metal1-TopMetal1 -clock Metal3-Metal5
+set_global_routing_layer_adjustment Metal2 0.1
+set congestion_report $block_dir/5_1_global.congestion.rpt
+file delete $congestion_report
+global_route -allow_congestion -congestion_report_file $congestion_report -verbose
+
+# Repair antennas on the global routes
+# The margin keeps the ratios clear of the limit, since detailed routing lays the wires differently.
+repair_antennas sg13g2_antennanp -ratio_margin 30
+check_antennas -report_file $block_dir/5_1_global.antenna.rpt
+
+# Repair slews, setup and hold on the routes' parasitics
+# Routes round the bus channel's mouth ran some nets across the die longer than placement foresaw, and
+# one gate then drove 0.33 pF at a slew of 6.4 ns, which setup repair does not mend. Hold keeps the clock
+# stage's margin for the banks' pins.
+set hold_margin 0.1
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+check_placement -verbose
+check_scan_chains 20
+write_guides $block_dir/5_1_global.guide
+
+estimate_parasitics -global_routing
+report_stage 5_1_global
+save_stage 5_1_global
+
+# Fail on overflow, and on setup or hold missed by more than detailed routing can win back
+set markers [$design findMarkerCategory "Global route"]
+if {$markers ne "NULL" && [$markers getMarkerCount] > 0} {
+    error "global route: [$markers getMarkerCount] gcell edges over capacity, listed in $congestion_report"
+}
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+puts [format "global route: no overflow, slack %.3f ns setup and %.3f ns hold" $setup_slack $hold_slack]
+if {$setup_slack < -0.1 || $hold_slack < -0.02} {
+    error "global route: timing missed by more than detailed routing can win back"
+}

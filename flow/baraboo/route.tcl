@@ -1,0 +1,40 @@
+# Top detailed route
+
+source [file dirname [info script]]/setup.tcl
+open_stage 5_1_global {slow fast}
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Fill the rows ahead of the wires
+# Plain fill cells alone, since the kit's decap cells break the Metal1 spacing rule M1.b beside some
+# neighbours.
+filler_placement $kit_fill_cells
+global_connect
+check_placement -verbose
+
+# Route the wires
+set_routing_layers -signal Metal1-TopMetal1 -clock Metal3-Metal5
+set drc_report $block_dir/5_2_route.drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
+
+# Save before extraction, which drops the router's patches
+save_stage 5_2_route
+extract_parasitics -for_timing -ext_model_file $kit_extraction_rules
+report_stage 5_2_route
+
+# Fail on markers that the router left and on antenna violations
+set handle [open $drc_report]
+set markers [read $handle]
+close $handle
+set count [regexp -all -line {^\s*violation type:} $markers]
+if {$count == 0 && [string trim $markers] ne ""} {
+    error "route: $drc_report holds lines that are not markers"
+}
+if {$count} {
+    error "route: $count markers left, listed in $drc_report"
+}
+if {[check_antennas -report_file $block_dir/5_2_route.antenna.rpt]} {
+    error "route: antenna violations, listed in $block_dir/5_2_route.antenna.rpt"
+}
+puts "route: no markers and no antenna violations"

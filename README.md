@@ -22,11 +22,15 @@ the flow). Nothing is signed off yet: the full sign-off runs after routing.
 |---|---|
 | specification, reference model, protocol models, test cases | in place |
 | RTL of the top and the lane, with the turnaround and bank-edge assertions | in place; not frozen |
-| top-level testbench, eleven runs | all pass (sign-off `bench`); mutants pass both bars, survivors being answered |
-| sky130 reference | synthesized at 12.5 ns with every instance mapped; the bench passes on its netlist |
-| lane and top through placement | placed at the slow corner with no negative slack; floorplan check passes |
-| clock trees, routing, GDS, full sign-off | open |
-| RTL freeze, coverage in CI | open |
+| top-level testbench, eleven runs | all pass in sign-off (`bench`); mutants 29 of 30 and 19 of 20 caught, two survivors argued in runs/ |
+| sky130 reference | synthesized at 12.5 ns with every instance mapped; all eleven runs pass on its netlist |
+| lane | routed, filled, GDS and views; its full sign-off passes slack, clocks, electrical, routing, antenna, DRC and LVS, and is not signed off (see below) |
+| top | placed with no negative slack and the floorplan check passing; clock tree and routing open |
+| RTL freeze, coverage in CI, full sign-off at the top | open |
+
+The lane's full sign-off run (build/lane_route) failed the bench-based checks on a configuration gap that is now
+fixed (the banks' SRAM was missing from its macro list), the unread `test_mode` pin (now allowed with its reason)
+and the missing record row. It has not been run again since, so the lane is not signed off.
 
 ## Targets and results
 
@@ -44,7 +48,11 @@ the flow). Nothing is signed off yet: the full sign-off runs after routing.
 | channels between lanes | at most 30 um | 29.76 um | top-3 |
 | die | wide 1.5:1 | 3,347.52 x 2,230.20 um (7.47 mm2) | top-3 |
 | sky130 reference | 12.5 ns at ss, no unmapped instance, bench passes | 87,161 cells, all mapped, 12.5 ns met by the synthesis estimate (+0.08 ns), 11 of 11 runs pass on the netlist | sky130 |
-| insertion delay, skew, IR drop, DRC, LVS, antennas | 5.1 ns, 0.6 ns, 3%, clean | not run yet | |
+| lane sign-off timing | setup and hold at every corner and mode, 5% OCV | setup +0.733 ns, hold +0.109 ns (fast corner, shift) | lane-route |
+| lane clock | internal insertion at most 1.5 ns | latency 1.203 ns, skew 0.140 ns, clock slew 71.8 ps | lane-route |
+| lane IR drop | 1.5% of the supply | 0.05% (0.6 mV) at 14.07 mW | lane-route |
+| lane DRC, LVS, antennas | clean | clean (KLayout DRC, LVS, router checks, antennas) | lane-route |
+| top insertion delay, skew, IR drop, DRC, LVS | 5.1 ns, 0.6 ns, 1.5%, clean | not run yet | |
 
 ## Port from sky130
 
