@@ -15,7 +15,7 @@ runs/. The tools that run each step, and their versions, are listed in tools/REA
 
 ## Status
 
-Figures below come from the runs named in runs/ on commit `COMMIT` (the commit that last changed the design or
+Figures below come from the runs named in runs/ on commit `f8a6fd3` (the commit that last changed the design or
 the flow). Nothing is signed off yet: the full sign-off runs after routing.
 
 | item | state |
