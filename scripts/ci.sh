@@ -47,8 +47,11 @@ if grep -q '^design .*FAILED' "$times"; then
 fi
 printf '%-12s %-7s %5d s\n' all "" $((SECONDS - begin)) | tee -a "$times"
 
+steps=8
 if [ ${#failed[@]} -gt 0 ]; then
     echo "ci: FAILED: ${failed[*]}"
+    echo "ci: $((steps - ${#failed[@]})) passed, ${#failed[@]} failed"
     exit 1
 fi
 echo "ci: all steps passed"
+echo "ci: $steps passed, 0 failed"
