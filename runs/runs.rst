@@ -164,7 +164,7 @@ bench build time
 The first build of the top-level testbench in the simulator took over twenty minutes, nearly all of it compiling
 one function of about 300,000 lines: every test was reached from one ``case`` statement in one process, and the
 simulator inlined all the tests' tasks into it. Each test now runs in its own process, and the build takes about
-two minutes on four jobs (build/tb, build/lead_tb). The sign-off bench check, eleven runs included, then took 115 s,
+two minutes on four jobs (build/tb). The sign-off bench check, eleven runs included, then took 115 s,
 with 17.8 s of simulation.
 
 mutants
