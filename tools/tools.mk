@@ -11,6 +11,9 @@ EQUIVALENCE := eqcheck
 SYNTH_THREADS ?= 8
 SYNTH_PARAMETERS ?=
 SIM_SEED ?= 1
+# Threads of one simulation, and of its build; empty leaves the simulator its own choice
+SIM_THREADS ?=
+sim_threads = $(if $(SIM_THREADS),--threads $(SIM_THREADS) --build-threads $(SIM_THREADS))
 
 # Options of the layout tool's own, which the flow's scripts add to OpenROAD's commands
 # The tree builder spends skew on timing unless a limit bounds it, and the top's 0.6 ns of skew leaves a
@@ -29,15 +32,23 @@ endef
 # One layout stage: $(call layout,SCRIPT,BUILD_DIR,LOG)
 layout = BLOCK_DIR=$(2) $(LAYOUT) -exit $(1) 2>&1 | tee $(3)
 
+# Flat timing of the top with the lanes as logic, one mode and corner a session: $(call flat_timing,MODE,CORNER,LOG)
+# The inputs are the FLAT_* variables of the environment that scripts/flat_timing.tcl reads.
+FLAT_THREADS ?= 4
+flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) $(LAYOUT) -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl 2>&1 | tee $(3)
+
+# Verdict over the flat timing sessions: $(call flat_timing_summary,LOG)
+flat_timing_summary = FLAT_SUMMARY=1 $(LAYOUT) -exit scripts/flat_timing.tcl 2>&1 | tee $(1)
+
 # Simulation of a testbench: $(call simulate,FILE_LIST,TOP,LOG)
 define simulate
-	$(SIMULATOR) sim -f $(1) --top $(2) --seed $(SIM_SEED) +define+FUNCTIONAL 2>&1 | tee $(3)
+	$(SIMULATOR) sim -f $(1) --top $(2) --seed $(SIM_SEED) $(sim_threads) +define+FUNCTIONAL 2>&1 | tee $(3)
 endef
 
 # Simulation of a gate netlist from an unknown start, with the cells' timing checks off:
 # $(call simulate_gates,FILE_LIST,TOP,LOG)
 define simulate_gates
-	$(SIMULATOR) sim -f $(1) --top $(2) --seed $(SIM_SEED) -nospecify +define+FUNCTIONAL 2>&1 | tee $(3)
+	$(SIMULATOR) sim -f $(1) --top $(2) --seed $(SIM_SEED) $(sim_threads) -nospecify +define+FUNCTIONAL 2>&1 | tee $(3)
 endef
 
 # Lint of sources against the kit's models: $(call lint,FILE_LIST)
