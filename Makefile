@@ -63,6 +63,36 @@ clock-report-baraboo: $(baraboo_DIR)/6_final.odb $(lane_DIR)/lane_slow.lib scrip
 		| tee $(baraboo_DIR)/clock_report.log
 .PHONY: clock-report-baraboo
 
+# Flat timing of the routed top with the routed lanes as logic, on parasitics of the sign-off runs
+flat_DIR ?= build/flat_timing
+FLAT_TOP_NETLIST ?= $(baraboo_DIR)/6_final.v
+FLAT_LANE_NETLIST ?= $(lane_DIR)/6_final.v
+FLAT_TOP_PARASITICS ?= build/signoff/baraboo/parasitics
+FLAT_LANE_PARASITICS ?= build/signoff/lane/parasitics
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+flat_ENV = FLAT_OUT=$(flat_DIR) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
+	FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) FLAT_LANE_PARASITICS=$(FLAT_LANE_PARASITICS) \
+	FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT_CORNERS)"
+
+# Every session runs, and the summary fails on any that missed or left no results
+flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) scripts/flat_timing.tcl
+	mkdir -p $(flat_DIR)
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+		$(flat_ENV) $(call flat_timing,$$mode,$$corner,$(flat_DIR)/$${mode}_$${corner}.log) || true; done; done
+	$(flat_ENV) $(call flat_timing_summary,$(flat_DIR)/summary.log)
+.PHONY: flat-timing
+
+# Static drop of lane and top together, and current density of both supply grids, from their sign-off runs
+power_DIR ?= build/power_check
+POWER_LANE_RUN ?= build/signoff/lane
+POWER_TOP_RUN ?= build/signoff/baraboo
+power-check: scripts/power_check.py
+	mkdir -p $(power_DIR)
+	python3 scripts/power_check.py --lane $(POWER_LANE_RUN) --top $(POWER_TOP_RUN) \
+		$(addprefix --lef ,$(KIT_LEF) $(lane_DIR)/lane.lef) 2>&1 | tee $(power_DIR)/power_check.log
+.PHONY: power-check
+
 # Wrappers against the kit's models
 lint-wrappers:
 	$(call lint,flow/wrappers.f)
@@ -210,3 +240,29 @@ xcheck-netlist: $(baraboo_DIR)/1_synth.v $(lane_DIR)/1_synth.v
 	printf '%s\n' --timescale 1ns/1ps $(KIT_MODELS) $^ tests/xcheck/xcheck_tb.sv > $(xcheck_DIR)/netlist.f
 	$(call simulate_gates,$(xcheck_DIR)/netlist.f,xcheck_tb,$(xcheck_DIR)/netlist.log)
 .PHONY: xcheck xcheck-netlist
+
+# Scan shift of the gate netlists: each chain traced from scan_in to scan_out, then flushed in simulation
+scan_DIR ?= build/scan
+SCAN_LANE_NETLIST ?= $(lane_DIR)/6_final.v
+SCAN_TOP_NETLIST ?= $(baraboo_DIR)/6_final.v
+SCAN_CELLS = $(filter-out %_core_behavioral_bm_bist.v %_udp.v,$(KIT_MODELS))
+
+# Shift of one level: $(call scan_shift,TOP,NETLISTS,PORTS,DIR)
+define scan_shift
+	rm -rf $(4) && mkdir -p $(4)
+	python3 scripts/scan_chains.py --top $(1) $(3) $(addprefix --cells ,$(SCAN_CELLS)) --out $(4) $(2) \
+		| tee $(4)/scan_chains.log
+	printf '%s\n' --timescale 1ns/1ps $(KIT_MODELS) $(2) $(4)/scan_chains_pkg.sv $(4)/scan_harness.sv \
+		tests/scan/scan_tb.sv > $(4)/scan.f
+	start=$$(date +%s); $(call simulate_gates,$(4)/scan.f,scan_tb,$(4)/scan.log); \
+		status=$$?; echo "exit $$status, $$(( $$(date +%s) - start )) s" | tee -a $(4)/scan.log; exit $$status
+	grep '^SCAN PASS' $(4)/scan.log
+endef
+
+scan-lane:
+	$(call scan_shift,lane,$(SCAN_LANE_NETLIST),--clock clk --reset rst_n,$(scan_DIR)/lane)
+
+scan-baraboo:
+	$(call scan_shift,baraboo,$(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST),--clock clk --clock pclk \
+		--reset rst_n --reset presetn,$(scan_DIR)/baraboo)
+.PHONY: scan-lane scan-baraboo
