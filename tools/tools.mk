@@ -20,6 +20,9 @@ sim_threads = $(if $(SIM_THREADS),--threads $(SIM_THREADS) --build-threads $(SIM
 # partition about a third of it.
 export CLOCK_TREE_OPTIONS := -max_skew 0.2
 
+# Repair on the routed wires, by the layout tool's own command, which routes and extracts again itself
+export ROUTED_REPAIR := $(CURDIR)/tools/hooks/routed_repair.tcl
+
 # Synthesis of a level: $(call synthesize,TOP,SOURCES,SDC,BLOCKS,NETLIST)
 # SYNTH_KIT names the kit description that the script reads; a level on another kit sets it for its netlist.
 SYNTH_KIT ?= flow/kit.tcl
