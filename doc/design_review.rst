@@ -75,8 +75,9 @@ their ``+test=`` plusarg in the top-level testbench.
      - The floorplan could not hold its macros: the lane's two SRAMs side by side needed 833 um in a 740 um lane,
        four banks in a row 3,138 um in a 3,120 um die, and the west strip was left 70 um.
      - blocks a requirement
-     - Lane SRAMs stacked against the south edge, banks in rows of three or a wider die, lanes narrowed for the west
-       strip, and the outline redrawn from the LEF sizes and the first synthesis.
+     - Lane SRAMs stacked against the south edge, banks in two rows of four across the core with a west column
+       beside them, lanes narrowed for the west strip, and the outline redrawn from the LEF sizes and the first
+       synthesis.
      - the floorplan check in CI; the first placements
    * - R10
      - Only TopMetal1 crosses a bank row north to south, and per-bank buses and dispatch traffic across the south

@@ -217,8 +217,11 @@ The static IR drop of 3% a rail is split as 1.5% in the lane and 1.5% at the top
 Floorplan
 ---------
 
-The first floorplan is derived from the estimates and is drawn again from the LEF sizes and the first synthesis
-(see runs/).
+The outline is derived from the measured areas of the first synthesis, with scan flops counted at their scan
+twins' size, at 54% in the lane and 52% at the top outside the lanes, on a 1.5:1 rectangle. The top's cells grew
+by 28% from synthesis to the first placement (tie cells for flops without reset, port buffers, the fanout trees of
+the resets and ``scan_en``, and timing repair), so the top's cell area counts with that allowance. The lane's
+growth comes out of its 54%.
 
 .. list-table::
    :header-rows: 1
@@ -227,24 +230,29 @@ The first floorplan is derived from the estimates and is drawn again from the LE
      - derivation
      - size
    * - lane cells
-     - 2,300 scan flops at 69 um\ :sup:`2` and 15,700 cells at about 10 um\ :sup:`2`, plus 15% for the tree
-       and repair
-     - 0.36 mm\ :sup:`2`
+     - synthesized at 12 taps, after the scan swap
+     - 423,476 um\ :sup:`2`
    * - lane macros
      - 596.48 x 118.78 + 236.80 x 118.78 um
-     - 0.10 mm\ :sup:`2`
+     - 98,977 um\ :sup:`2`
+   * - lane core
+     - 522,453 um\ :sup:`2` at 54%, 696.48 um wide (the 256x48 store and a 100 um column)
+     - 696.48 x 1,391.04 um
    * - lane outline
-     - 0.46 mm\ :sup:`2` at 54%
-     - 0.85 mm\ :sup:`2`
-   * - top cells and banks
-     - 0.34 + 8 x 0.150 mm\ :sup:`2`
-     - 1.54 mm\ :sup:`2`
+     - core and a margin of 4.80 um by 7.56 um
+     - 706.08 x 1,406.16 um, 0.993 mm\ :sup:`2`
+   * - top cells
+     - synthesized, after the scan swap, plus 28%
+     - 483,487 um\ :sup:`2` x 1.28 = 618,863 um\ :sup:`2`
+   * - banks
+     - 8 x 784.48 x 191.34 um
+     - 1,200,819 um\ :sup:`2`
    * - top outside the lanes
-     - 1.54 mm\ :sup:`2` at 52%
-     - 2.96 mm\ :sup:`2`
+     - 1,819,682 um\ :sup:`2` at 52%
+     - 3.499 mm\ :sup:`2`
    * - die
-     - 4 x 0.85 + 2.96 mm\ :sup:`2`, 1.5:1
-     - 6.5 mm\ :sup:`2`, about 3,120 x 2,080 um
+     - 4 x 0.993 + 3.499 mm\ :sup:`2` at 1.5:1, snapped to sites and rows
+     - 3,347.52 x 2,230.20 um, 7.466 mm\ :sup:`2`
 
 .. list-table::
    :header-rows: 1
@@ -252,26 +260,38 @@ The first floorplan is derived from the estimates and is drawn again from the LE
    * - region
      - contents
    * - south row
-     - the four lanes, ``u_lane0`` at the west, with plain channels of at most 30 um between them and their pins on
+     - the four lanes, ``u_lane0`` at the west, with plain channels of 29.76 um between them and their pins on
        their north edges
    * - west strip
-     - the clock pin at the southwest corner and the clock root, the APB pins on the south edge near the corner,
-       the APB bridge, the reset synchronizers and the register file
-   * - bank section
-     - the eight banks in the north, in rows of three that face channels holding their request, read-modify-write
-       and capture logic and the lane-side muxes
-   * - west end of the bank section
-     - the sample unit, with the sample and residual pins on the west edge
-   * - dispatch
-     - on the north edge with the decoder pins, with its lane links routed round the bank rows
+     - 418 um wide beside the lanes: the clock pin at the southwest corner and the clock root, the APB and test
+       pins on the south edge near the corner, the APB bridge, the reset synchronizers, the register file and
+       the dispatch
+   * - lane band
+     - 155.88 um between the lanes and bank row A: the lanes' dispatch, estimate, window and status links on
+       their way west to the west strip
+   * - bank rows
+     - row A (banks 0 to 3, turned by MX) and row B (banks 4 to 7, flush with the north edge), both with their
+       pins facing the crossbar band
+   * - crossbar band
+     - 270.36 um between the bank rows: the banks' request, read-modify-write and capture logic, the crossbar and
+       the sample unit, with the sample and residual pins on the west edge
+   * - west column
+     - 114 um west of both bank rows: the decoder pins on the north edge, and the wires from them to the
+       dispatch
 
-The kit's sizes bind the arrangement. Four banks in a row are 3,138 um, wider than the die, so the banks take rows of
-three. A lane is about 700 by 1,200 um. Its 256x48 (596 um) and 256x16 (237 um) are stacked against its south edge
-with their pins facing north, since the two side by side (833 um) do not fit its width. The SRAMs block Metal1 to
-Metal4 and Metal5 runs east-west over them, so only TopMetal1 (3.28 um pitch) crosses a bank row north to south.
-Only the per-lane buses (request, subtrahend and read data, 147 wires a lane, 588 in all) cross a bank row, which is
-about 62% of the 951 TopMetal1 tracks over 3,120 um before the power columns, so the bank rows leave a TopMetal1
-channel in the middle of the die and the lanes' buses are brought up through it.
+The kit's sizes bind the arrangement. A lane is 706 um wide, and its 256x48 (596 um) and 256x16 (237 um) stores
+stand against its south edge with their pins facing north. Four banks in a row are 3,138 um, so with the west
+column the bank rows take the full width of the core and leave 86 um for gaps in row A. The SRAMs block Metal1 to
+Metal4 and Metal5 runs east-west over them, so only TopMetal1 (2.28 um pitch, 1,376 tracks over row A less the power
+straps) crosses a bank row north to south, besides the gaps. Only the lanes' buses (request, subtrahend and read
+data, 146 wires a lane, 584 in all) have to cross a row, row A, to reach the crossbar band. The gaps of row A are
+kept free of rows and cells, and the middle one is twice as wide as the outer two, since the clock's branches from
+the tap to the lanes cross there too.
+
+The lane band is sized to hold the lanes' westward links on half of its Metal3 and Metal5 tracks: at ``u_lane0``'s
+east edge three lanes' estimate, window and status links and the shared load and configuration buses pass, about
+370 wires, which need 156 um at a 0.42 um pitch on two layers, and row A then moves down to the global router's
+7.2 um grid. The crossbar band takes the rest of the height.
 
 Lanes route signals on Metal1 to Metal5 and carry power on Metal5 and TopMetal1, with their supply pins on
 TopMetal1. The top routes signals up to TopMetal1 and adds TopMetal2 power over everything, with Metal5 straps

@@ -13,8 +13,9 @@ set kit_tech_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 set kit_cell_lef $kit_cells/lef/sg13g2_stdcell.lef
 set kit_site CoreSite
 
-# Extraction rules
+# Extraction rules, and the platform's layer values correlated with them
 set kit_extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set kit_layer_rc $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # Memories used by the design
 set kit_memories {

@@ -33,16 +33,18 @@ $root setLocation $trunk_x $trunk_y
 $root setPlacementStatus PLACED
 
 # Lay the trunk from the root to the middle of the crossbar band
-# The trunk runs north through the west strip and east along the band, between the lanes' north edges
-# and the first bank row, with buffers at most 400 um apart. It does not branch: every sink hangs on the
-# tap at its end, where the tree builder takes over.
+# The trunk runs north along the west edge, through the west strip and the west column, and east along
+# the crossbar band between the bank rows, with buffers at most 400 um apart. It does not branch: every
+# sink hangs on the tap at its end, where the tree builder takes over.
 set band_bottom 0
-foreach lane $lanes {
-    set band_bottom [expr {max($band_bottom, [[$lane getBBox] yMax])}]
-}
-set band_top [[[lindex $banks 0] getBBox] yMin]
+set band_top [$core yMax]
 foreach bank $banks {
-    set band_top [expr {min($band_top, [[$bank getBBox] yMin])}]
+    set box [$bank getBBox]
+    if {[$bank getOrient] eq "MX"} {
+        set band_bottom [expr {max($band_bottom, [$box yMax])}]
+    } else {
+        set band_top [expr {min($band_top, [$box yMin])}]
+    }
 }
 set band_y [expr {($band_bottom + $band_top) / 2}]
 set tap_x [expr {([$core xMin] + [$core xMax]) / 2}]

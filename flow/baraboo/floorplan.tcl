@@ -51,21 +51,20 @@ lassign [size_of [lindex $banks 0]] bank_width bank_height
 #   top outside the lanes          (1.28 x 0.479 + 1.201) mm2 / 0.52 = 3.489 mm2
 #   die                            3.971 + 3.489 = 7.460 mm2 at 1.5:1, about 3,345 x 2,230 um
 # The lanes take the south row, u_lane0 at the west, 30 um apart, and the west strip holds what is left
-# of the width (about 358 um). The bank section above them is 771 um high: three rows of banks, 574 um,
-# and two channels of about 98 um that hold the banks' logic, the band between the lanes and row A and
-# the channel between rows B and C. Row A faces the band, row B stands on its back and faces the
-# channel, and row C faces the channel from the north. Rows A and B are cut into a west column of one
-# bank and an east pair, with the bus channel between them, through which the lanes' buses cross the
-# two rows. Row C holds two banks in the east pair. The sample unit, the dispatch and the decoder pins
-# take the west end of the bank section, the dispatch in the corner west of row C.
+# of the width (about 418 um). The bank section above them is 816 um high. Its banks stand in two rows
+# of four, which face one crossbar band between them: row A turns its pins north by MX and row B, flush
+# with the north edge, faces south as drawn. The crossbar band holds the banks' logic, the crossbar and
+# the sample unit, so that only the lanes' buses cross a bank row, on TopMetal1 over row A and on Metal2
+# and Metal4 in the three gaps between its banks. The lane band between the lanes and row A carries the
+# lanes' dispatch and estimate links west to the west strip, and a west column beside both bank rows
+# takes the decoder pins on the north edge down to the dispatch.
 set site_width 0.48
 set row_height 3.78
 set margin [expr {2 * $row_height}]
 set utilization 0.52
 set aspect 1.5
 set lane_channel 30.0
-set bank_gap 10.0
-set bus_channel 200.0
+set pin_pitch 0.96
 set cell_area 0.0
 foreach inst [$design getInsts] {
     set master [$inst getMaster]
@@ -88,10 +87,28 @@ puts [format "floorplan: lanes %.2f by %.2f um, banks %.2f by %.2f um, top cells
     $lane_width $lane_height $bank_width $bank_height $cell_area]
 puts [format "floorplan: outside the lanes %.0f um2 at %.0f%%, die %.2f by %.2f um" \
     $outside_area [expr {100 * $utilization}] $die_width $die_height]
-set west_strip [expr {$die_width - 2 * $margin - 4 * $lane_width - 3 * $lane_channel}]
-set section [expr {$die_height - 2 * $margin - $lane_height - 3 * $bank_height}]
-if {$west_strip < 100.0 || $section < 100.0} {
-    error "floorplan: west strip $west_strip um and channels $section um leave no room for the logic"
+set core_width [expr {$die_width - 2 * $margin}]
+set west_strip [expr {$core_width - 4 * $lane_width - 3 * $lane_channel}]
+set section [expr {$die_height - 2 * $margin - $lane_height - 2 * $bank_height}]
+
+# Size the west column to the decoder pins, and share the rest of the width among the gaps of row A
+set decoder_pins [ports {dec_sym_* dec_est_*}]
+set west_column [expr {ceil((([llength $decoder_pins] + 8) * $pin_pitch + 10.0) / $site_width) * $site_width}]
+# The middle gap takes half of the width, since the clock's branches from the tap to the lanes cross the
+# row there beside the buses of lanes 1 and 2.
+set bank_gap [expr {floor(($core_width - $west_column - 4 * $bank_width) / 4.0 / $site_width) * $site_width}]
+set middle_gap [expr {floor(($core_width - $west_column - 4 * $bank_width - 2 * $bank_gap) / $site_width) * $site_width}]
+
+# Give the lane band the lanes' westward links at half of its Metal3 and Metal5 tracks
+# At u_lane0's east edge three lanes' estimate, window and status links pass on their way west, with the
+# shared load and configuration buses, about 370 wires.
+set lane_links 370
+set lane_band [expr {ceil($lane_links / 0.5 / 2.0 * 0.42 / $row_height) * $row_height}]
+set crossbar_band [expr {$section - $lane_band}]
+puts [format "floorplan: west strip %.2f um, west column %.2f um, gaps %.2f and %.2f um, lane band %.2f um, crossbar band %.2f um" \
+    $west_strip $west_column $bank_gap $middle_gap $lane_band $crossbar_band]
+if {$west_strip < 100.0 || $bank_gap < 15.0 || $crossbar_band < 200.0} {
+    error "floorplan: the die leaves no room for the logic between the macros"
 }
 initialize_floorplan -site $kit_site \
     -die_area [list 0 0 $die_width $die_height] \
@@ -103,7 +120,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1
 make_tracks TopMetal2
-set_routing_layers -signal Metal1-TopMetal1 -clock Metal3-Metal5
+set_routing_layers -signal Metal1-TopMetal1 -clock Metal3-TopMetal1
 
 # Lanes in a row on the south edge, u_lane0 at the west, pins north
 # Each lane goes on the first site at or west of 30 um from its neighbour, so no channel grows past that.
@@ -114,22 +131,22 @@ for {set index 0} {$index < 4} {incr index} {
     set x [expr {floor(($x + $lane_width + $lane_channel) / $site_width + 1e-6) * $site_width}]
 }
 
-# Banks in rows of three, flush with the east edge, pins facing the band and the channel
-# The pins are on the bottom edge of the macro, so rows A and C stand as drawn and row B turns by MX.
-set band [expr {floor($section / 2.0 / $row_height) * $row_height}]
-set row_a_y [expr {$lane_y + $lane_height + $band}]
-set row_b_y [expr {$row_a_y + $bank_height}]
-set row_c_y [expr {$die_height - $margin - $bank_height}]
+# Banks in two rows of four east of the west column, both facing the crossbar band
+# The pins are on the bottom edge of the macro, so row A turns by MX and row B stands as drawn.
+# Each bank of row A starts on the 7.2 um grid of the global router's cells, and so does the row's
+# south edge, so that no cell at a gap's mouth is counted as partly covered by a bank.
+set grid 7.2
+set row_a_y [expr {floor(($lane_y + $lane_height + $lane_band) / $grid) * $grid}]
+set row_b_y [expr {$die_height - $margin - $bank_height}]
 set east [expr {$die_width - $margin}]
-set bank_columns {}
-foreach {index row_y orientation column} [list 0 $row_a_y R0 2 1 $row_a_y R0 1 2 $row_a_y R0 0 \
-        3 $row_b_y MX 2 4 $row_b_y MX 1 5 $row_b_y MX 0 6 $row_c_y R0 1 7 $row_c_y R0 0] {
-    # Columns count from the east, with the bus channel west of column 1
+foreach {index row_y orientation column} [list 0 $row_a_y MX 3 1 $row_a_y MX 2 2 $row_a_y MX 1 3 $row_a_y MX 0 \
+        4 $row_b_y R0 3 5 $row_b_y R0 2 6 $row_b_y R0 1 7 $row_b_y R0 0] {
+    # Columns count from the east edge, with the middle gap west of column 1
     set x [expr {$east - ($column + 1) * $bank_width - $column * $bank_gap}]
-    if {$column == 2} {
-        set x [expr {$x - $bus_channel + $bank_gap}]
+    if {$column >= 2} {
+        set x [expr {$x - $middle_gap + $bank_gap}]
     }
-    set x [expr {floor($x / $site_width) * $site_width}]
+    set x [expr {floor($x / $grid + 1e-6) * $grid}]
     place_macro -macro_name [[lindex $banks $index] getName] -location [list $x $row_y] -orientation $orientation
 }
 foreach macro [concat $lanes $banks] {
@@ -150,24 +167,39 @@ for {set index 0} {$index < 3} {incr index} {
     $blockage setSoft
 }
 
-# Clear the bus channel of rows, so that it holds wires alone
-set west_column [[lindex $banks 0] getBBox]
-set east_column [[lindex $banks 1] getBBox]
-set bus_x_min [$west_column xMax]
-set bus_x_max [$east_column xMin]
-set bus_y_min [$west_column yMin]
-set bus_y_max [[[lindex $banks 3] getBBox] yMax]
+# Clear the gaps of row A of rows, so that they hold wires alone
+# The first global route filled the gaps' Metal2 and Metal4 past capacity with the lanes' buses, the
+# gated clocks and the resets that cross the row, while TopMetal1 over the banks stayed three quarters
+# free. Without rows no cell takes the gaps' tracks.
 set removed 0
-foreach row [$design getRows] {
-    set box [$row getBBox]
-    if {[$box xMin] >= $bus_x_min - 10 * $microns && [$box xMax] <= $bus_x_max + 10 * $microns
-            && [$box yMin] >= $bus_y_min - 10 * $microns && [$box yMax] <= $bus_y_max + 10 * $microns} {
-        odb::dbRow_destroy $row
-        incr removed
+for {set index 0} {$index < 3} {incr index} {
+    set west_box [[lindex $banks $index] getBBox]
+    set east_box [[lindex $banks [expr {$index + 1}]] getBBox]
+    foreach row [$design getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= [$west_box xMax] && [$box xMax] <= [$east_box xMin]
+                && [$box yMin] >= [$west_box yMin] && [$box yMax] <= [$west_box yMax]} {
+            odb::dbRow_destroy $row
+            incr removed
+        }
+    }
+    puts [format "floorplan: bus gap %.2f to %.2f um" [expr {[$west_box xMax] / double($microns)}] \
+        [expr {[$east_box xMin] / double($microns)}]]
+}
+puts "floorplan: $removed rows removed from the gaps of row A"
+
+# Keep the mouths of the gaps free of logic, but for repair buffers
+# Global routes still overflowed Metal2 by one or two tracks where the wires turn into the gaps, beside
+# the cells' pins.
+set mouth [expr {round(20.0 * $microns)}]
+for {set index 0} {$index < 3} {incr index} {
+    set west_box [[lindex $banks $index] getBBox]
+    set east_box [[lindex $banks [expr {$index + 1}]] getBBox]
+    foreach {bottom top} [list [expr {[$west_box yMin] - $mouth}] [$west_box yMin] [$west_box yMax] [expr {[$west_box yMax] + $mouth}]] {
+        set blockage [odb::dbBlockage_create $design [$west_box xMax] $bottom [$east_box xMin] $top]
+        $blockage setSoft
     }
 }
-puts [format "floorplan: bus channel %.2f to %.2f um, %d rows removed" \
-    [expr {$bus_x_min / double($microns)}] [expr {$bus_x_max / double($microns)}] $removed]
 
 # Tie cells, one a pin
 repair_tie_fanout [lindex $kit_tie_low 0]/[lindex $kit_tie_low 1]
@@ -178,25 +210,22 @@ swap_scan_flops
 
 # Pins
 # The clock sits at the south-west corner with the APB and test pins beside it on the south edge, under
-# the west strip. The sample and residual links take the west edge of the bank section, by the sample
-# unit, and the decoder links the north edge west of the banks, by the dispatch.
-set pin_pitch 0.96
+# the west strip. The sample and residual links take the west edge of the crossbar band, by the sample
+# unit, and the decoder links the north edge of the west column.
 set clock_x [expr {round(($margin + 2.0 - 0.24) / 0.48) * 0.48 + 0.24}]
 place_pin -pin_name clk -layer Metal4 -location [list $clock_x 0.5] -pin_size {0.2 1.0}
 set apb_pins [ports {pclk rst_n presetn apb_* irq}]
 set test_pins [ports {scan_en test_mode scan_in[*] scan_out[*]}]
 set link_pins [ports {sample_* residual_*}]
-set decoder_pins [ports {dec_sym_* dec_est_*}]
 set apb_start [expr {$clock_x + 10.0}]
 set apb_end [expr {$apb_start + ([llength $apb_pins] + 8) * $pin_pitch}]
 set test_start [expr {$apb_end + 10.0}]
 set test_end [expr {$test_start + ([llength $test_pins] + 8) * $pin_pitch}]
-set west_bank [lindex [lsort -real [lmap bank $banks { [$bank getBBox] xMin }]] 0]
+set crossbar_bottom [expr {$row_a_y + $bank_height}]
 set_io_pin_constraint -pin_names $apb_pins -region bottom:$apb_start-$apb_end
 set_io_pin_constraint -pin_names $test_pins -region bottom:$test_start-$test_end
-set_io_pin_constraint -pin_names $link_pins -region left:$row_a_y-[expr {$row_c_y + $bank_height}]
-set_io_pin_constraint -pin_names $decoder_pins \
-    -region top:[expr {$margin + 20.0}]-[expr {$west_bank / double($microns) - 20.0}]
+set_io_pin_constraint -pin_names $link_pins -region left:[expr {$crossbar_bottom + 10.0}]-[expr {$row_b_y - 10.0}]
+set_io_pin_constraint -pin_names $decoder_pins -region top:[expr {$margin + 5.0}]-[expr {$margin + $west_column - 5.0}]
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance $pin_pitch
 
 # Power grid

@@ -64,12 +64,13 @@ foreach inst [$design getInsts] {
 }
 
 # Route with a small capacity cut on Metal2 alone
-# The lane's cuts (0.6 on Metal2, 0.5 on Metal3, 0.15 above) overflowed here by 17,400 tracks, most of it
-# east-west on Metal3 in the band by the bus channel's mouth. Cuts of 0.3 and 0.2 left 860 tracks, 0.2
-# and 0.1 left 200, and 0.1 on Metal2 alone left 10. TopMetal1 keeps all of its tracks, since it alone
-# crosses the bank rows north to south.
-set_routing_layers -signal Metal1-TopMetal1 -clock Metal3-Metal5
-set_global_routing_layer_adjustment Metal2 0.1
+# Larger cuts overflowed on the first floorplans (0.6, 0.5 and 0.15 as in the lane left 17,400 tracks over,
+# 0.1 on Metal2 alone 10). TopMetal1 keeps all of its tracks, since it alone crosses the bank rows north to
+# south, and clocks may take it too: with Metal4 as their only layer across row A, the gated clocks
+# crossing it overflowed the gaps.
+set_routing_layers -signal Metal1-TopMetal1 -clock Metal3-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.0
+
 set congestion_report $block_dir/5_1_global.congestion.rpt
 file delete $congestion_report
 global_route -allow_congestion -congestion_report_file $congestion_report -verbose
@@ -80,16 +81,17 @@ repair_antennas sg13g2_antennanp -ratio_margin 30
 check_antennas -report_file $block_dir/5_1_global.antenna.rpt
 
 # Repair slews, setup and hold on the routes' parasitics
-# Routes round the bus channel's mouth ran some nets across the die longer than placement foresaw, and
-# one gate then drove 0.33 pF at a slew of 6.4 ns, which setup repair does not mend. Hold keeps the clock
-# stage's margin for the banks' pins.
+# Setup repair does not mend a slew, and on an early floorplan one gate drove 0.33 pF at 6.4 ns after
+# global routing, so slews and loads are repaired first. The margins cover what extraction finds beyond
+# the estimate on the nets between the banks and the lanes. Hold keeps the clock stage's margin for the
+# banks' pins.
 set hold_margin 0.1
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.0
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report

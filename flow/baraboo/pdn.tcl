@@ -12,7 +12,46 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid: rails on Metal1, straps on TopMetal1 and TopMetal2, supply pins on TopMetal2
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 6.0 -pitch 75.6 -offset 13.6
+
+# Set the TopMetal1 straps clear of the gaps of row A
+# A strap pair in a gap would drop vias through Metal2 and Metal4 at the gap's mouths, where the rails
+# begin, so the offset is the first that leaves every gap and 2 um beside it free.
+set strap_pitch 75.6
+set strap_span [expr {2.2 + 6.0 + 2.2}]
+set gaps {}
+set row_a [lsort -real -index 0 [lmap inst [$design getInsts] {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist" || [$inst getOrient] ne "MX"} {
+        continue
+    }
+    list [expr {[[$inst getBBox] xMin] / double($microns)}] [expr {[[$inst getBBox] xMax] / double($microns)}]
+}]]
+for {set index 0} {$index < [llength $row_a] - 1} {incr index} {
+    lappend gaps [list [lindex $row_a $index 1] [lindex $row_a [expr {$index + 1}] 0]]
+}
+set core_x [expr {[[$design getCoreArea] xMin] / double($microns)}]
+set strap_offset ""
+for {set offset 2.0} {$offset < $strap_pitch + 2.0} {set offset [expr {$offset + 0.48}]} {
+    set clear 1
+    foreach gap $gaps {
+        lassign $gap gap_min gap_max
+        set first [expr {int(floor(($gap_min - 2.0 - $strap_span - $core_x - $offset) / $strap_pitch))}]
+        for {set strap $first} {$strap <= $first + 2} {incr strap} {
+            set strap_min [expr {$core_x + $offset + $strap * $strap_pitch}]
+            if {$strap_min < $gap_max + 2.0 && $strap_min + $strap_span > $gap_min - 2.0} {
+                set clear 0
+            }
+        }
+    }
+    if {$clear} {
+        set strap_offset $offset
+        break
+    }
+}
+if {$strap_offset eq ""} {
+    error "pdn: no TopMetal1 strap offset leaves the gaps of row A free"
+}
+puts [format "pdn: TopMetal1 straps at offset %.2f um, pitch %.1f um" $strap_offset $strap_pitch]
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 6.0 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -spacing 6.0 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
@@ -29,8 +68,4 @@ add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
 define_pdn_grid -name lanes -macro -cells {lane} -voltage_domains CORE
 add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
 
-# Keep the TopMetal1 straps off the bus channel while the grid is drawn, and free it again for signals
-set bus_layer [[ord::get_db_tech] findLayer TopMetal1]
-set bus_obstruction [odb::dbObstruction_create $design $bus_layer $bus_x_min $bus_y_min $bus_x_max $bus_y_max]
 pdngen
-odb::dbObstruction_destroy $bus_obstruction

@@ -6,7 +6,7 @@ open_stage 2_floorplan
 # Place the cells
 # Timing-driven placement left some 14,000 buffers on the long nets of this die, which repair took out
 # only in part. Plain placement and the repairs below came out with less area and more slack.
-set density 0.62
+set density 0.70
 global_placement -density $density
 
 # Stitch the scan chains by place, then fit them in

@@ -14,9 +14,24 @@ global_connect
 check_placement -verbose
 
 # Route the wires
-set_routing_layers -signal Metal1-TopMetal1 -clock Metal3-Metal5
+set_routing_layers -signal Metal1-TopMetal1 -clock Metal3-TopMetal1
 set drc_report $block_dir/5_2_route.drc.rpt
 detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
+
+# Repair timing and limits on the extracted wires, with the layout tool's own steps if the make include
+# names them, else by OpenROAD's incremental repair and routing
+if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) ne ""} {
+    source $::env(ROUTED_REPAIR)
+} else {
+    extract_parasitics -for_timing -ext_model_file $kit_extraction_rules
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0.05
+    repair_timing -hold -hold_margin 0.05
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
+}
 
 # Save before extraction, which drops the router's patches
 save_stage 5_2_route

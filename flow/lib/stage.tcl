@@ -74,6 +74,9 @@ proc read_constraints {} {
     if {$failed} {
         return -options $options $message
     }
+    if {[info exists ::block_layer_rc]} {
+        source $::block_layer_rc
+    }
     set_wire_rc -signal -layers {Metal2 Metal3}
     set_wire_rc -clock -layers {Metal4 Metal5}
 }
