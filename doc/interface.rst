@@ -260,8 +260,9 @@ The load and estimate links are registered at both ends, so their receivers (the
 on ``est``) never hold ready high on two edges running, and a word moves at most every other cycle.
 
 ``oldest_valid`` and ``oldest_start`` include a loaded burst no later than four edges after its start word (the
-second load word) is transferred, and keep it until its last estimate word is transferred on ``est``. The dispatch
-holds the burst in its own fence entry until 16 edges after the last load word.
+second load word) is transferred, and keep it until the lane has finished the burst, at least eight edges after its
+last subtracted word is written. Its estimate words can still be waiting to leave on ``est`` then. The dispatch
+holds the burst in its own fence entry until 20 edges after the last load word.
 
 Every read sees the result of every read-modify-write in its bank whose read edge came earlier: the bank forwards
 the pending result to reads two and four edges after the read-modify-write, eviction reads included. Of the two

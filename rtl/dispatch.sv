@@ -56,6 +56,7 @@ module dispatch (
     logic        accept_valid_q;
     logic        judged_q;
     logic        granted_q;
+    logic        placed_q;
     logic        zero_passes;
     logic        reject_now;
 
@@ -99,9 +100,10 @@ module dispatch (
         end
     end
 
-    // Take a header only while enabled and a lane is free, and the other six words always
-    assign take_header = (count_q == 3'd0) & enable & (|free_mask);
-    assign take_body = (count_q != 3'd0) & (count_q != 3'd7);
+    // Take a header while enabled, even with no lane free, and the start word after it. The other five words
+    // wait for the judgment, and for a lane if the burst is accepted.
+    assign take_header = (count_q == 3'd0) & enable;
+    assign take_body = (count_q == 3'd1) | ((count_q > 3'd1) & (count_q != 3'd7) & (placed_q | (judged_q & ~granted_q)));
     assign word_open = take_header | take_body;
     assign word_pop = word_valid & word_open;
     assign header_ok = word_data[31:24] == MARKER;
@@ -147,6 +149,7 @@ module dispatch (
             accept_valid_q <= 1'b0;
             judged_q <= 1'b0;
             granted_q <= 1'b0;
+            placed_q <= 1'b0;
             load_valid_q <= 4'd0;
             sent_q <= 3'd0;
             holding_q <= 1'b0;
@@ -165,9 +168,6 @@ module dispatch (
                 count_q <= 3'd0;
             end else if (word_pop && (count_q != 3'd0 || header_ok)) begin
                 count_q <= count_q + 3'd1;
-            end
-            if (word_pop && count_q == 3'd0 && header_ok) begin
-                lane_q <= chosen;
             end
 
             // Track the judgment
@@ -191,8 +191,14 @@ module dispatch (
                 judged_q <= 1'b1;
                 granted_q <= accept_granted;
             end
-            if (accept_done && accept_granted) begin
-                last_lane_q <= lane_q;
+
+            // Choose the lane once the burst is granted and an enabled lane has a free slot
+            if (finish) begin
+                placed_q <= 1'b0;
+            end else if (judged_q && granted_q && !placed_q && |free_mask) begin
+                placed_q <= 1'b1;
+                lane_q <= chosen;
+                last_lane_q <= chosen;
             end
 
             // Queue one rejection word for the merge
@@ -206,7 +212,7 @@ module dispatch (
 
             // Load the lane and then hold the fence
             for (int lane = 0; lane < 4; lane++) begin
-                load_valid_q[lane] <= judged_q && granted_q && !holding_q && sent_d < count_q && lane_q == 2'(lane);
+                load_valid_q[lane] <= placed_q && !holding_q && sent_d < count_q && lane_q == 2'(lane);
             end
             if (finish) begin
                 sent_q <= 3'd0;
