@@ -85,7 +85,8 @@ their ``+test=`` plusarg in the top-level testbench.
      - blocks a requirement
      - Lane-side muxes sit with the banks, so only the per-lane buses (about 147 wires a lane) cross a bank row,
        and the dispatch's lane traffic goes round the banks.
-     - the top's global route: overflow and the congestion map
+     - the top's global route, which stops on any overflow and lists the edges over capacity in its congestion
+       report
    * - R11
      - The longest clock route from the corner pin was about 5.3 mm, about 4.5 ns of insertion against 5.1, and
        the derates took about 0.35 ns of the 0.6 ns skew on crossbar paths.

@@ -37,9 +37,11 @@ class Plan:
 
 
 class CaseBuilder:
-    def __init__(self, name, seed, preset=0, lane_enable=1, flags=0, code=0x0B3D, gain_shift=15, taps=12):
+    def __init__(self, name, seed, preset=0, lane_enable=1, flags=0, code=0x0B3D, gain_shift=15, taps=12,
+                 noise_sigma=NOISE_SIGMA):
         self.name = name
         self.rng = random.Random(seed)
+        self.noise_sigma = noise_sigma
         self.config = model.Config(preset=preset, code=code, gain_shift=gain_shift, lane_enable=lane_enable,
                                    flags=flags, taps=taps)
         self.plans = []
@@ -140,7 +142,7 @@ class CaseBuilder:
         samples_i = []
         samples_q = []
         for position in range(count):
-            noise_i, noise_q = self.gauss_pair(NOISE_SIGMA)
+            noise_i, noise_q = self.gauss_pair(self.noise_sigma)
             samples_i.append(model.sat(math.floor(signal_i[position] + noise_i + 0.5)))
             samples_q.append(model.sat(math.floor(signal_q[position] + noise_q + 0.5)))
         return samples_i, samples_q
@@ -335,6 +337,26 @@ def case_tail():
     return builder
 
 
+def case_limits():
+    # Noise at full scale clips most samples, and with GAIN_SHIFT 0 the gains saturate, so the subtractions
+    # overflow the sample range. First frequencies at both ends of their range saturate the frequency estimate.
+    # Every burst has one pass, since a later pass on saturated samples is outside the order-free rule.
+    builder = CaseBuilder("limits", 111, preset=0x05A000, code=0x6A51, gain_shift=0, noise_sigma=25000.0)
+    builder.burst(180, frequency=32767.0, w0_error=0.0)
+    builder.burst(2301, frequency=-32768.0, w0_error=0.0)
+    builder.burst(4420, frequency=-32768.0, w0_error=0.0)
+    builder.burst(6601, frequency=32767.0, w0_error=0.0)
+    return builder
+
+
+def case_limits_passes():
+    # The largest pass count, with first frequencies at both ends of their range
+    builder = CaseBuilder("limits_passes", 112, preset=0x7FF000, code=0x0000, gain_shift=14)
+    builder.burst(90, passes=15, frequency=-32768.0, w0_error=0.0)
+    builder.burst(2211, passes=3, frequency=32767.0, w0_error=0.0)
+    return builder
+
+
 CASE_BUILDERS = {
     "single_even": case_single_even,
     "single_odd": case_single_odd,
@@ -346,6 +368,8 @@ CASE_BUILDERS = {
     "workload": case_workload,
     "tail": case_tail,
     "small": case_small,
+    "limits": case_limits,
+    "limits_passes": case_limits_passes,
 }
 
 

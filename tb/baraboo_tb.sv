@@ -458,6 +458,7 @@ module baraboo_tb;
                      estimate_text(word), estimate_text(entry.model_words[group_segment])));
     group_segment++;
     if (group_segment == 8) begin
+      check_frequencies(entry);
       entry.answered = 1'b1;
       entry.accepted = 1'b1;
       entry.done_cycle = cycle;
@@ -467,6 +468,34 @@ module baraboo_tb;
       tally_done++;
       done_cycles.push_back(cycle);
       irq_event(IRQ_DONE);
+    end
+  endfunction
+
+  // The frequencies of a burst's estimate words follow from its own reported gains. Segments 0 and 1 of the last
+  // pass take the carried frequency, which is the first frequency after a single pass, and every later segment
+  // takes the estimate formed from the two segments before it.
+  function automatic void check_frequencies(Entry entry);
+    int freq[8];
+    int total;
+    int expected;
+    for (int k = 0; k < 8; k++)
+      freq[k] = int'($signed(entry.got[k][47:32]));
+    if (freq[0] != freq[1])
+      fail($sformatf("tag %02h segments 0 and 1 report frequencies %0d and %0d, not one carried frequency",
+                     entry.tag, freq[0], freq[1]));
+    if (entry.passes == 1 && freq[0] != signed16(int'(entry.words[2][15:0])))
+      fail($sformatf("tag %02h of a single pass reports frequency %0d in segment 0, its first frequency is %0d",
+                     entry.tag, freq[0], signed16(int'(entry.words[2][15:0]))));
+    for (int k = 1; k < 7; k++) begin
+      total = freq[k - 1] + freq[k];
+      expected = saturate((128 * total + signed16(cordic_angle(int'($signed(entry.got[k][15:0])),
+                                                              int'($signed(entry.got[k][31:16]))) -
+                                                 cordic_angle(int'($signed(entry.got[k - 1][15:0])),
+                                                              int'($signed(entry.got[k - 1][31:16]))) -
+                                                 128 * total)) >>> 8);
+      if (freq[k + 1] != expected)
+        fail($sformatf("tag %02h segment %0d reports frequency %0d, the gains of segments %0d and %0d give %0d",
+                       entry.tag, k + 1, freq[k + 1], k - 1, k, expected));
     end
   endfunction
 
@@ -695,6 +724,11 @@ module baraboo_tb;
   endfunction
 
   task automatic power_on_reset();
+    // Raise both resets for an instant first, so that they fall and clear the flops at once from any start
+    // state, as at power-on, and not only at the first clock edge
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    #(0.001);
     rst_n = 1'b0;
     presetn = 1'b0;
     core_reset_effects();
@@ -1681,6 +1715,65 @@ module baraboo_tb;
       if (mean > 4300.0)
         fail($sformatf("a single lane completes a burst every %0.1f cycles, more than 4,300", mean));
     end
+    full_table();
+  endtask
+
+  // Lane 0 alone holds 32 overlapping single-pass bursts, one in every slot of its table, and a 33rd waits in the
+  // dispatch for the first slot freed. Every burst has its own first frequency. The estimates are held back for a
+  // while, so that finished bursts wait in the table, and single passes make the order-free rule exact, so every
+  // residual and every estimate of every slot is checked.
+  task automatic full_table();
+    localparam int BURSTS = 33;
+    localparam int SPACING = 70;
+    localparam int HOLD_CYCLES = 10000;
+    int start;
+    longint started;
+    logic [31:0] status;
+    Entry burst;
+    load_case("small");
+    case_lane_enable = 'h1;
+    exact_residuals = 1'b0;
+    entries.delete();
+    for (int i = 0; i < BURSTS; i++) begin
+      start = 64 + SPACING * i + (i & 1);
+      burst = bench_burst(i & 1, cfg_preset + start, 1, start + BURST_SAMPLES + 1, 1'b0, 1'b0);
+      burst.words[2][15:0] = burst.words[2][15:0] + 16'(3 * i - 48);
+      burst.delay = 0;
+      entries.push_back(burst);
+    end
+    renumber_entries();
+    n_samples = index_offset(entries[BURSTS - 1].start, cfg_preset) + BURST_SAMPLES + 2 * WINDOW_WORDS + 2;
+    n_residuals = residuals_after(cfg_preset, n_samples);
+    if (n_samples > cfg_samples)
+      fail($sformatf("%s holds %0d samples, the full table needs %0d", case_name, cfg_samples, n_samples));
+    note($sformatf("%0d overlapping single-pass bursts on lane 0, %0d samples apart, one for every table slot and one more",
+                   BURSTS, SPACING));
+    configure_case();
+    start_traffic();
+
+    // Check that all 32 slots are taken before the first burst finishes
+    started = cycle;
+    while (!entries[BURSTS - 2].all_sent && !traffic_abort && cycle - started < 20000)
+      align();
+    if (!entries[BURSTS - 2].all_sent || done_cycles.size() != 0)
+      fail($sformatf("lane 0 held %0d bursts at once, %0d done, not every slot of its table", outstanding,
+                     done_cycles.size()));
+    else
+      note($sformatf("%0d bursts resident on lane 0 at cycle %0d", outstanding, cycle - started));
+    reg_read(REG_STATUS, status);
+    if (status[7:4] != 4'h1)
+      fail($sformatf("STATUS reads %08h with lane 0 full", status));
+
+    // Hold the estimates back while the first bursts finish
+    estimate_ready_mode = READY_LOW;
+    repeat (HOLD_CYCLES) @(posedge clk);
+    note($sformatf("dec_est_ready held low for %0d cycles; burst %0d %s", HOLD_CYCLES, BURSTS - 1,
+                   entries[BURSTS - 1].all_sent ? "was taken meanwhile" : "still waits"));
+    estimate_ready_mode = READY_RANDOM;
+    estimate_duty = 60;
+    wait_traffic();
+    finish_case();
+    estimate_ready_mode = READY_HIGH;
   endtask
 
   task automatic test_passes_freq();
@@ -2083,6 +2176,60 @@ module baraboo_tb;
     start_traffic();
     wait_traffic();
     finish_case();
+    reset_held_outputs();
+  endtask
+
+  // Core reset while both outputs are held: the window full and its residual queue waiting on residual_ready, and
+  // the estimates and a rejection word waiting on dec_est_ready. Nothing of it may leave after the reset.
+  task automatic reset_held_outputs();
+    logic [31:0] status;
+    int sent;
+    Entry entry;
+    note("core reset with residual_ready and dec_est_ready held low and the window full");
+    reg_write(REG_IRQ_ENABLE, 32'h6);
+    load_case("small");
+    exact_residuals = 1'b0;
+    partial_run = 1'b1;
+    entry = bench_burst(0, cfg_preset + 40, 0, entries[entries.size() - 1].ready, 1'b1, 1'b1);
+    entries.push_back(entry);
+    renumber_entries();
+    configure_case();
+    start_traffic();
+    residual_ready_mode = READY_LOW;
+    estimate_ready_mode = READY_LOW;
+    while (!entries_finished && !traffic_abort && cycle - last_progress < STALL_CYCLES)
+      @(posedge clk);
+    do begin
+      sent = samples_sent;
+      repeat (200) @(posedge clk);
+    end while (samples_sent != sent && !traffic_abort);
+    reg_read(REG_STATUS, status);
+    if (status[1:0] != 2'b11 || status[7:4] == 4'h0)
+      fail($sformatf("STATUS reads %08h with the window full and both outputs held", status));
+    if (!residual_valid || !dec_est_valid)
+      fail($sformatf("residual_valid %b and dec_est_valid %b with both outputs held", residual_valid, dec_est_valid));
+    note($sformatf("held with %0d samples sent, STATUS %08h", samples_sent, status));
+
+    // Reset, then let both outputs go: no word may come out until the next case
+    #(1.3);
+    rst_n = 1'b0;
+    core_reset_effects();
+    #(minimum_reset_ns());
+    rst_n = 1'b1;
+    wait_threads();
+    residual_ready_mode = READY_HIGH;
+    estimate_ready_mode = READY_HIGH;
+    repeat (4) @(posedge pclk);
+    check_reset_values("after a core reset with both outputs held");
+    repeat (200) @(posedge clk);
+
+    // The next case runs bit for bit from an empty window
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    load_case("small");
+    configure_case();
+    start_traffic();
+    wait_traffic();
+    finish_case();
   endtask
 
   // Lane 0 alone takes 32 overlapping bursts, and the dispatch holds one more once it has accepted it. A further
@@ -2295,10 +2442,165 @@ module baraboo_tb;
     finish_case();
   endtask
 
+  // Extreme settings and values, bit for bit against the reference model's cases, on lane 0 alone, and then the
+  // lane choice
+  task automatic test_limits();
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    poll_registers = 1'b1;
+    note("clipped samples with GAIN_SHIFT 0, so that gains and subtractions saturate, and first frequencies at both ends");
+    run_case("limits");
+    note("the largest pass count, CODE 0 and GAIN_SHIFT 14, with first frequencies at both ends");
+    run_case("limits_passes");
+    lane_order(1);
+  endtask
+
+  // Each accepted burst goes to the first enabled lane at or after a pointer that moves past each lane chosen.
+  // The bench sends one burst at a time and reads the chosen lane's busy flag in STATUS, while LANE_EN changes
+  // between bursts.
+  task automatic lane_order(input int pointer);
+    localparam int BURSTS = 7;
+    int masks[BURSTS] = '{'hD, 'hD, 'hD, 'hD, 'h2, 'h9, 'h9};
+    int chosen[BURSTS];
+    int start;
+    int lane;
+    logic [31:0] status;
+    logic [3:0] idle;
+    Entry burst;
+    poll_registers = 1'b0;
+    load_case("passes_freq");
+    exact_residuals = 1'b0;
+    entries.delete();
+    for (int i = 0; i < BURSTS; i++) begin
+      start = i * (BURST_SAMPLES + 2) + (i & 1);
+      burst = bench_burst(i, cfg_preset + start, 1, start + BURST_SAMPLES + 2, 1'b0, 1'b0);
+      burst.hold_before = 1'b1;
+      entries.push_back(burst);
+    end
+    renumber_entries();
+    n_samples = index_offset(entries[BURSTS - 1].start, cfg_preset) + BURST_SAMPLES + 2 * WINDOW_WORDS + 2;
+    n_residuals = residuals_after(cfg_preset, n_samples);
+    model_entries();
+    case_lane_enable = masks[0];
+    note($sformatf("%0d bursts one at a time, LANE_EN %01h, %01h and %01h, the pointer at lane %0d", BURSTS, masks[0],
+                   masks[4], masks[5], pointer));
+    configure_case();
+    start_traffic();
+    for (int i = 0; i < BURSTS && !traffic_abort; i++) begin
+      while (entry_waiting != i && !traffic_abort)
+        @(posedge clk);
+      if (masks[i] != case_lane_enable) begin
+        case_lane_enable = masks[i];
+        reg_write(REG_CTRL, (case_lane_enable << 4) | 1);
+      end
+
+      // Predict the lane from the pointer
+      lane = pointer;
+      while (((case_lane_enable >> lane) & 1) == 0)
+        lane = (lane + 1) % 4;
+      chosen[i] = lane;
+      pointer = (lane + 1) % 4;
+      entry_release = i;
+      while (!entries[i].start_sent && !traffic_abort)
+        @(posedge clk);
+      repeat (60) @(posedge clk);
+
+      // Lanes whose bursts have all been answered are idle
+      idle = 4'hF;
+      for (int j = 0; j <= i; j++)
+        if (!entries[j].answered)
+          idle[chosen[j]] = 1'b0;
+      reg_read(REG_STATUS, status);
+      if (!status[4 + chosen[i]])
+        fail($sformatf("burst %0d with LANE_EN %01h should be on lane %0d, STATUS reads %08h", i, case_lane_enable,
+                       chosen[i], status));
+      if ((status[7:4] & idle) != 4'h0)
+        fail($sformatf("STATUS reads %08h after burst %0d, with lanes %04b idle", status, i, idle));
+    end
+    wait_traffic();
+    finish_case();
+    note($sformatf("lanes chosen: %0d %0d %0d %0d %0d %0d %0d", chosen[0], chosen[1], chosen[2], chosen[3], chosen[4],
+                   chosen[5], chosen[6]));
+  endtask
+
+  // While every enabled lane is full, the dispatch still takes the next header and start word and judges the burst
+  // at the start word's transfer. Lane 0 alone is filled with 32 overlapping bursts, once with a burst whose
+  // samples have not arrived sent right behind them, and once with a burst of no passes offered after the
+  // dispatch has gone idle. Both must be rejected before any resident burst finishes.
+  task automatic test_full_lanes();
+    Entry late;
+    longint offered;
+    note("a burst not yet in the window, sent behind 32 bursts that fill lane 0");
+    full_lane_entries(3000, 1, late);
+    late.delay = 0;
+    configure_case();
+    start_traffic();
+    while (!late.start_sent && !traffic_abort)
+      @(posedge clk);
+    note($sformatf("start word of burst %0d (samples %0d to %0d) taken with %0d samples sent", late.index, late.start,
+                   late.start + BURST_SAMPLES - 1, samples_sent));
+    while (!late.answered && !traffic_abort && tally_done < 2)
+      @(posedge clk);
+    if (!late.answered || late.accepted)
+      fail($sformatf("burst %0d, whose samples were not in the window when its start word was taken, was not rejected before the resident bursts finished",
+                     late.index));
+    full_lane_reset();
+
+    note("a burst of no passes offered once lane 0 is full and the dispatch idle");
+    full_lane_entries(64, 0, late);
+    late.hold_before = 1'b1;
+    configure_case();
+    start_traffic();
+    while (entry_waiting != late.index && !traffic_abort)
+      @(posedge clk);
+    repeat (200) @(posedge clk);
+    offered = cycle;
+    entry_release = late.index;
+    while (!late.answered && !traffic_abort && tally_done == 0)
+      @(posedge clk);
+    if (late.start_sent)
+      note($sformatf("start word taken %0d cycles after it was offered", late.start_cycle - offered));
+    if (!late.answered)
+      fail($sformatf("burst %0d of no passes, offered with lane 0 full, was not rejected before a resident burst finished (start word %s)",
+                     late.index, late.start_sent ? "taken" : "not taken"));
+    full_lane_reset();
+  endtask
+
+  // Lane 0 alone with 32 overlapping single-pass bursts, then one to be rejected
+  task automatic full_lane_entries(input int offset, input int passes, output Entry late);
+    localparam int RESIDENT = 32;
+    Entry burst;
+    load_case("small");
+    case_lane_enable = 'h1;
+    exact_residuals = 1'b0;
+    entries.delete();
+    for (int i = 0; i < RESIDENT; i++) begin
+      burst = bench_burst(i & 1, cfg_preset + 64 + 3 * i, 1, 64 + 3 * i + BURST_SAMPLES + 1, 1'b0, 1'b0);
+      burst.delay = i == 0 ? 32 : 0;
+      entries.push_back(burst);
+    end
+    late = bench_burst(0, cfg_preset + offset, passes, entries[RESIDENT - 1].ready, 1'b1, passes == 0);
+    entries.push_back(late);
+    renumber_entries();
+    n_samples = 64 + 3 * RESIDENT + 3 * BURST_SAMPLES;
+    n_residuals = 0;
+    partial_run = 1'b1;
+  endtask
+
+  task automatic full_lane_reset();
+    #(1.3);
+    rst_n = 1'b0;
+    core_reset_effects();
+    #(minimum_reset_ns());
+    rst_n = 1'b1;
+    wait_threads();
+    repeat (4) @(posedge pclk);
+    check_reset_values("after the core reset that ends a full lane");
+  endtask
+
   // The order-free rule on the reference model's own residuals and estimates, with no traffic
   task automatic test_rules();
-    string names[10] = '{"single_even", "single_odd", "passes_freq", "reject", "wrap", "wrap_odd", "overlap",
-                         "workload", "tail", "small"};
+    string names[12] = '{"single_even", "single_odd", "passes_freq", "reject", "wrap", "wrap_odd", "overlap",
+                         "workload", "tail", "small", "limits", "limits_passes"};
     foreach (names[c]) begin
       load_case(names[c]);
       foreach (entries[i])
@@ -2485,6 +2787,8 @@ module baraboo_tb;
     wait (setup_done);
     if (test_name == "reject") begin
       test_reject();
+      full_lane_reset();
+      test_full_lanes();
       test_done = 1'b1;
     end
   end
@@ -2547,6 +2851,22 @@ module baraboo_tb;
 
   initial begin
     wait (setup_done);
+    if (test_name == "limits") begin
+      test_limits();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "full_lanes") begin
+      test_full_lanes();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
     if (test_name == "case") begin
       test_case();
       test_done = 1'b1;
@@ -2563,7 +2883,7 @@ module baraboo_tb;
 
   initial begin
     wait (setup_done);
-    if (!(test_name inside {"rules", "workload", "single_lane", "passes_freq", "reject", "tail", "backpressure", "overlap", "wrap", "reset_core", "reset_apb", "reset_both", "case"})) begin
+    if (!(test_name inside {"rules", "workload", "single_lane", "passes_freq", "reject", "tail", "backpressure", "overlap", "wrap", "reset_core", "reset_apb", "reset_both", "limits", "full_lanes", "case"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_done = 1'b1;
     end
