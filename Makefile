@@ -45,27 +45,37 @@ baraboo_BLOCKS := lane
 baraboo_DIR ?= build/baraboo
 baraboo_FLOW := flow/baraboo
 baraboo_ENV := LANE_DIR=$(lane_DIR)
-baraboo_VIEWS := $(lane_DIR)/lane.lef
+baraboo_VIEWS := $(lane_DIR)/lane.lef $(lane_DIR)/lane_slow.lib $(lane_DIR)/lane_typ.lib $(lane_DIR)/lane_fast.lib
+
+# The lane's LEF abstract comes with its slow timing view
+$(lane_DIR)/lane.lef: $(lane_DIR)/lane_slow.lib
 $(eval $(call block_stages,baraboo))
 
 # GDS of the routed top, with the kit's layouts and the routed lanes' GDS merged in
-gds-baraboo: $(baraboo_DIR)/6_final.gds
+gds-baraboo: $(baraboo_DIR)/6_eco.gds
 .PHONY: gds-baraboo
 
-$(baraboo_DIR)/6_final.gds: $(baraboo_DIR)/6_final.odb $(lane_DIR)/6_final.gds scripts/merge_gds.py flow/kit.tcl
-	klayout -zz -r scripts/merge_gds.py -rd def=$(baraboo_DIR)/6_final.def -rd gds=$@ -rd tech=$(KIT_LAYOUT_TECH) \
-		-rd lefs="$(KIT_LEF) $(lane_DIR)/lane.lef" -rd cells="$(KIT_GDS) $(lane_DIR)/6_final.gds" 2>&1 \
-		| tee $(baraboo_DIR)/6_final.gds.log
+# Change order on the routed top, with the last repairs; its database is the top's final one
+eco-baraboo: $(baraboo_DIR)/6_eco.odb
+.PHONY: eco-baraboo
 
-# Clock insertion and skew of the routed top, with the lanes' registers at the latency of their views
-clock-report-baraboo: $(baraboo_DIR)/6_final.odb $(lane_DIR)/lane_slow.lib scripts/clock_report.tcl
-	CLOCK_DEF=$(baraboo_DIR)/6_final.def LANE_DIR=$(lane_DIR) $(LAYOUT) -exit scripts/clock_report.tcl 2>&1 \
+$(baraboo_DIR)/6_eco.odb: $(baraboo_DIR)/6_final.odb flow/baraboo/eco.tcl
+	$(baraboo_ENV) $(call layout,flow/baraboo/eco.tcl,$(baraboo_DIR),$(baraboo_DIR)/6_eco.log) || { rm -f $@; exit 1; }
+
+$(baraboo_DIR)/6_eco.gds: $(baraboo_DIR)/6_eco.odb $(lane_DIR)/6_final.gds scripts/merge_gds.py flow/kit.tcl
+	klayout -zz -r scripts/merge_gds.py -rd def=$(baraboo_DIR)/6_eco.def -rd gds=$@ -rd tech=$(KIT_LAYOUT_TECH) \
+		-rd lefs="$(KIT_LEF) $(lane_DIR)/lane.lef" -rd cells="$(KIT_GDS) $(lane_DIR)/6_final.gds" 2>&1 \
+		| tee $(baraboo_DIR)/6_eco.gds.log
+
+# Clock insertion and skew of the final top, from its pin, with the lanes' registers and the banks' clock pins
+clock-report-baraboo: $(baraboo_DIR)/6_eco.odb $(lane_DIR)/lane_slow.lib scripts/clock_report.tcl
+	CLOCK_DEF=$(baraboo_DIR)/6_eco.def LANE_DIR=$(lane_DIR) $(LAYOUT) -exit scripts/clock_report.tcl 2>&1 \
 		| tee $(baraboo_DIR)/clock_report.log
 .PHONY: clock-report-baraboo
 
 # Flat timing of the routed top with the routed lanes as logic, on parasitics of the sign-off runs
 flat_DIR ?= build/flat_timing
-FLAT_TOP_NETLIST ?= $(baraboo_DIR)/6_final.v
+FLAT_TOP_NETLIST ?= $(baraboo_DIR)/6_eco.v
 FLAT_LANE_NETLIST ?= $(lane_DIR)/6_final.v
 FLAT_TOP_PARASITICS ?= build/signoff/baraboo/parasitics
 FLAT_LANE_PARASITICS ?= build/signoff/lane/parasitics
@@ -164,9 +174,26 @@ ci:
 	scripts/ci.sh $(ci_DIR)
 .PHONY: ci
 
+# Full sign-off: every level rebuilt to its GDS, the sign-off command on each, and the project's own checks
+signoff:
+	scripts/signoff.sh
+.PHONY: signoff
+
+# Floorplan and scan check of a placed level
+check-floorplan-lane: $(lane_DIR)/3_place.odb
+	CHECK_DB=$< $(LAYOUT) -exit scripts/check_floorplan.tcl
+check-floorplan-baraboo: $(baraboo_DIR)/3_place.odb
+	CHECK_DB=$< $(LAYOUT) -exit scripts/check_floorplan.tcl
+.PHONY: check-floorplan-lane check-floorplan-baraboo
+
 # Design rules and testbench of the top, by the sign-off command
 ci-design:
 	signoff run signoff/baraboo.toml -j 6 --only lock,design,bench,mutants --out $(ci_DIR)/signoff_design
+
+# Line and branch coverage of the testbench's runs, on the top and on the lane
+ci-coverage:
+	signoff run signoff/baraboo.toml -j 4 --only coverage --out $(ci_DIR)/coverage_top
+	signoff run signoff/lane.toml -j 4 --only coverage --out $(ci_DIR)/coverage_lane
 
 # Lane from a clean folder through placement, with the flow's checks of constraints, macros and supplies
 ci-lane:
@@ -198,7 +225,7 @@ ci-early-sky130:
 ci-floorplan:
 	CHECK_DB=$(ci_DIR)/lane/3_place.odb $(LAYOUT) -exit scripts/check_floorplan.tcl
 	CHECK_DB=$(ci_DIR)/baraboo/3_place.odb $(LAYOUT) -exit scripts/check_floorplan.tcl
-.PHONY: ci-design ci-lane ci-equiv-lane ci-early-lane ci-top ci-early-top ci-early-sky130 ci-floorplan
+.PHONY: ci-design ci-coverage ci-lane ci-equiv-lane ci-early-lane ci-top ci-early-top ci-early-sky130 ci-floorplan
 
 # Reference model, its tables and test cases
 rtl-tables:
@@ -235,7 +262,8 @@ xcheck:
 	printf '%s\n' --timescale 1ns/1ps -I rtl $(KIT_MODELS) $(DESIGN_FILES) tests/xcheck/xcheck_tb.sv > $(xcheck_DIR)/rtl.f
 	$(call simulate,$(xcheck_DIR)/rtl.f,xcheck_tb,$(xcheck_DIR)/rtl.log)
 
-xcheck-netlist: $(baraboo_DIR)/1_synth.v $(lane_DIR)/1_synth.v
+XCHECK_NETLISTS ?= $(baraboo_DIR)/1_synth.v $(lane_DIR)/1_synth.v
+xcheck-netlist: $(XCHECK_NETLISTS)
 	mkdir -p $(xcheck_DIR)
 	printf '%s\n' --timescale 1ns/1ps $(KIT_MODELS) $^ tests/xcheck/xcheck_tb.sv > $(xcheck_DIR)/netlist.f
 	$(call simulate_gates,$(xcheck_DIR)/netlist.f,xcheck_tb,$(xcheck_DIR)/netlist.log)
@@ -244,7 +272,7 @@ xcheck-netlist: $(baraboo_DIR)/1_synth.v $(lane_DIR)/1_synth.v
 # Scan shift of the gate netlists: each chain traced from scan_in to scan_out, then flushed in simulation
 scan_DIR ?= build/scan
 SCAN_LANE_NETLIST ?= $(lane_DIR)/6_final.v
-SCAN_TOP_NETLIST ?= $(baraboo_DIR)/6_final.v
+SCAN_TOP_NETLIST ?= $(baraboo_DIR)/6_eco.v
 SCAN_CELLS = $(filter-out %_core_behavioral_bm_bist.v %_udp.v,$(KIT_MODELS))
 
 # Shift of one level: $(call scan_shift,TOP,NETLISTS,PORTS,DIR)

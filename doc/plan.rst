@@ -264,17 +264,17 @@ growth comes out of its 54%.
        their north edges
    * - west strip
      - 418 um wide beside the lanes: the clock pin at the southwest corner and the clock root, the APB and test
-       pins on the south edge near the corner, the APB bridge, the reset synchronizers, the register file and
-       the dispatch
+       pins on the south edge near the corner, the APB bridge, the reset synchronizers and the register file
    * - lane band
      - 155.88 um between the lanes and bank row A: the lanes' dispatch, estimate, window and status links on
-       their way west to the west strip
+       their way west, and at its west end, over ``u_lane0``, the dispatch and the sample unit's window logic,
+       where placement puts them between the lanes and the pins
    * - bank rows
      - row A (banks 0 to 3, turned by MX) and row B (banks 4 to 7, flush with the north edge), both with their
        pins facing the crossbar band
    * - crossbar band
-     - 270.36 um between the bank rows: the banks' request, read-modify-write and capture logic, the crossbar and
-       the sample unit, with the sample and residual pins on the west edge
+     - 270.36 um between the bank rows: the banks' request, read-modify-write and capture logic and the
+       crossbar, with the sample and residual pins and their port registers at the west edge
    * - west column
      - 114 um west of both bank rows: the decoder pins on the north edge, and the wires from them to the
        dispatch

@@ -27,10 +27,12 @@ step() {
     fi
 }
 
-# Run the testbench beside the layout steps, each on four cores
+# Run the testbench and its coverage beside the layout steps
 begin=$SECONDS
 step design &
 design=$!
+step coverage &
+coverage=$!
 
 step lane
 step equiv-lane
@@ -40,14 +42,16 @@ step early-top
 step early-sky130
 step floorplan
 
-# Collect the testbench's verdict from its own line of the times
-wait $design
-if grep -q '^design .*FAILED' "$times"; then
-    failed+=(design)
-fi
+# Collect the verdicts of the background steps from their own lines of the times
+wait $design $coverage
+for name in design coverage; do
+    if grep -q "^$name .*FAILED" "$times"; then
+        failed+=("$name")
+    fi
+done
 printf '%-12s %-7s %5d s\n' all "" $((SECONDS - begin)) | tee -a "$times"
 
-steps=8
+steps=9
 if [ ${#failed[@]} -gt 0 ]; then
     echo "ci: FAILED: ${failed[*]}"
     echo "ci: $((steps - ${#failed[@]})) passed, ${#failed[@]} failed"

@@ -13,6 +13,7 @@ DECLARATIONS = {"input", "output", "inout", "wire", "tri", "supply0", "supply1"}
 CONSTANT = re.compile(r"(\d*)'([bBhHdDoO])([0-9a-fA-FxXzZ_]+)")
 MODEL = re.compile(r"^\s*module\s+(\w+)\s*\((.*?)\)\s*;(.*?)^\s*endmodule", re.S | re.M)
 MODEL_PORTS = re.compile(r"^\s*(input|output|inout)\s+(\[\s*\d+\s*:\s*\d+\s*\]\s*)?([^;]+);", re.M)
+SCAN_GATE = re.compile(r"_and2_\d+$")
 MODEL_GATE = re.compile(r"^\s*(buf|not)\s*\(\s*(\w+)\s*,\s*(\w+)\s*\)\s*;", re.M)
 SYNCHRONIZER_FIRST = re.compile(r"stage1_q")
 
@@ -333,6 +334,12 @@ class Design:
                     output = self.pin_net(module, index, self.cells[master].output_pin)
                     if output is not None:
                         pending.append((output, inverted ^ (kind == "inverter")))
+                elif SCAN_GATE.search(master) and bit in ("A", "B"):
+                    # The AND with scan_en ahead of a partition's scan input passes the chain in shift,
+                    # on either input, since repair may swap them
+                    output = self.pin_net(module, index, "X")
+                    if output is not None:
+                        pending.append((output, inverted))
         return found
 
     def clock_root(self, module, net):

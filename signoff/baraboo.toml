@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/baraboo/1_synth.v"
-def = "build/baraboo/6_final.def"
-gds = "build/baraboo/6_final.gds"
+def = "build/baraboo/6_eco.def"
+gds = "build/baraboo/6_eco.gds"
 
 [[mode]]
 name = "func"

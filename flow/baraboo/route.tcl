@@ -20,13 +20,15 @@ detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing
 
 # Repair timing and limits on the extracted wires, with the layout tool's own steps if the make include
 # names them, else by OpenROAD's incremental repair and routing
+set routed_setup_margin 0.05
+set routed_design_args {}
 if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) ne ""} {
     source $::env(ROUTED_REPAIR)
 } else {
     extract_parasitics -for_timing -ext_model_file $kit_extraction_rules
     global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin 0.05
+    repair_design {*}$routed_design_args
+    repair_timing -setup -setup_margin $routed_setup_margin
     repair_timing -hold -hold_margin 0.05
     detailed_placement
     global_route -end_incremental

@@ -226,6 +226,11 @@ proc scan_loads {net {inverted 0}} {
             if {$output ne "NULL"} {
                 lappend found {*}[scan_loads $output [expr {!$inverted}]]
             }
+        } elseif {[regexp {_and2_[0-9]+$} $master]} {
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} {
+                lappend found {*}[scan_loads $output $inverted]
+            }
         }
     }
     return $found

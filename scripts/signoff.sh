@@ -1,0 +1,61 @@
+#!/bin/bash
+# Full sign-off of every level
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${SIGNOFF_JOBS:-8}
+folder=build/signoff
+mkdir -p "$folder"
+summary=$folder/summary.txt
+: > "$summary"
+failed=()
+
+# Run one step with its log, and note a failure without stopping
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "signoff: $name started"
+    if "$@" > "$folder/$name.log" 2>&1; then
+        local verdict=passed
+    else
+        local verdict=FAILED
+        failed+=("$name")
+    fi
+    printf '%-16s %-7s %6d s\n' "$name" "$verdict" $((SECONDS - start)) | tee -a "$summary"
+    if [ "$verdict" = FAILED ]; then
+        tail -n 5 "$folder/$name.log"
+    fi
+}
+
+# Build the lane to its GDS and views, then the top on them
+step lane-layout make --no-print-directory gds-lane views-lane
+step top-layout make --no-print-directory gds-baraboo
+step sky130-netlist make --no-print-directory synth-sky130 gates-sky130
+
+# Run the sign-off command on each level
+step signoff-lane signoff run signoff/lane.toml -j "$jobs" --out "$folder/lane"
+step signoff-top signoff run signoff/baraboo.toml -j "$jobs" --out "$folder/baraboo"
+step signoff-sky130 signoff run signoff/baraboo_sky130.toml -j "$jobs" --only design,bench,coverage,mutants,size \
+    --out "$folder/baraboo_sky130"
+
+# Run the project's own checks on the final layouts and the sign-off runs' parasitics and drops
+step floorplan-lane make --no-print-directory check-floorplan-lane
+step floorplan-top make --no-print-directory check-floorplan-baraboo
+step clock-top make --no-print-directory clock-report-baraboo
+step flat-timing make --no-print-directory flat-timing flat_DIR=$folder/flat_timing \
+    FLAT_TOP_PARASITICS=$folder/baraboo/parasitics FLAT_LANE_PARASITICS=$folder/lane/parasitics
+step power make --no-print-directory power-check power_DIR=$folder/power \
+    POWER_LANE_RUN=$folder/lane POWER_TOP_RUN=$folder/baraboo
+step scan-lane make --no-print-directory scan-lane scan_DIR=$folder/scan
+step scan-top make --no-print-directory scan-baraboo scan_DIR=$folder/scan
+step four-state make --no-print-directory xcheck-netlist xcheck_DIR=$folder/xcheck \
+    XCHECK_NETLISTS="build/baraboo/6_eco.v build/lane/6_final.v"
+
+steps=$(wc -l < "$summary")
+if [ ${#failed[@]} -gt 0 ]; then
+    echo "signoff: FAILED: ${failed[*]}"
+    echo "signoff: $((steps - ${#failed[@]})) passed, ${#failed[@]} failed"
+    exit 1
+fi
+echo "signoff: $steps passed, 0 failed"
