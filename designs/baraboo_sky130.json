@@ -80,7 +80,8 @@
       "+test=wrap",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=limits"
     ],
     "timescale": "1ns/1ps"
   },
