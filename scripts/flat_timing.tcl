@@ -306,6 +306,32 @@ foreach lane $lanes {
         [llength $early]]
 }
 
+# Report the clock arrivals at the top's registers by clock, which chip-level timing needs per corner
+puts [format "%-12s %10s %10s %10s %10s" clock earliest_ns mean_ns latest_ns registers]
+foreach clock {clk pclk} {
+    set late {}
+    set early {}
+    foreach pin $clock_pins {
+        set name [get_full_name $pin]
+        if {[dict exists $lane_cells [lindex [split $name /] 0]]} {
+            continue
+        }
+        if {$clock ni [lmap found [get_property $pin clocks] { get_full_name $found }]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne ""} {
+            lappend late $arrival
+            lappend early [get_property $pin arrival_min_rise]
+        }
+    }
+    if {![llength $late]} {
+        error "flat timing: no register of the top on $clock has a clock arrival"
+    }
+    puts [format "%-12s %10.3f %10.3f %10.3f %10d" $clock [tcl::mathfunc::min {*}$early] \
+        [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [tcl::mathfunc::max {*}$late] [llength $late]]
+}
+
 # Keep the worst paths in full
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $stem.setup.rpt
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $stem.hold.rpt
