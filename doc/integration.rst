@@ -34,6 +34,29 @@ equals the mean latency of the block's port registers, so chip-level timing must
 block's timing views, which carry that latency. A register that drives an input of the block can change from 0 ns
 after its edge, and the block holds it for its own hold check.
 
+The clock latency from each clock pin to the block's registers on the final layout is given below, by corner, as
+flat timing of the final netlists with the sign-off extraction reads it (func mode).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk``, top registers: mean (range)
+     - ``clk``, lane registers (range)
+     - ``pclk``: mean (range)
+   * - slow, 1.08 V, 125 C
+     - 3.334 ns (2.848 to 3.451)
+     - 2.771 to 3.277 ns
+     - 0.993 ns (0.868 to 1.005)
+   * - typical, 1.20 V, 25 C
+     - 2.160 ns (1.834 to 2.230)
+     - 1.781 to 2.129 ns
+     - 0.629 ns (0.543 to 0.645)
+   * - fast, 1.32 V, -40 C
+     - 1.501 ns (1.261 to 1.572)
+     - 1.226 to 1.482 ns
+     - 0.427 ns (0.365 to 0.439)
+
 Resets and start-up
 -------------------
 

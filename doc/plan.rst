@@ -243,16 +243,16 @@ growth comes out of its 54%.
      - 706.08 x 1,406.16 um, 0.993 mm\ :sup:`2`
    * - top cells
      - synthesized, after the scan swap, plus 28%
-     - 483,487 um\ :sup:`2` x 1.28 = 618,863 um\ :sup:`2`
+     - 484,145 um\ :sup:`2` x 1.28 = 619,706 um\ :sup:`2`
    * - banks
      - 8 x 784.48 x 191.34 um
      - 1,200,819 um\ :sup:`2`
    * - top outside the lanes
-     - 1,819,682 um\ :sup:`2` at 52%
-     - 3.499 mm\ :sup:`2`
+     - 1,820,525 um\ :sup:`2` at 52%
+     - 3.501 mm\ :sup:`2`
    * - die
-     - 4 x 0.993 + 3.499 mm\ :sup:`2` at 1.5:1, snapped to sites and rows
-     - 3,347.52 x 2,230.20 um, 7.466 mm\ :sup:`2`
+     - 4 x 0.993 + 3.501 mm\ :sup:`2` at 1.5:1, snapped to sites and rows
+     - 3,348.00 x 2,230.20 um, 7.467 mm\ :sup:`2`
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +281,7 @@ growth comes out of its 54%.
 
 The kit's sizes bind the arrangement. A lane is 706 um wide, and its 256x48 (596 um) and 256x16 (237 um) stores
 stand against its south edge with their pins facing north. Four banks in a row are 3,138 um, so with the west
-column the bank rows take the full width of the core and leave 86 um for gaps in row A. The SRAMs block Metal1 to
+column the bank rows take the full width of the core and leave 81 um for gaps in row A (20.16, 40.80 and 20.16 um). The SRAMs block Metal1 to
 Metal4 and Metal5 runs east-west over them, so only TopMetal1 (2.28 um pitch, 1,376 tracks over row A less the power
 straps) crosses a bank row north to south, besides the gaps. Only the lanes' buses (request, subtrahend and read
 data, 146 wires a lane, 584 in all) have to cross a row, row A, to reach the crossbar band. The gaps of row A are

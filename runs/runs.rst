@@ -108,6 +108,50 @@ here. Area is the design area that the placer reports, macros included where not
      - 5,825,699 (lanes and banks included)
      - 73% of the die
      - `top route trial`_
+   * - top-fp-1 to top-fp-13
+     - top, floorplan of two bank rows
+     - global route
+     - +0.78 at global route (top-fp-13)
+     - 0.000
+     - +0.100
+     - 205 gcell edges over (top-fp-1) to 0 (top-fp-13)
+     - not run
+     - 5,725,214 (lanes and banks included)
+     - 52.0% outside the lanes
+     - `top floorplan`_
+   * - top-route-1
+     - top, floorplan of two bank rows
+     - detailed route
+     - -2.140 extracted, 244 slew misses
+     - -585.4
+     - +0.070
+     - 0
+     - 2 router markers
+     - 5,783,821 (lanes and banks included)
+     - 78% of the die
+     - `top floorplan`_
+   * - top-route-2
+     - top, correlated wires, routed repair
+     - final database, GDS
+     - +0.085 by the flow's timer
+     - 0.000
+     - +0.060
+     - 0
+     - 0 (router)
+     - see `top floorplan`_
+     - 52.0% outside the lanes (placed)
+     - `top floorplan`_
+   * - top-final
+     - top, frozen RTL, change order
+     - change order, GDS
+     - +0.583 by the flow's timer after the change order (+0.073 after routing)
+     - 0.000
+     - +0.082
+     - 0
+     - 0 (router)
+     - 5,795,274 (lanes and banks included)
+     - 51.9% outside the lanes (placed)
+     - `top final`_
 
 taps
 ----
@@ -257,3 +301,261 @@ the bus channel's mouth sits right over lane 1's bus pins, where the crossbar, t
 banks' request logic all meet. The lanes' bus pins and the channel must be moved apart, or more of the crossbar
 moved north of the band, and the estimate link from the lanes to the dispatch in the north-west corner, which
 missed setup by 3.9 ns, needs a register stage or a dispatch nearer the lanes.
+
+top floorplan
+-------------
+
+The trial route showed the cause of the overflow: the lanes' buses, the crossbar, the banks' logic and the bus
+channel all met in the band above ``u_lane1``. The banks now stand in two rows of four, both facing one crossbar
+band between them, so that the banks' logic and the crossbar sit between the banks and only the lanes' buses cross a
+bank row (row A). A west column beside the bank rows takes the decoder pins on the north edge, and the lane band
+under row A carries the lanes' links west to the dispatch. The die, the lanes and the utilization are unchanged.
+
+Each trial below changed one cause, read from the congestion report of the one before it, and ran from the stage
+that the change touched (about a minute to global route).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - gcell edges over after repair
+     - what the report showed
+   * - top-fp-1
+     - two bank rows, three gaps of 26.88 um in row A, rows left in the gaps
+     - 205 (Metal2, at most 2 tracks)
+     - all in the three gaps, where the gaps' cells took Metal2 too
+   * - top-fp-2
+     - no rows in the gaps
+     - 45
+     - most in the middle gap, under the clock tap
+   * - top-fp-4
+     - middle gap 40.32 um, outer gaps 20.16 um
+     - 104
+     - the wider gap drew more routes; 71 clock nets crossed row A on Metal4 alone
+   * - top-fp-5
+     - clocks may use TopMetal1
+     - 40
+     - one track over at the gaps' mouths
+   * - top-fp-6
+     - soft blockages 20 um deep at the gaps' mouths
+     - 39
+     - unchanged
+   * - top-fp-7
+     - Metal2 cut 0.05 in place of 0.1
+     - 25
+     - one track over, at the gaps' mouths
+   * - top-fp-8
+     - soft blockage over the lane band (taken back)
+     - 696
+     - the crossbar's logic crowded the middle of the crossbar band
+   * - top-fp-10
+     - placement density 0.70 in place of 0.62
+     - 27
+     - unchanged, with shorter wires
+   * - top-fp-11
+     - partial blockage of 40% over the lane band (taken back)
+     - 67,342
+     - the placer took it as a full blockage
+   * - top-fp-12
+     - row A and each bank's west edge on the router's 7.2 um grid
+     - 17
+     - the global cells at the mouths were no longer counted as partly covered by a bank
+   * - top-fp-13
+     - no Metal2 cut
+     - 0
+     - setup +0.784 ns, hold +0.100 ns at global route
+
+The first detailed route of top-fp-13 (top-route-1) ended with two markers in four minutes, but extraction read
+setup at -2.140 ns and 244 pins over their slew limit, on the nets from the banks to the lanes' ``rd_data`` and from
+the lanes' ``est_valid`` to the estimate merge::
+
+    g_bank[1].u_bank.u_sram.u_macro/A_DIN[47]    0.60    2.80   -2.20 (VIOLATED)
+    -2.14   slack (VIOLATED)   g_bank[3].u_bank.forward_hit_q -> u_lane0/rd_data[1]
+
+The flow estimated its wires with the technology LEF's layer values, which gave about half of the extracted
+capacitance on those nets (0.077 pF estimated for 0.14 pF extracted on the worst path's a22oi_1). The top now
+estimates with the platform's layer values correlated with the extraction rules (0.099 pF on that net), the repair
+after global routing keeps a 20% slew and load margin and 0.3 ns of setup, and the route stage ends with a repair
+on the extracted wires that routes again. top-route-2 routed in 19.5 minutes to no marker and no antenna violation,
+and the one round of routed repair kept setup at +0.085 ns and hold at +0.060 ns by the flow's timer. The floorplan
+check passes on its placement (52.0% outside the lanes, 296 pins on their sides, 20 chains), and the project's clock
+report on the final database reads 3.437 ns of insertion (budget 5.1) and 0.455 ns of skew with derates (budget 0.6),
+the lanes' clock pins at 2.068 to 2.122 ns.
+
+first top sign-off
+------------------
+
+The full sign-off ran on top-route-2 (build/signoff_top_full). 20 checks passed, drc, lvs, grid, ir, power,
+gatesim, mutants, coverage and bench among them. The misses and what followed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - report
+     - fix
+   * - structure
+     - 8 unread inputs, ``apb_wdata[31:24]``
+     - listed: no register has a writable bit above bit 23
+   * - crossings
+     - 642 crossings with no entry
+     - entries for the two reset synchronizers, the handshake, interrupt and core-alive synchronizers, and the held
+       access and answer; structure and crossings then passed
+   * - sdc
+     - no budget for the scan ports in the functional mode
+     - budgets as the SDC gives them; sdc then passed 21 of 21
+   * - equiv, rtl
+     - 16 lane scan inputs differ from the netlist and the RTL, which ties them low
+     - an AND with ``scan_en`` ahead of each lane scan input, added by the change order
+   * - slack
+     - setup -0.442 ns at the slow corner, ``g_bank[5].u_bank.forward_hit_q`` to ``u_lane3/rd_data[7]``, 22
+       endpoints
+     - the change order repairs on the extracted wires with 0.6 ns in hand
+   * - electrical
+     - two loads of 307 and 311 fF over the 300 fF limit
+     - the change order keeps 15% of the slew and load limits in hand
+   * - levels
+     - the lane's run had not passed
+     - see `lane sign-off`_
+
+Sign-off read setup 0.53 ns worse than the flow's own extraction on the same wires (+0.085 ns), since it scales
+capacitance by 1.12 at the slow corner. A trial that timed every layout step as sign-off does, through the layout
+tool's own setting, lost 5.5 ns at global route to a repair that strung rebuffers along the read-data muxes, and
+was dropped.
+
+dispatch acceptance
+-------------------
+
+A run that fills lane 0 with 32 bursts showed that the dispatch took no header while no enabled lane had a free
+slot, where the interface (Acceptance) says it takes the next header and start word, judges the burst, and then
+holds ``dec_sym_ready`` low until a lane takes it. A burst whose start word waited in the decoder port's queue was
+then judged later, against a later window: one whose samples had not arrived when its start word was sent was
+accepted. The dispatch now takes the header and start word whenever it is enabled and idle, takes the other five
+words once the burst is judged (rejected, or accepted and given a lane), and chooses the lane, with the pointer,
+when one has a free slot. The ``reject`` run checks both cases (``full_lanes``), and the bench's other runs pass
+unchanged. ``FIGURE bursts_per_s`` went from 112,539 to 112,495 and ``FIGURE burst_cycles`` stayed at 4,225
+(build/bench_fix2). The interface now gives the fence hold that the RTL has, 20 edges after the last load word.
+
+The top was synthesized again (21,921 cells, one register more) and carried through the whole flow.
+
+coverage
+--------
+
+The coverage check passed on both levels before any change (lines 99.67% and branches 98.95% at the top, 99.70% and
+99.21% in the lane, build/cov_top/run1 and build/cov_lane/run1). The code left unreached was the saturation of the
+frequency estimate and of the bank's subtraction. The ``limits`` run adds two cases from the reference model with
+full-scale noise, ``GAIN_SHIFT`` 0, frequencies at both ends and 15 passes, checked bit for bit, and checks the
+lane choice against the pointer while ``LANE_EN`` changes; the ``reset_core`` run now resets the core with both
+outputs held. Coverage is then 100% of lines and branches on both levels, and CI runs it. Each new check was seen
+to fail on a planted fault in a scratch copy of the RTL (a wrapping subtraction, a pointer that never moves, no
+frequency saturation, a residual count without reset).
+
+Not observed by any run: ``STATUS`` bit 2 (dispatch busy) at 1. The order-free rule does not hold for a single
+multi-pass burst whose intermediate passes saturate, which is why ``limits`` uses single-pass bursts alone.
+
+scan shift
+----------
+
+The scan shift check traces every chain of a gate netlist from ``scan_in`` to ``scan_out`` and then shifts a
+pattern through all chains at once in the simulator, with the kit's cell and SRAM models and their timing off.
+``test_mode`` and ``scan_en`` are held high, the resets are released before the first shift, and every functional
+input is unknown. Each chain must return every bit exactly its length of shifts later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - lengths
+     - shifts
+     - verdict
+     - wall time
+   * - lane (final netlist)
+     - 4
+     - 950, 951, 950, 951
+     - 1,207
+     - pass
+     - 2 s
+   * - top (final netlist, 6_eco, with the routed lanes)
+     - 20
+     - 86 (chain 0, ``pclk``), 1,062 and 1,063 (chains 1 to 16, 112 top flops and a lane chain), 1,063 (17 to 19)
+     - 1,320
+     - pass
+     - 3 s on two threads
+
+The traced lengths agree with the layout's stitching report. Every chain runs on one rising clock, and none ends
+on a synchronizer's first stage. No unknown reached a scan output. The check was seen to fail: a copy of the lane
+with one flop's scan enable tied low failed chain 2 with 123 of 258 bits wrong, and a copy of the top whose chain 17
+skips one flop failed the trace (chain 17 forks after 500 flops). With ``test_mode`` low all 20 chains failed,
+because the reset synchronizers are on chains.
+
+What was not checked: hold in shift and the clock skew between the top and the lanes (the simulation has no
+delays), and capture.
+
+top final
+---------
+
+With the dispatch fix the top was synthesized again (21,921 cells, 5,068 registers) and carried through the whole
+flow from a clean folder (build/baraboo, 32 minutes on four threads): floorplan, placement at 51.9% outside the
+lanes, clock tree, global route with no overflow and +0.215 ns of setup, and detailed routing with one round of
+routed repair in 25 minutes to no marker and no antenna violation, setup +0.073 ns and hold +0.082 ns by the flow's
+timer. The change order (6_eco, 7 minutes) put the 16 scan gates in, repaired four rounds on the extracted wires with
+0.6 ns of setup in hand (+0.605 ns), mended the limits that the rounds left (four loads over 85% of their limit,
+one fanout of 11 from the scan gates) and routed again the one net that then broke an antenna rule::
+
+    eco: 16 scan gates at the lanes' scan inputs
+    [INFO RCX-0911] Round 4 kept: setup slack 0.605, total 0.000, hold slack 0.082, pins at or over limits 2.
+    eco: 0 marked nets routed anew and 1 antenna violations mended, round 1
+    eco: no markers and no antenna violations
+
+The project's checks on the final top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan and scan (placed database)
+     - pass: 51.9% outside the lanes, 296 pins on their sides, 8 banks facing a channel, 20 chains, 5,068 scan flops
+   * - clock report (6_eco)
+     - insertion 3.406 ns (budget 5.1), skew 0.468 ns with derates (budget 0.6), lanes' clock pins at 2.07 to
+       2.12 ns
+   * - scan shift (6_eco with the routed lane)
+     - pass, 20 chains, 1,320 shifts
+   * - four-state simulation after reset (6_eco with the routed lane)
+     - pass, no control output unknown
+
+A first change order named each scan gate's output net as the gate itself, and the sign-off command's netlist
+reader then stopped on the name (``Failed to detect width for identifier``); the nets now have names of their own.
+
+flat timing
+-----------
+
+The flat timing check links the final top netlist (6_eco) with the four routed lanes as logic and reads the sign-off
+extraction of each level (build/signoff/baraboo and build/signoff/lane, one SPEF a lane copy), one mode and corner a
+session, with the top's SDC and propagated clocks (build/flat_final, 41 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ns)
+     - hold (ns)
+   * - func, slow
+     - +0.019, ``g_bank[4].u_bank.forward_hit_q`` to ``u_lane3/rd_data_q[50]``
+     - +0.216
+   * - func, fast
+     - +2.877
+     - +0.055, ``g_bank[7].u_bank.mem_wdata_q[61]`` to the bank's ``A_DIN[61]``
+   * - shift, slow
+     - +15.974
+     - +0.216
+   * - shift, fast
+     - +18.177
+     - +0.055
+
+Paths inside each lane copy read as the lane alone does (hold +0.088 ns at fast). The crossbar's read path into the
+lanes is the tightest: flat timing reads it 19 ps from failing, where sign-off with the lanes' views passes it. The
+check was seen to fail on the trial route (-4.036 ns), on the top's SPEF swapped for the lane's, and on a lane
+netlist without parasitics. The clock latencies per corner that it reports are in the integration notes.
