@@ -559,3 +559,41 @@ Paths inside each lane copy read as the lane alone does (hold +0.088 ns at fast)
 lanes is the tightest: flat timing reads it 19 ps from failing, where sign-off with the lanes' views passes it. The
 check was seen to fail on the trial route (-4.036 ns), on the top's SPEF swapped for the lane's, and on a lane
 netlist without parasitics. The clock latencies per corner that it reports are in the integration notes.
+
+sign-off
+--------
+
+With the frozen RTL and the final layouts, the sign-off command ran in full on the lane and then on the top, each
+with ``--record`` (excerpts in runs/signoff/, figures in runs/signoff.csv).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup (ns)
+     - hold (ns)
+     - clock latency, skew (ns)
+     - IR drop
+     - power
+   * - lane (build/signoff/lane)
+     - SIGNOFF PASS, 28 checks
+     - +0.733
+     - +0.109
+     - 1.203, 0.140
+     - 0.050%
+     - 14.07 mW
+   * - top (build/signoff/baraboo_final)
+     - SIGNOFF PASS, 30 checks
+     - +0.085
+     - +0.069
+     - 3.144, 0.223 (own registers)
+     - 0.138%
+     - 109.9 mW, the banks 76.7 mW
+
+A first full run of the final top alongside the lane's failed ``lvs`` (``nothing shows that this macro is clean``)
+because the lane's run had not finished; the top's run after it passed. The project's power check on both runs
+reads VDD 1.896 mV (0.158%) and VSS 2.255 mV (0.188%) of drop for lane and top together against 3%, and the
+highest current density at 16.7% of the kit's DC limit (Metal1 pins at the top). The drop is taken with the block's
+TopMetal2 straps (TopMetal1 pins in the lane) as ideal sources, as the chip will feed them, so the chip's own grid
+is not in it.

@@ -1,4 +1,21 @@
 name,figure,value
+baraboo,bench_burst_cycles,4225
+baraboo,bench_bursts_per_s,112495
+baraboo,bench_workload_from_ns,4403
+baraboo,bench_workload_to_ns,425149
+baraboo,cell_area_um2,623009
+baraboo,core_area_um2,7.38206e+06
+baraboo,die_area_um2,7.46671e+06
+baraboo,excepted_endpoints,3022
+baraboo,exceptions,15
+baraboo,hold_slack_ns,0.069481
+baraboo,max_delays_ns,48.5
+baraboo,period_ns,8.5
+baraboo,power_mw,109.881
+baraboo,setup_slack_ns,0.084832
+baraboo,synth_cells,21909
+baraboo,timed_endpoints,30406
+baraboo,wire_length_um,4.61123e+06
 lane,bench_burst_cycles,4225
 lane,bench_bursts_per_s,112495
 lane,bench_workload_from_ns,4403

@@ -15,44 +15,43 @@ runs/. The tools that run each step, and their versions, are listed in tools/REA
 
 ## Status
 
-Figures below come from the runs named in runs/ on commit `f8a6fd3` (the commit that last changed the design or
-the flow). Nothing is signed off yet: the full sign-off runs after routing.
+Figures below come from the runs named in runs/ on commit `cb5c2a9` for the RTL (frozen there) and `33d6e97` for
+the flow. The sign-off command's full runs, lane first and then the top, are excerpted in runs/signoff/ and recorded
+in runs/signoff.csv. The sign-off command `signoff` is a tool that the project needs; see tools/README.rst for the
+others.
 
 | item | state |
 |---|---|
 | specification, reference model, protocol models, test cases | in place |
-| RTL of the top and the lane, with the turnaround and bank-edge assertions | in place; not frozen |
-| top-level testbench, eleven runs | all pass in sign-off (`bench`); mutants 29 of 30 and 19 of 20 caught, two survivors argued in runs/ |
-| sky130 reference | synthesized at 12.5 ns with every instance mapped; all eleven runs pass on its netlist |
-| lane | routed, filled, GDS and views; its full sign-off passes slack, clocks, electrical, routing, antenna, DRC and LVS, and is not signed off (see below) |
-| top | placed with no negative slack and the floorplan check passing; clock tree and routing open |
-| RTL freeze, coverage in CI, full sign-off at the top | open |
-
-The lane's full sign-off run (build/lane_route) failed the bench-based checks on a configuration gap that is now
-fixed (the banks' SRAM was missing from its macro list), the unread `test_mode` pin (now allowed with its reason)
-and the missing record row. It has not been run again since, so the lane is not signed off.
+| RTL of the top and the lane | frozen at `cb5c2a9`; later changes need a reason from a report, a review or a failing test |
+| top-level testbench, twelve runs | all pass; coverage 100% of lines and branches on both levels, in CI; mutants 26 of 30 and 19 of 20 on the lane, 29 of 30 and 19 of 20 on the top |
+| sky130 reference | synthesized at 12.5 ns with every instance mapped; all twelve runs pass on its netlist |
+| lane | routed, GDS and views; **SIGNOFF PASS lane** (28 checks) |
+| top | routed, change order, GDS; **SIGNOFF PASS baraboo** (30 checks, the lane's run included by `levels`) |
+| own checks (flat timing, clock report, IR and current density, scan shift, four-state, floorplan) | all pass on the final layouts |
+| `make signoff` from a clean checkout | written; not yet run from a clean checkout |
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock | 8.5 ns at slow, 1.08 V, 125 C, 5% OCV | placed WNS 0.000 ns at both levels (worst +0.64 ns top, +1.25 ns lane), ideal clocks | top-3, lane-12 |
-| APB clock | 25 ns, asynchronous | crossings bounded by max delay; no failing path at placement | top-3 |
-| single-lane throughput | at most 4,300 cycles a burst | 4,226 cycles (`FIGURE burst_cycles`) | sign-off bench |
-| four-lane throughput | at least 109,000 bursts a second | 112,539 (`FIGURE bursts_per_s`) | sign-off bench |
-| segment turnaround | at most 17 cycles | 17 (even start), 15 (odd start), by assertion | lane bench |
-| lane size | ceiling 36,000 cells, planned 18,000 | 22,192 cells at 12 taps (buffers and ties apart) | taps |
-| top size | ceiling 28,000 cells, planned 14,000 | 20,977 cells outside the lanes | top synthesis |
-| lane utilization | 54% | 55.8% placed | lane-12 |
-| top utilization | 52% outside the lanes | 51.5% placed | top-3 |
-| channels between lanes | at most 30 um | 29.76 um | top-3 |
-| die | wide 1.5:1 | 3,347.52 x 2,230.20 um (7.47 mm2) | top-3 |
-| sky130 reference | 12.5 ns at ss, no unmapped instance, bench passes | 87,161 cells, all mapped, 12.5 ns met by the synthesis estimate (+0.08 ns), 11 of 11 runs pass on the netlist | sky130 |
-| lane sign-off timing | setup and hold at every corner and mode, 5% OCV | setup +0.733 ns, hold +0.109 ns (fast corner, shift) | lane-route |
-| lane clock | internal insertion at most 1.5 ns | latency 1.203 ns, skew 0.140 ns, clock slew 71.8 ps | lane-route |
-| lane IR drop | 1.5% of the supply | 0.05% (0.6 mV) at 14.07 mW | lane-route |
-| lane DRC, LVS, antennas | clean | clean (KLayout DRC, LVS, router checks, antennas) | lane-route |
-| top insertion delay, skew, IR drop, DRC, LVS | 5.1 ns, 0.6 ns, 1.5%, clean | not run yet | |
+| core clock | 8.5 ns at slow, 1.08 V, 125 C, 5% OCV; hold at fast | lane setup +0.733 ns, hold +0.109 ns; top setup +0.085 ns, hold +0.069 ns | sign-off runs |
+| flat timing across the lanes | setup and hold in both modes | setup +0.019 ns (slow), hold +0.055 ns (fast) | flat timing |
+| APB clock | 25 ns, asynchronous | every crossing listed and its structure checked (`crossings` passes) | top sign-off |
+| single-lane throughput | at most 4,300 cycles a burst | 4,225 cycles (`FIGURE burst_cycles`) | sign-off bench |
+| four-lane throughput | at least 109,000 bursts a second | 112,495 (`FIGURE bursts_per_s`) | sign-off bench |
+| segment turnaround | at most 17 cycles | 17 (even start), 15 (odd start), by assertion | bench |
+| insertion delay, skew | 5.1 ns from the pin, 0.6 ns, macros' clock pins included | 3.406 ns, 0.468 ns with derates; lane inside 1.203 ns | clock report, lane sign-off |
+| lane size | ceiling 36,000 cells, planned 18,000 | 22,190 logic cells at 12 taps | lane sign-off |
+| top size | ceiling 28,000 cells, planned 14,000 | 20,391 cells outside the lanes (buffers and ties apart) | top synthesis |
+| utilization | 54% in the lane, 52% outside the lanes | 55.8% and 51.9% placed | floorplan check |
+| channels between lanes | at most 30 um | 29.76 um | floorplan check |
+| die | wide 1.5:1 | 3,348.00 x 2,230.20 um (7.467 mm2) | top floorplan |
+| static IR drop | 3% a rail, lane and top together | VDD 0.158%, VSS 0.188%; worst strap or via at 16.7% of its DC limit | power check |
+| power | on the sustained workload | lane 14.07 mW each; whole block 109.9 mW (banks 76.7 mW) | sign-off runs |
+| DRC, LVS, antennas | clean | clean at both levels (KLayout DRC and LVS, router checks, antennas) | sign-off runs |
+| scan | every chain shifts | 4 lane chains, 20 top chains pass | scan shift |
+| sky130 reference | 12.5 ns at ss, no unmapped instance, bench passes | 86,750 cells, all mapped, 12.5 ns met by the synthesis estimate (+0.05 ns), 12 of 12 runs pass on the netlist | sky130 reference |
 
 ## Port from sky130
 
@@ -82,7 +81,9 @@ kits under `$PDK_ROOT`, Python 3.11 and GNU make. Make `build/` a link to a fold
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources and bench, the lane through global placement, equivalence, early sign-off of every level, the floorplan check |
+| `make ci` | the test command: sign-off of the sources and bench, coverage, the lane through global placement, equivalence, early sign-off of every level, the floorplan check |
+| `make signoff` | every level built to its GDS, the sign-off command on each, and the project's own checks |
+| `make gds-lane`, `make gds-baraboo` | a level through routing (the top through its change order) to its GDS |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make place-lane`, `make place-baraboo` | synthesis, floorplan and placement of a level |
 | `make synth-sky130`, `make gates-sky130` | the sky130 reference and its gate-level bench |
