@@ -597,3 +597,11 @@ reads VDD 1.896 mV (0.158%) and VSS 2.255 mV (0.188%) of drop for lane and top t
 highest current density at 16.7% of the kit's DC limit (Metal1 pins at the top). The drop is taken with the block's
 TopMetal2 straps (TopMetal1 pins in the lane) as ideal sources, as the chip will feed them, so the chip's own grid
 is not in it.
+
+clean rebuild and CI
+--------------------
+
+``make ci`` on a clean clone of commit a04b336 passed all nine steps in 8 minutes 34 seconds on this machine, the
+coverage step (413 s) and the design step (514 s, bench and mutants) side by side with the layout steps. ``make
+signoff`` on another clean clone rebuilt the lane (62 s) and the top through its change order (30 minutes), and
+both final DEFs and the top's GDS came out byte for byte equal to the signed-off ones.

@@ -29,7 +29,7 @@ others.
 | lane | routed, GDS and views; **SIGNOFF PASS lane** (28 checks) |
 | top | routed, change order, GDS; **SIGNOFF PASS baraboo** (30 checks, the lane's run included by `levels`) |
 | own checks (flat timing, clock report, IR and current density, scan shift, four-state, floorplan) | all pass on the final layouts |
-| `make signoff` from a clean checkout | written; not yet run from a clean checkout |
+| `make signoff` from a clean checkout | rebuilt the lane and the top to GDS, both identical to the signed-off ones; its sign-off runs were still going at this commit |
 
 ## Targets and results
 
