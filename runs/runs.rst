@@ -605,3 +605,8 @@ clean rebuild and CI
 coverage step (413 s) and the design step (514 s, bench and mutants) side by side with the layout steps. ``make
 signoff`` on another clean clone rebuilt the lane (62 s) and the top through its change order (30 minutes), and
 both final DEFs and the top's GDS came out byte for byte equal to the signed-off ones.
+
+The clean ``make signoff`` then finished with 14 of 14 steps passed in 2 hours 6 minutes: both sign-off runs said
+SIGNOFF PASS with their figures within the record (lane 18 of 18, top 19 of 19 compared), the sky130 reference's
+checks passed, and so did the floorplan checks, the clock report, flat timing, the power check, both scan shifts
+and the four-state run.

@@ -29,7 +29,7 @@ others.
 | lane | routed, GDS and views; **SIGNOFF PASS lane** (28 checks) |
 | top | routed, change order, GDS; **SIGNOFF PASS baraboo** (30 checks, the lane's run included by `levels`) |
 | own checks (flat timing, clock report, IR and current density, scan shift, four-state, floorplan) | all pass on the final layouts |
-| `make signoff` from a clean checkout | rebuilt the lane and the top to GDS, both identical to the signed-off ones; its sign-off runs were still going at this commit |
+| `make signoff` from a clean checkout | 14 of 14 steps pass (2 h 6 min): both layouts rebuilt byte for byte equal, SIGNOFF PASS on lane and top with their records compared, the sky130 checks and every own check |
 
 ## Targets and results
 
