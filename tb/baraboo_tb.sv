@@ -33,6 +33,8 @@ module baraboo_tb;
   localparam longint UNKNOWN_SPREAD = 64'd1 << 40;
   localparam int SUBTRACTION_OFFSET = 266;
   localparam int SEGMENT_STEP = 272;
+  // Most orders of the sweeps on shared samples that one exact check replays
+  localparam int MAX_ORDERS = 64;
 
   // Ready modes of the two outputs
   localparam int READY_HIGH = 0;
@@ -611,8 +613,8 @@ module baraboo_tb;
     end
   endtask
 
-  // APB master
-  task automatic apb(input bit write, input logic [11:0] address, input logic [31:0] data,
+  // APB master: one access, run by the bus process below
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                      output logic [31:0] rdata, output bit slverr, output bit dropped, input bit immediate = 1'b0);
     int count;
     bit irq_register;
@@ -695,6 +697,95 @@ module baraboo_tb;
     end
     if (!write && slverr && rdata != 32'h0)
       fail($sformatf("read of %s ended with apb_slverr and returned %08h, not 0", register_name(address), rdata));
+  endtask
+
+  // The bus process and the work process
+  // Each call site of a task is compiled into its caller, so an APB access written out at several hundred call
+  // sites, and the case loader and checks at tens, made the bench's compiled model over a hundred megabytes. Callers
+  // therefore hand their access or their zero-time work to one process, in the order of their tickets, and wait
+  // for it; it runs in the same time step, and the access keeps its timing.
+  bit bus_write;
+  logic [11:0] bus_address;
+  logic [31:0] bus_data;
+  bit bus_immediate;
+  logic [31:0] bus_rdata;
+  bit bus_slverr;
+  bit bus_dropped;
+  int bus_tickets = 0;
+  int bus_posted = 0;
+  int bus_finished = 0;
+
+  task automatic apb(input bit write, input logic [11:0] address, input logic [31:0] data,
+                     output logic [31:0] rdata, output bit slverr, output bit dropped, input bit immediate = 1'b0);
+    int ticket;
+    ticket = bus_tickets;
+    bus_tickets++;
+    wait (bus_finished == ticket);
+    bus_write = write;
+    bus_address = address;
+    bus_data = data;
+    bus_immediate = immediate;
+    bus_posted = ticket + 1;
+    wait (bus_finished == ticket + 1);
+    rdata = bus_rdata;
+    slverr = bus_slverr;
+    dropped = bus_dropped;
+  endtask
+
+  initial begin
+    forever begin
+      wait (bus_posted > bus_finished);
+      apb_transfer(bus_write, bus_address, bus_data, bus_rdata, bus_slverr, bus_dropped, bus_immediate);
+      bus_finished++;
+    end
+  end
+
+  typedef enum int {JOB_LOAD_CASE, JOB_MODEL_ENTRIES, JOB_CHECK_ORDER_FREE, JOB_CHECK_EXACT} job_t;
+  job_t job_kind;
+  string job_text;
+  int job_tickets = 0;
+  int job_posted = 0;
+  int job_finished = 0;
+
+  task automatic run_job(input job_t kind, input string text);
+    int ticket;
+    ticket = job_tickets;
+    job_tickets++;
+    wait (job_finished == ticket);
+    job_kind = kind;
+    job_text = text;
+    job_posted = ticket + 1;
+    wait (job_finished == ticket + 1);
+  endtask
+
+  initial begin
+    forever begin
+      wait (job_posted > job_finished);
+      case (job_kind)
+        JOB_LOAD_CASE: load_case_now(job_text);
+        JOB_MODEL_ENTRIES: model_entries_now();
+        JOB_CHECK_ORDER_FREE: check_order_free_now(job_text);
+        JOB_CHECK_EXACT: check_exact_now(job_text);
+        default: fail($sformatf("unknown job %0d", job_kind));
+      endcase
+      job_finished++;
+    end
+  end
+
+  task automatic load_case(input string name);
+    run_job(JOB_LOAD_CASE, name);
+  endtask
+
+  task automatic model_entries();
+    run_job(JOB_MODEL_ENTRIES, "");
+  endtask
+
+  task automatic check_order_free(input string label);
+    run_job(JOB_CHECK_ORDER_FREE, label);
+  endtask
+
+  task automatic check_exact(input string label);
+    run_job(JOB_CHECK_EXACT, label);
   endtask
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
@@ -811,7 +902,7 @@ module baraboo_tb;
   endtask
 
   // Case files
-  task automatic load_case(input string name);
+  task automatic load_case_now(input string name);
     string folder;
     int running_ready;
     int own_residuals;
@@ -1559,7 +1650,7 @@ module baraboo_tb;
   endtask
 
   // Model every accepted burst of the entries, which must cover no window word twice
-  task automatic model_entries();
+  task automatic model_entries_now();
     int first_word[$];
     int last_word[$];
     int low;
@@ -1583,7 +1674,7 @@ module baraboo_tb;
   endtask
 
   // Order-free rule over the residuals received, with the estimates the block reported
-  task automatic check_order_free(input string label);
+  task automatic check_order_free_now(input string label);
     int covered;
     int worst;
     int failures;
@@ -1879,13 +1970,17 @@ module baraboo_tb;
                    case_name, passes.size(), known));
   endtask
 
-  // Check that every two sweeps of different lanes that meet on a sample have a known order
-  task automatic check_orders(ref Pass passes[$], output bit derived);
+  // Check that every two sweeps of different lanes that meet on a sample have a known order. Pairs of passes whose
+  // starts are known too loosely to order such sweeps are returned in open_a and open_b (indices into passes).
+  task automatic check_orders(ref Pass passes[$], output bit derived, ref int open_a[$], ref int open_b[$]);
     longint margin;
     longint closest;
     int low_a;
     int low_b;
+    bit open;
     derived = 1'b1;
+    open_a.delete();
+    open_b.delete();
     closest = UNKNOWN_SPREAD;
     foreach (passes[a])
       foreach (passes[b]) begin
@@ -1901,6 +1996,7 @@ module baraboo_tb;
         end
         low_a = index_offset(passes[a].entry.start, cfg_preset);
         low_b = index_offset(passes[b].entry.start, cfg_preset);
+        open = 1'b0;
         for (int ka = 0; ka < 8; ka++)
           for (int kb = 0; kb < 8; kb++) begin
             if (low_a + SEGMENT_SAMPLES * ka >= low_b + SEGMENT_SAMPLES * (kb + 1) ||
@@ -1912,15 +2008,24 @@ module baraboo_tb;
                 margin = -margin;
               if (margin < closest)
                 closest = margin;
-              if (margin <= passes[a].spread + passes[b].spread) begin
-                fail($sformatf("%s: bursts %0d and %0d on lanes %0d and %0d meet in segments %0d and %0d %0d cycles apart, and their starts are known only to %0d cycles",
+              if (margin <= passes[a].spread + passes[b].spread && !open) begin
+                note($sformatf("%s: bursts %0d and %0d on lanes %0d and %0d meet in segments %0d and %0d %0d cycles apart, and their starts are known only to %0d cycles, so each order that their starts allow is replayed",
                                case_name, passes[a].entry.index, passes[b].entry.index, passes[a].entry.lane,
                                passes[b].entry.lane, ka, kb, margin, passes[a].spread + passes[b].spread));
-                derived = 1'b0;
-                return;
+                open = 1'b1;
               end
             end
           end
+        if (open) begin
+          if (passes[a].spread >= UNKNOWN_SPREAD || passes[b].spread >= UNKNOWN_SPREAD) begin
+            fail($sformatf("%s: bursts %0d and %0d on lanes %0d and %0d share samples and the lane order of one is not known",
+                           case_name, passes[a].entry.index, passes[b].entry.index, passes[a].entry.lane,
+                           passes[b].entry.lane));
+            derived = 1'b0;
+          end
+          open_a.push_back(a);
+          open_b.push_back(b);
+        end
       end
     if (closest < UNKNOWN_SPREAD)
       note($sformatf("%s: sweeps of two lanes meet on shared samples %0d cycles apart at the closest", case_name,
@@ -2005,26 +2110,61 @@ module baraboo_tb;
   // Exact check: the reference replayed in the order in which the lanes' sweeps met each shared sample, which
   // is the order of their read edges. Each sweep reads or writes one word a slot, so two sweeps keep one order
   // over all the words they share, given by the key of sweep_key.
-  task automatic check_exact(input string label);
-    Pass passes[$];
+
+  function automatic bit listed(int values[$], int value);
+    foreach (values[i])
+      if (values[i] == value)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Order of the sweeps that meet on shared samples, as signs of their key differences, with the moved passes'
+  // starts shifted; two shifts with one signature replay alike
+  task automatic order_signature(ref Pass passes[$], ref int moved[$], input longint shift_0, input longint shift_1,
+                                 output string signature);
+    longint difference;
+    int m;
+    int low_m;
+    int low_o;
+    signature = "";
+    for (int n = 0; n < moved.size(); n++) begin
+      m = moved[n];
+      passes[m].start += (n == 0) ? shift_0 : shift_1;
+    end
+    for (int n = 0; n < moved.size(); n++) begin
+      m = moved[n];
+      foreach (passes[o]) begin
+        if (o == m || passes[o].entry.lane == passes[m].entry.lane || !samples_shared(passes[m].entry, passes[o].entry))
+          continue;
+        low_m = index_offset(passes[m].entry.start, cfg_preset);
+        low_o = index_offset(passes[o].entry.start, cfg_preset);
+        for (int km = 0; km < 8; km++)
+          for (int ko = 0; ko < 8; ko++) begin
+            if (low_m + SEGMENT_SAMPLES * km >= low_o + SEGMENT_SAMPLES * (ko + 1) ||
+                low_o + SEGMENT_SAMPLES * ko >= low_m + SEGMENT_SAMPLES * (km + 1))
+              continue;
+            for (int kinds = 1; kinds < 4; kinds++) begin
+              difference = sweep_key(passes[m], km, kinds[0]) - sweep_key(passes[o], ko, kinds[1]);
+              signature = {signature, difference < 0 ? "<" : (difference > 0 ? ">" : (m < o ? "[" : "]"))};
+            end
+          end
+      end
+    end
+    for (int n = 0; n < moved.size(); n++) begin
+      m = moved[n];
+      passes[m].start -= (n == 0) ? shift_0 : shift_1;
+    end
+  endtask
+
+  // Replay the window from the input samples in the order of the sweeps' keys, and compare the estimates and
+  // residuals bit for bit; the differences are printed only when report is set
+  task automatic replay_in_order(ref Pass passes[$], input string label, input bit report, output int differ,
+                                 output int words);
     longint order[$];
     Pass pass;
     Entry entry;
-    bit derived;
-    bit ordered;
     int sweep;
-    int differ;
-    int words;
     logic [63:0] word;
-    foreach (entries[i])
-      if (entries[i].is_burst && entries[i].registered && !entries[i].expect_reject && !entries[i].answered) begin
-        note($sformatf("%s: exact check not made, burst %0d has no estimates", label, i));
-        return;
-      end
-    derive_schedule(passes, derived);
-    check_orders(passes, ordered);
-    if (!derived || !ordered)
-      return;
 
     // Sort the sweeps by key
     foreach (passes[p])
@@ -2070,7 +2210,7 @@ module baraboo_tb;
         words++;
         if (entries[i].got[k] != word) begin
           differ++;
-          if (differ <= 8)
+          if (report && differ <= 8)
             fail($sformatf("%s burst %0d (lane %0d) segment %0d: %s, the replay in the lanes' order gives %s", label, i,
                            entries[i].lane, k, estimate_text(entries[i].got[k]), estimate_text(word)));
         end
@@ -2079,13 +2219,123 @@ module baraboo_tb;
     for (int i = 0; i < residual_count; i++)
       if (residual_got[i] != pack_sample(replay_i[i], replay_q[i])) begin
         differ++;
-        if (differ <= 8)
+        if (report && differ <= 8)
           fail($sformatf("%s residual %0d (sample %06h) is %08h, the replay in the lanes' order gives %08h", label, i,
                          (cfg_preset + i) & INDEX_MASK, residual_got[i], pack_sample(replay_i[i], replay_q[i])));
       end
+  endtask
+
+  // Exact check of the estimates and residuals against the reference replayed in the lanes' order. Where two lanes'
+  // sweeps meet on shared samples closer than their derived starts are known, every order that the starts allow
+  // (each moved pass shifted over its whole spread) is replayed, and the check passes when one of them gives every
+  // word bit for bit; it fails if none does, or if more than two passes or too many orders are open.
+  task automatic check_exact_now(input string label);
+    Pass passes[$];
+    int open_a[$];
+    int open_b[$];
+    int moved[$];
+    longint shift_0[$];
+    longint shift_1[$];
+    bit seen[string];
+    string signature;
+    string bursts;
+    bit derived;
+    bit ordered;
+    longint spread_0;
+    longint spread_1;
+    int differ;
+    int words;
+    int best;
+    int best_differ;
+    int replayed;
+    foreach (entries[i])
+      if (entries[i].is_burst && entries[i].registered && !entries[i].expect_reject && !entries[i].answered) begin
+        note($sformatf("%s: exact check not made, burst %0d has no estimates", label, i));
+        return;
+      end
+    derive_schedule(passes, derived);
+    check_orders(passes, ordered, open_a, open_b);
+    if (!derived || !ordered)
+      return;
+
+    // Passes to move: of each open pair, the one with the looser start
+    foreach (open_a[i]) begin
+      if (passes[open_a[i]].spread == 0 && passes[open_b[i]].spread == 0)
+        continue;
+      if (passes[open_a[i]].spread >= passes[open_b[i]].spread) begin
+        if (!listed(moved, open_a[i]))
+          moved.push_back(open_a[i]);
+        if (passes[open_b[i]].spread > 0 && !listed(moved, open_b[i]))
+          moved.push_back(open_b[i]);
+      end else begin
+        if (!listed(moved, open_b[i]))
+          moved.push_back(open_b[i]);
+        if (passes[open_a[i]].spread > 0 && !listed(moved, open_a[i]))
+          moved.push_back(open_a[i]);
+      end
+    end
+    if (moved.size() > 2) begin
+      fail($sformatf("%s: %0d passes have starts too loose to order their sweeps on shared samples, more than the two whose orders the bench replays",
+                     label, moved.size()));
+      return;
+    end
+
+    // Shifts that give distinct orders of the sweeps on shared samples
+    spread_0 = moved.size() > 0 ? passes[moved[0]].spread : 0;
+    spread_1 = moved.size() > 1 ? passes[moved[1]].spread : 0;
+    for (longint d0 = -spread_0; d0 <= spread_0; d0++)
+      for (longint d1 = -spread_1; d1 <= spread_1; d1++) begin
+        if (moved.size() == 0)
+          signature = "";
+        else
+          order_signature(passes, moved, d0, d1, signature);
+        if (seen.exists(signature))
+          continue;
+        seen[signature] = 1'b1;
+        shift_0.push_back(d0);
+        shift_1.push_back(d1);
+        if (shift_0.size() > MAX_ORDERS) begin
+          fail($sformatf("%s: more than %0d orders of the sweeps on shared samples are open", label, MAX_ORDERS));
+          return;
+        end
+      end
+
+    // Replay each order, keeping the one with the fewest differences
+    best = 0;
+    best_differ = -1;
+    replayed = 0;
+    foreach (shift_0[c]) begin
+      replayed++;
+      for (int n = 0; n < moved.size(); n++)
+        passes[moved[n]].start += (n == 0) ? shift_0[c] : shift_1[c];
+      replay_in_order(passes, label, 1'b0, differ, words);
+      for (int n = 0; n < moved.size(); n++)
+        passes[moved[n]].start -= (n == 0) ? shift_0[c] : shift_1[c];
+      if (best_differ < 0 || differ < best_differ) begin
+        best = c;
+        best_differ = differ;
+      end
+      if (differ == 0)
+        break;
+    end
+    bursts = "";
+    foreach (moved[n])
+      bursts = {bursts, $sformatf(" %0d (lane %0d, start known to %0d cycles, shifted %0d)", passes[moved[n]].entry.index,
+                                  passes[moved[n]].entry.lane, passes[moved[n]].spread,
+                                  (n == 0) ? shift_0[best] : shift_1[best])};
+    if (moved.size() > 0)
+      note($sformatf("%s: %0d orders of the sweeps on shared samples are open, from the starts of burst%s%s; %0d replayed",
+                     label, shift_0.size(), moved.size() > 1 ? "s" : "", bursts, replayed));
+    if (best_differ != 0) begin
+      for (int n = 0; n < moved.size(); n++)
+        passes[moved[n]].start += (n == 0) ? shift_0[best] : shift_1[best];
+      replay_in_order(passes, label, 1'b1, differ, words);
+      for (int n = 0; n < moved.size(); n++)
+        passes[moved[n]].start -= (n == 0) ? shift_0[best] : shift_1[best];
+    end
     exact_runs++;
     note($sformatf("%s: exact check of %0d estimate words and %0d residuals in the lanes' order, %0d differ", label,
-                   words, residual_count, differ));
+                   words, residual_count, best_differ));
   endtask
 
   task automatic finish_case(input bit disable_after = 1'b1);
