@@ -210,8 +210,10 @@ ci-design:
 	signoff run signoff/baraboo.toml -j 6 --only lock,design,bench,mutants --out $(ci_DIR)/signoff_design
 
 # Line and branch coverage of the testbench's runs, on the top and on the lane
-ci-coverage:
+ci-coverage-top:
 	signoff run signoff/baraboo.toml -j 4 --only coverage --out $(ci_DIR)/coverage_top
+
+ci-coverage-lane:
 	signoff run signoff/lane.toml -j 4 --only coverage --out $(ci_DIR)/coverage_lane
 
 # Lane from a clean folder through placement, with the flow's checks of constraints, macros and supplies
@@ -244,7 +246,7 @@ ci-early-sky130:
 ci-floorplan:
 	CHECK_DB=$(ci_DIR)/lane/3_place.odb $(LAYOUT) -exit scripts/check_floorplan.tcl
 	CHECK_DB=$(ci_DIR)/baraboo/3_place.odb $(LAYOUT) -exit scripts/check_floorplan.tcl
-.PHONY: ci-design ci-coverage ci-lane ci-equiv-lane ci-early-lane ci-top ci-early-top ci-early-sky130 ci-floorplan
+.PHONY: ci-design ci-coverage-top ci-coverage-lane ci-lane ci-equiv-lane ci-early-lane ci-top ci-early-top ci-early-sky130 ci-floorplan
 
 # Reference model, its tables and test cases
 rtl-tables:

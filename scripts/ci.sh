@@ -31,8 +31,10 @@ step() {
 begin=$SECONDS
 step design &
 design=$!
-step coverage &
-coverage=$!
+step coverage-top &
+coverage_top=$!
+step coverage-lane &
+coverage_lane=$!
 
 step lane
 step equiv-lane
@@ -43,15 +45,15 @@ step early-sky130
 step floorplan
 
 # Collect the verdicts of the background steps from their own lines of the times
-wait $design $coverage
-for name in design coverage; do
+wait $design $coverage_top $coverage_lane
+for name in design coverage-top coverage-lane; do
     if grep -q "^$name .*FAILED" "$times"; then
         failed+=("$name")
     fi
 done
 printf '%-12s %-7s %5d s\n' all "" $((SECONDS - begin)) | tee -a "$times"
 
-steps=9
+steps=10
 if [ ${#failed[@]} -gt 0 ]; then
     echo "ci: FAILED: ${failed[*]}"
     echo "ci: $((steps - ${#failed[@]})) passed, ${#failed[@]} failed"
