@@ -33,9 +33,11 @@ step lane-layout make --no-print-directory gds-lane views-lane
 step top-layout make --no-print-directory gds-baraboo
 step sky130-netlist make --no-print-directory synth-sky130 gates-sky130
 
-# Run the sign-off command on each level
-step signoff-lane signoff run signoff/lane.toml -j "$jobs" --out "$folder/lane"
-step signoff-top signoff run signoff/baraboo.toml -j "$jobs" --out "$folder/baraboo"
+# Run the sign-off command on each level, the lane and the top at the release bars (figures compared with
+# runs/signoff.csv, nothing open). The sky130 reference has no layout by the specification, so it is run by the
+# checks that need no routed database.
+step signoff-lane signoff run signoff/lane.toml -j "$jobs" --release --out "$folder/lane"
+step signoff-top signoff run signoff/baraboo.toml -j "$jobs" --release --out "$folder/baraboo"
 step signoff-sky130 signoff run signoff/baraboo_sky130.toml -j "$jobs" --only design,bench,coverage,mutants,size \
     --out "$folder/baraboo_sky130"
 
