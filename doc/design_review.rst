@@ -70,7 +70,9 @@ their ``+test=`` plusarg in the top-level testbench.
      - blocks a requirement
      - The interface states that this order is free. The bench derives the order that the lanes took from the
        estimate port and the slot schedule and replays its reference in that order, so shared words are checked bit
-       for bit, and the order-free rule stays as a second check.
+       for bit, and the order-free rule stays as a second check. Where two lanes' sweeps meet closer than their
+       derived starts are known, each order that the starts allow is replayed and one must match bit for bit
+       (seen once, from a random start: runs, open orders of shared words).
      - exact check of shared words in ``overlap``, ``workload`` and ``single_lane`` (the full table); order-free
        rule in every run
    * - R9

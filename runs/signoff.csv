@@ -3,19 +3,24 @@ baraboo,bench_burst_cycles,4225
 baraboo,bench_bursts_per_s,112495
 baraboo,bench_workload_from_ns,4403
 baraboo,bench_workload_to_ns,425149
-baraboo,cell_area_um2,623009
-baraboo,core_area_um2,7.38206e+06
-baraboo,die_area_um2,7.46671e+06
+baraboo,cell_area_um2,646137
+baraboo,core_area_um2,7.50188e+06
+baraboo,die_area_um2,7.5872e+06
 baraboo,excepted_endpoints,3022
 baraboo,exceptions,15
-baraboo,hold_slack_ns,0.069481
+baraboo,hold_slack_ns,0.05448
 baraboo,max_delays_ns,48.5
 baraboo,period_ns,8.5
-baraboo,power_mw,109.881
-baraboo,setup_slack_ns,0.084832
-baraboo,synth_cells,21909
+baraboo,power_mw,108.709
+baraboo,setup_slack_ns,0.334499
+baraboo,synth_cells,21599
 baraboo,timed_endpoints,30406
-baraboo,wire_length_um,4.61123e+06
+baraboo,wire_length_um,4.5281e+06
+baraboo_sky130,bench_burst_cycles,4225
+baraboo_sky130,bench_bursts_per_s,76497
+baraboo_sky130,bench_workload_from_ns,5553
+baraboo_sky130,bench_workload_to_ns,624019
+baraboo_sky130,synth_cells,86722
 lane,bench_burst_cycles,4225
 lane,bench_bursts_per_s,112495
 lane,bench_workload_from_ns,4403
