@@ -19,32 +19,36 @@ runs/. The tools that run each step, and their versions, are listed in tools/REA
 
 ## Release 1.0
 
-Release 1.0 is commit `63db54b` (flow and design; documents later) for the figures below, with the RTL frozen at `cb5c2a9` (later RTL commits touch
-assertions only, and the synthesized netlists are unchanged by them). **The block is not signed off in this release.** The lane's sign-off run failed one check (gatesim: the bench's new exact shared-word check cannot order two lanes' bursts from one random start), and the top's run was stopped before its end; both are listed in signoff/pending. The release sign-off (`--release`) and a clean `make signoff` were not run on these layouts.
+Release 1.0 is commit `5129e5f` for the figures below: layouts built by the flow of commit `63db54b`, RTL frozen at
+`cb5c2a9` (later RTL commits touch assertions only, and the synthesized netlists are unchanged by them), and the
+bench of `a1783a1`. **Lane and top sign off: SIGNOFF PASS lane and SIGNOFF PASS baraboo** in the record runs
+(build/signoff/lane, build/signoff/baraboo; excerpts in runs/signoff/). The sky130 reference passes every check
+that needs no layout; its release run fails only on the checks that need a routed database, which the
+specification does not give it (listed in signoff/pending).
 
 | item | state |
 |---|---|
 | specification, reference model, protocol models, test cases | in place |
 | RTL of the top and the lane | frozen at `cb5c2a9` (assertions only since, held off during reset) |
-| top-level testbench, twelve runs | all pass; shared words checked bit for bit in the lanes' derived order; coverage 100% of lines and branches (lane sign-off); mutants 26 of 30 and 19 of 20 on the lane, 29 of 30 and 19 of 20 on the top (the new bench's mutant runs); six survivors proved equivalent, the seventh (lane 4) seen only at the lane's own pins (make mutant-proofs) |
-| sky130 reference | synthesized at 12.5 ns with every instance mapped; all twelve runs pass on its netlist |
-| lane | routed on the outline sized at placement, GDS and views; **SIGNOFF FAIL lane** on gatesim alone (22 of 24 items; overlap from seed 3 on both netlists), 28 checks passed, DRC and LVS included; clock latency 1.331 ns, skew 0.192 ns |
-| top | routed, change order, GDS; **sign-off run stopped before its end; lock, design, size, structure, placement, grid, antenna, crossings, equiv, parasitics, corners and slack (45 of 45) passed** |
-| own checks | flat timing, flat clock report, clock-path slew, floorplan check and hand-off comparison pass on the release layouts; power check, scan shift and four-state run not repeated on these layouts |
+| top-level testbench, twelve runs | all pass on the RTL and on both netlists of each level from three random starts and all ones; shared words checked bit for bit in the lanes' derived order, every order that loose starts allow replayed; coverage 100% of lines and branches at both levels; mutants 26 of 30 and 19 of 20 on the lane, 29 of 30 and 19 of 20 on the top; six survivors proved equivalent, the seventh (lane 4) seen only at the lane's own pins (`make mutant-proofs`) |
+| sky130 reference | synthesized at 12.5 ns with every instance mapped (86,722 cells in the sign-off's count); bench, coverage and mutants pass on it, all twelve runs on its netlist |
+| lane | **SIGNOFF PASS lane** (29 checks, DRC and LVS included); setup +0.692 ns, hold +0.087 ns, clock latency 1.331 ns, skew 0.104 ns at the ports |
+| top | **SIGNOFF PASS baraboo** (30 checks, DRC, LVS and levels included); setup +0.334 ns, hold +0.054 ns |
+| own checks | flat timing, flat clock report, clock-path slew, summed IR drop and current density, scan shift at both levels, four-state run and floorplan check pass on the release layouts |
 | hand-off views (`make handoff`) | every view built, read back, and the top's Liberty within 5% or 10 ps of flat timing on all 3,414 port arcs |
-| `make ci` on a clean clone | 9 of 9 steps pass in 17 min (commit `5076554`) |
-| release sign-off (`--release`) | not run |
-| `make signoff` from a clean checkout | not run on these layouts (the last clean run, 14 of 14 steps, was on the first sign-off layouts) |
+| `make ci` on a clean clone | every step passed in 654 s at commit `5129e5f` (11 min), but the run printed FAILED for a stale line that a stopped earlier run wrote into its times file; a clean repeat is due |
+| release sign-off (`--release`) | lane and top: run by `make signoff` from a clean checkout, not finished at this commit; sky130 reference: fails only on its 22 layout checks (no layout by the specification, signoff/pending) |
+| `make signoff` from a clean checkout | not finished at this commit |
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock | 8.5 ns at slow, 1.08 V, 125 C, 5% OCV; hold at fast | lane sign-off setup +0.692 ns, hold +0.087 ns (the flow's timer read +0.691 and +0.087); top slack check passes (45 of 45 items; flow's timer +0.333 ns, +0.055 ns) | sign-off runs |
+| core clock | 8.5 ns at slow, 1.08 V, 125 C, 5% OCV; hold at fast | lane setup +0.692 ns, hold +0.087 ns; top setup +0.334 ns (lane 3's subtrahend into bank 0), hold +0.054 ns (bank 7's address into its SRAM, fast) | sign-off record runs |
 | flat timing across the lanes | setup and hold in both modes | setup +0.338 ns (slow, bank 6's forward hit into lane 0's read data), hold +0.055 ns (fast) | flat timing |
 | APB clock | 25 ns, asynchronous | every crossing listed and its structure checked (`crossings` passes) | top sign-off |
 | single-lane throughput | at most 4,300 cycles a burst | 4,225 cycles (`FIGURE burst_cycles`) | sign-off bench |
-| four-lane throughput | at least 109,000 bursts a second | 112,495 (previous sign-off bench; the bench's timing is unchanged) (`FIGURE bursts_per_s`) | sign-off bench |
+| four-lane throughput | at least 109,000 bursts a second | 112,495 (`FIGURE bursts_per_s`) | sign-off bench |
 | segment turnaround | at most 17 cycles | 17 (even start), 15 (odd start), by assertion | bench |
 | insertion delay, skew | 5.1 ns from the pin, 0.6 ns in the core domain, macros' clock pins included | 3.561 ns, 0.550 ns on the flat top with both levels' parasitics and the derates, less the shared path's pessimism | clock report |
 | clock-path slew | 0.30 ns on `clk`, 0.20 ns on `pclk` (the constraints') | worst 0.256 ns (`clk`, in a lane) and 0.126 ns (`pclk`) at the slow corner; 200,316 readings over 3 corners and 2 modes within limits | clock-slew check |
@@ -53,12 +57,12 @@ assertions only, and the synthesized netlists are unchanged by them). **The bloc
 | utilization | 54% in the lane, 52% outside the lanes, at placement | 53.9% and 51.8% (check holds each to half a point) | floorplan check |
 | channels between lanes | at most 30 um | 29.76 um | floorplan check |
 | die | wide 1.5:1; goals 7,650,000 um2 (top), 1,035,000 um2 (lane) | 3,373.44 x 2,249.10 um (7,587,206 um2); lane 731.52 x 1,402.38 um (1,025,864 um2) | floorplans, `goals` |
-| static IR drop | 3% a rail, lane and top together | lane 0.042% (ideal sources on its TopMetal1 pins); summed lane and top drop not measured on these layouts | lane sign-off |
-| power | on the sustained workload | lane 13.64 mW each; top not measured on these layouts | sign-off runs |
-| DRC, LVS, antennas | clean | lane: DRC, LVS, routing and antennas clean; top: antennas clean, DRC and LVS not reached | sign-off runs |
-| scan | every chain shifts | not repeated on these layouts (both levels passed on the first sign-off layouts) | scan shift |
+| static IR drop | 3% a rail, lane and top together | VDD 0.166%, VSS 0.147% summed (lane 0.5 mV with ideal sources, top 1.49 and 1.26 mV); every supply segment and via within its current limit | power check on the record runs' drops |
+| power | on the sustained workload | lane 13.64 mW each, top 108.7 mW with the lanes (typical corner) | sign-off record runs |
+| DRC, LVS, antennas | clean | clean at both levels (drc, lvs, antenna and routing pass) | sign-off record runs |
+| scan | every chain shifts | lane 4 chains, 1,207 shifts; top 20 chains, 1,320 shifts; all flushed | scan shift |
 | hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, sky130 reference | all built and read back; top Liberty within 25 ps (0.4%) of flat timing on every port arc | `make handoff` |
-| sky130 reference | 12.5 ns at ss, no unmapped instance, bench passes | 86,750 cells, all mapped, 12.5 ns met by the synthesis estimate, 12 of 12 runs pass on the netlist | sky130 reference (previous release run; netlist unchanged) |
+| sky130 reference | 12.5 ns at ss, no unmapped instance, bench passes | 86,722 cells, all mapped, 12.5 ns met by the synthesis estimate, bench, coverage and mutants pass, 12 of 12 runs on the netlist | sky130 release run (build/signoff/sky130_release) |
 
 On IHP SG13G2 the block synthesizes to 109,155 cells (22,192 a lane at 12 taps and 20,387 at the top outside the
 lanes, buffers and ties apart), 27% more than the same RTL on sky130 (86,214, at the first estimate of 86,000),
