@@ -21,8 +21,8 @@ runs/. The tools that run each step, and their versions, are listed in tools/REA
 
 Release 1.0 is commit `5129e5f` for the figures below: layouts built by the flow of commit `63db54b`, RTL frozen at
 `cb5c2a9` (later RTL commits touch assertions only, and the synthesized netlists are unchanged by them), and the
-bench of `a1783a1`. **Lane and top sign off: SIGNOFF PASS lane and SIGNOFF PASS baraboo** in the record runs
-(build/signoff/lane, build/signoff/baraboo; excerpts in runs/signoff/). The sky130 reference passes every check
+bench of `a1783a1`. **Lane and top sign off: SIGNOFF PASS lane and SIGNOFF PASS baraboo** at the release bars in a clean
+`make signoff` (excerpts in runs/signoff/), with the figures of the record runs. The sky130 reference passes every check
 that needs no layout; its release run fails only on the checks that need a routed database, which the
 specification does not give it (listed in signoff/pending).
 
@@ -36,9 +36,9 @@ specification does not give it (listed in signoff/pending).
 | top | **SIGNOFF PASS baraboo** (30 checks, DRC, LVS and levels included); setup +0.334 ns, hold +0.054 ns |
 | own checks | flat timing, flat clock report, clock-path slew, summed IR drop and current density, scan shift at both levels, four-state run and floorplan check pass on the release layouts |
 | hand-off views (`make handoff`) | every view built, read back, and the top's Liberty within 5% or 10 ps of flat timing on all 3,414 port arcs |
-| `make ci` on a clean clone | every step passed in 654 s at commit `5129e5f` (11 min), but the run printed FAILED for a stale line that a stopped earlier run wrote into its times file; a clean repeat is due |
-| release sign-off (`--release`) | lane and top: run by `make signoff` from a clean checkout, not finished at this commit; sky130 reference: fails only on its 22 layout checks (no layout by the specification, signoff/pending) |
-| `make signoff` from a clean checkout | not finished at this commit |
+| `make ci` on a clean clone | 10 of 10 steps pass in 739 s (12 min, commit `3518618`) |
+| release sign-off (`--release`) | **SIGNOFF PASS lane, SIGNOFF PASS baraboo** in the clean `make signoff`; sky130 reference: fails only on its 22 layout checks (no layout by the specification, listed in signoff/pending) |
+| `make signoff` from a clean checkout | 15 of 15 steps pass in 4,522 s (commit `5129e5f`); the rebuilt layouts give the recorded figures exactly |
 
 ## Targets and results
 
