@@ -35,7 +35,7 @@ specification does not give it (listed in signoff/pending).
 | lane | **SIGNOFF PASS lane** (29 checks, DRC and LVS included); setup +0.692 ns, hold +0.087 ns, clock latency 1.331 ns, skew 0.104 ns at the ports |
 | top | **SIGNOFF PASS baraboo** (30 checks, DRC, LVS and levels included); setup +0.334 ns, hold +0.054 ns |
 | own checks | flat timing, flat clock report, clock-path slew, summed IR drop and current density, scan shift at both levels, four-state run and floorplan check pass on the release layouts |
-| hand-off views (`make handoff`) | every view built, read back, and the top's Liberty within 5% or 10 ps of flat timing on all 3,414 port arcs |
+| hand-off views (`make handoff`) | from the clean checkout after its `make signoff`: 30 views built and read back, manifest generated (commit `5129e5f`), the top's Liberty within 5% or 10 ps of flat timing on all 3,414 port arcs (largest +0.025 ns) |
 | `make ci` on a clean clone | 10 of 10 steps pass in 739 s (12 min, commit `3518618`) |
 | release sign-off (`--release`) | **SIGNOFF PASS lane, SIGNOFF PASS baraboo** in the clean `make signoff`; sky130 reference: fails only on its 22 layout checks (no layout by the specification, listed in signoff/pending) |
 | `make signoff` from a clean checkout | 15 of 15 steps pass in 4,522 s (commit `5129e5f`); the rebuilt layouts give the recorded figures exactly |
