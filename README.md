@@ -39,6 +39,7 @@ specification does not give it (listed in signoff/pending).
 | `make ci` on a clean clone | 10 of 10 steps pass in 739 s (12 min, commit `3518618`) |
 | release sign-off (`--release`) | **SIGNOFF PASS lane, SIGNOFF PASS baraboo** in the clean `make signoff`; sky130 reference: fails only on its 22 layout checks (no layout by the specification, listed in signoff/pending) |
 | `make signoff` from a clean checkout | 15 of 15 steps pass in 4,522 s (commit `5129e5f`); the rebuilt layouts give the recorded figures exactly |
+| open | the sky130 reference's release run (22 layout checks, no layout by the specification); the exact shared-word check accepts any order that loose starts allow; lane mutant 4 is shown invisible at the top by analysis only; the bench's twelve runs take over the 40 s the sign-off bench suggests on a loaded machine (runs/, release 1.0 sign-off) |
 
 ## Targets and results
 
