@@ -509,3 +509,33 @@ $(HANDOFF_DIR)/MANIFEST.csv: $(handoff_view_files) $(handoff_readbacks) $(handof
 mutant-proofs:
 	$(call prove_mutants,build/mutant_proofs/final)
 .PHONY: mutant-proofs
+
+# Release 1.1 by functional ECO on the released top
+# The patches in eco/ change a copy of the released RTL and bench in the build folder; rtl/ and tb/ stay release
+# 1.0's. The copy is made anew when a patch or a released file changes.
+eco1_SRC ?= build/eco1/src
+eco1_PATCHES := eco/rtl.patch eco/tb.patch
+eco1_DIR ?= build/baraboo_eco1
+
+eco1-source: $(eco1_SRC)/patched
+.PHONY: eco1-source
+
+$(eco1_SRC)/patched: $(eco1_PATCHES) $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv)
+	rm -rf $(eco1_SRC) && mkdir -p $(eco1_SRC)
+	cp -r rtl tb $(eco1_SRC)/
+	for patch in $(eco1_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(eco1_SRC) < $$patch || exit 1; done
+	sha256sum $(eco1_PATCHES) > $@
+
+# Source lists of the patched copy, the released lists with rtl/ read from it
+$(eco1_SRC)/baraboo.f: flow/baraboo/sources.f $(eco1_SRC)/patched
+	sed -e 's|^rtl/|$(eco1_SRC)/rtl/|' $< > $@
+$(eco1_SRC)/baraboo_sky130.f: flow/baraboo_sky130/sources.f $(eco1_SRC)/patched
+	sed -e 's|^rtl/|$(eco1_SRC)/rtl/|' $< > $@
+
+# The patched top, synthesized by the released top's script and constraints
+synth-eco1: $(eco1_DIR)/1_synth.v
+.PHONY: synth-eco1
+
+$(eco1_DIR)/1_synth.v: $(eco1_SRC)/baraboo.f $(eco1_SRC)/patched $(baraboo_SDC) tools/synth.tcl flow/kit.tcl
+	$(call synthesize,$(baraboo_TOP),$<,$(baraboo_SDC),$(baraboo_BLOCKS),$@)
+	python3 scripts/cell_count.py $(addprefix --block ,$(baraboo_BLOCKS)) $@ | tee $(eco1_DIR)/1_synth.count
