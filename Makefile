@@ -539,3 +539,28 @@ synth-eco1: $(eco1_DIR)/1_synth.v
 $(eco1_DIR)/1_synth.v: $(eco1_SRC)/baraboo.f $(eco1_SRC)/patched $(baraboo_SDC) tools/synth.tcl flow/kit.tcl
 	$(call synthesize,$(baraboo_TOP),$<,$(baraboo_SDC),$(baraboo_BLOCKS),$@)
 	python3 scripts/cell_count.py $(addprefix --block ,$(baraboo_BLOCKS)) $@ | tee $(eco1_DIR)/1_synth.count
+
+# Synthesized sky130 reference: linked database and release 1.1
+include mk/sky130.mk
+
+# Patch of the released layout: the changed registers' cones of the new netlist, the new flops and the sweep
+eco1_START := $(baraboo_DIR)/6_eco
+eco1_LIBERTY = $(KIT_SLOW_LIBERTY) $(lane_DIR)/lane_slow.lib
+
+$(eco1_DIR)/patch.tcl: $(baraboo_DIR)/1_synth.v $(eco1_DIR)/1_synth.v $(eco1_START).v $(eco1_START).def \
+		$(lane_DIR)/lane_slow.lib scripts/eco_patch.py
+	python3 scripts/eco_patch.py --old $(baraboo_DIR)/1_synth.v --new $(eco1_DIR)/1_synth.v --layout $(eco1_START).v \
+		--def $(eco1_START).def $(addprefix --liberty ,$(eco1_LIBERTY)) --out $@ 2>&1 | tee $(eco1_DIR)/patch.log
+
+# The ECO stage on the released top's routed database, and its GDS with the unchanged lanes merged in
+eco1: $(eco1_DIR)/6_eco1.gds
+.PHONY: eco1
+
+$(eco1_DIR)/6_eco1.odb: $(eco1_START).odb $(eco1_DIR)/patch.tcl flow/baraboo_eco1/eco.tcl
+	ECO_START=$(eco1_START).odb ECO_PATCH=$(eco1_DIR)/patch.tcl $(baraboo_ENV) \
+		$(call layout,flow/baraboo_eco1/eco.tcl,$(eco1_DIR),$(eco1_DIR)/6_eco1.log) || { rm -f $@; exit 1; }
+
+$(eco1_DIR)/6_eco1.gds: $(eco1_DIR)/6_eco1.odb $(lane_DIR)/6_final.gds scripts/merge_gds.py flow/kit.tcl
+	klayout -zz -r scripts/merge_gds.py -rd def=$(eco1_DIR)/6_eco1.def -rd gds=$@ -rd tech=$(KIT_LAYOUT_TECH) \
+		-rd lefs="$(KIT_LEF) $(lane_DIR)/lane.lef" -rd cells="$(KIT_GDS) $(lane_DIR)/6_final.gds" 2>&1 \
+		| tee $(eco1_DIR)/6_eco1.gds.log

@@ -409,8 +409,8 @@ about eight ``pclk`` cycles. Addresses are byte addresses of 32-bit registers.
    * - 0x000
      - ``ID``
      - RO
-     - 0xBA5C0100
-     - block identifier and revision
+     - 0xBA5C0101
+     - block identifier and revision (see `Registers by revision`_)
    * - 0x004
      - ``CTRL``
      - RW
@@ -446,7 +446,8 @@ about eight ``pclk`` cycles. Addresses are byte addresses of 32-bit registers.
      - ``IRQ_STATUS``
      - RW1C
      - 0x00000000
-     - bit 0 ``MALFORMED``, bit 1 ``REJECTED``, bit 2 ``DONE`` (the last estimate word of a burst was transferred)
+     - bit 0 ``MALFORMED``, bit 1 ``REJECTED``, bit 2 ``DONE`` (the last estimate word of a burst was transferred),
+       bit 3 ``STALLED`` (a sample was refused, see below)
    * - 0x020
      - ``IRQ_ENABLE``
      - RW
@@ -474,8 +475,36 @@ Unused bits read as 0 and ignore writes. An access ends with ``apb_slverr`` and 
 reset. A read that ends with ``apb_slverr`` returns 0. Software presets ``HEAD`` and then sets ``ENABLE`` in a
 second write.
 
+``IRQ_STATUS.STALLED`` tells software that the block refused samples. A refusal is a rising edge of ``clk`` at
+which ``sample_valid`` is high and ``sample_ready`` is low while ``CTRL.ENABLE`` is set (the value that the
+register held in the cycle before that edge). ``STALLED`` is set at the next rising edge of ``clk``, so it can be
+read as set from the second edge after the refused cycle. Refusals while ``CTRL.ENABLE`` is clear or while the
+core is in reset never set it. As for the other bits, a refusal that sets ``STALLED`` at the same edge as a write
+of 1 clears it leaves it set. ``sample_ready`` stays low while the fence or a full residual queue holds the
+window, so the upstream sample queue overflows unless software sees ``STALLED`` and throttles it.
+
 ``irq`` is driven from a ``pclk`` register. It follows the core's interrupt level through a synchronizer, so it
-rises and falls within four ``pclk`` cycles of the core level.
+rises and falls within four ``pclk`` cycles of the core level. The core level is set one ``clk`` edge after a
+status bit and its enable are both set.
+
+Registers by revision
+~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1.1 is revision 1.0 with one more interrupt source. Reset values, ``apb_slverr`` rules and every other
+register are the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``ID``
+     - ``IRQ_STATUS`` and ``IRQ_ENABLE``
+   * - 1.0
+     - 0xBA5C0100
+     - bits 2:0 (``MALFORMED``, ``REJECTED``, ``DONE``); bit 3 reads as 0 and ignores writes
+   * - 1.1
+     - 0xBA5C0101
+     - bits 3:0, with bit 3 ``STALLED``
 
 Where requests meet
 -------------------

@@ -13,3 +13,12 @@ eco = "build/baraboo_eco1"
 synth = "$eco/1_synth.v"
 def = "$eco/6_eco1.def"
 gds = "$eco/6_eco1.gds"
+
+# Released routed top; the change order may add cells and reroute nets, and nothing else
+[frozen]
+start = "build/baraboo/6_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# Gates of the old cones of irq_q, read_data_q[0] and read_data_q[3] that the patch left without loads, and the
+# three new flops (runs/, release 1.1 ECO)
+except = ["_25888_", "_31714_", "_31715_", "_31718_", "_31721_", "_31726_", "_31727_", "_31728_", "_31729_", "_31730_", "_31753_", "_31754_", "_31756_", "_31757_", "_31758_", "_31759_", "_34178_", "u_registers.enable_last_q$_DFF_PN0_", "u_registers.irq_enable_q[3]$_DFF_PN0_", "u_registers.irq_status_q[3]$_DFF_PN0_"]
+reason = "the change order sweeps the old cones of the three changed registers and adds the flops of STALLED, its enable and the delayed CTRL.ENABLE"
