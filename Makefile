@@ -324,11 +324,22 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 4
+# The top's views are release 1.1's, from the change order's database; HANDOFF_RELEASE=1.0 gives the released
+# top's. The lane is the same in both.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_TOP_DIR ?= $(baraboo_DIR)
+HANDOFF_TOP_STAGE ?= 6_eco
 HANDOFF_SIGNOFF_TOP ?= build/signoff/baraboo/parasitics
+else
+HANDOFF_TOP_DIR ?= build/baraboo_eco1
+HANDOFF_TOP_STAGE ?= 6_eco1
+HANDOFF_SIGNOFF_TOP ?= build/signoff/baraboo_eco1/parasitics
+endif
 HANDOFF_SIGNOFF_LANE ?= build/signoff/lane/parasitics
 handoff_checks = $(HANDOFF_DIR)/checks
 handoff_stamp = $(handoff_checks)/inputs.sha256
-handoff_inputs = $(baraboo_DIR)/6_eco.odb $(baraboo_DIR)/6_eco.gds $(lane_DIR)/6_final.odb $(lane_DIR)/6_final.gds \
+handoff_inputs = $(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE).odb $(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE).gds $(lane_DIR)/6_final.odb $(lane_DIR)/6_final.gds \
 	$(lane_DIR)/lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(lane_DIR)/lane_$(corner).lib $(lane_DIR)/views_$(corner).log) \
 	$(baraboo_sky130_DIR)/1_synth.v $(baraboo_sky130_DIR)/1_synth.timing.rpt $(baraboo_sky130_DIR)/1_synth.cells.rpt \
 	$(wildcard $(HANDOFF_SIGNOFF_TOP)/*.spef $(HANDOFF_SIGNOFF_LANE)/*.spef)
@@ -350,7 +361,7 @@ handoff_view_files = $(foreach view,$(handoff_views),$(HANDOFF_DIR)/$(lastword $
 handoff_reports = baraboo:check:-:func:checks/arcs.rpt baraboo:inputs:-:-:checks/inputs.sha256
 
 # Environment of the layout sessions of each level; the top reads the lane's views from the hand-off
-handoff_env_baraboo = BLOCK_DIR=$(baraboo_DIR) LANE_DIR=$(HANDOFF_DIR) HANDOFF_LEVEL=baraboo HANDOFF_STAGE=6_eco \
+handoff_env_baraboo = BLOCK_DIR=$(HANDOFF_TOP_DIR) LANE_DIR=$(HANDOFF_DIR) HANDOFF_LEVEL=baraboo HANDOFF_STAGE=$(HANDOFF_TOP_STAGE) \
 	HANDOFF_DIR=$(HANDOFF_DIR)
 handoff_env_lane = BLOCK_DIR=$(lane_DIR) HANDOFF_LEVEL=lane HANDOFF_STAGE=6_final HANDOFF_DIR=$(HANDOFF_DIR)
 handoff_lane_views = $(HANDOFF_DIR)/lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lane_$(corner).lib)
@@ -373,7 +384,7 @@ handoff-inputs:
 
 # Layouts, as signed off
 $(HANDOFF_DIR)/baraboo.gds: $(handoff_stamp)
-	cp $(baraboo_DIR)/6_eco.gds $@
+	cp $(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE).gds $@
 $(HANDOFF_DIR)/lane.gds: $(handoff_stamp)
 	cp $(lane_DIR)/6_final.gds $@
 
@@ -564,3 +575,47 @@ $(eco1_DIR)/6_eco1.gds: $(eco1_DIR)/6_eco1.odb $(lane_DIR)/6_final.gds scripts/m
 	klayout -zz -r scripts/merge_gds.py -rd def=$(eco1_DIR)/6_eco1.def -rd gds=$@ -rd tech=$(KIT_LAYOUT_TECH) \
 		-rd lefs="$(KIT_LEF) $(lane_DIR)/lane.lef" -rd cells="$(KIT_GDS) $(lane_DIR)/6_final.gds" 2>&1 \
 		| tee $(eco1_DIR)/6_eco1.gds.log
+
+# Release 1.1 checks: the project's own checks on the ECO layout, with the unchanged lane
+eco1_SIGNOFF ?= build/signoff/baraboo_eco1
+eco1_CHECKS ?= build/signoff/eco1
+eco1_flat = FLAT_TOP_NETLIST=$(eco1_DIR)/6_eco1.v FLAT_TOP_PARASITICS=$(eco1_SIGNOFF)/parasitics \
+	FLAT_LANE_PARASITICS=build/signoff/lane/parasitics
+
+check-floorplan-eco1: $(eco1_DIR)/6_eco1.odb
+	CHECK_DB=$< $(LAYOUT) -exit scripts/check_floorplan.tcl
+.PHONY: check-floorplan-eco1
+
+eco1-own-checks:
+	$(MAKE) --no-print-directory clock-report-baraboo $(eco1_flat) clock_DIR=$(eco1_CHECKS)/clock_report
+	$(MAKE) --no-print-directory clock-slew $(eco1_flat) slew_DIR=$(eco1_CHECKS)/clock_slew
+	$(MAKE) --no-print-directory flat-timing $(eco1_flat) flat_DIR=$(eco1_CHECKS)/flat_timing
+	$(MAKE) --no-print-directory power-check POWER_TOP_RUN=$(eco1_SIGNOFF) POWER_LANE_RUN=build/signoff/lane \
+		power_DIR=$(eco1_CHECKS)/power
+	$(MAKE) --no-print-directory scan-baraboo SCAN_TOP_NETLIST=$(eco1_DIR)/6_eco1.v scan_DIR=$(eco1_CHECKS)/scan
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLISTS="$(eco1_DIR)/6_eco1.v $(lane_DIR)/6_final.v" \
+		xcheck_DIR=$(eco1_CHECKS)/xcheck
+.PHONY: eco1-own-checks
+
+# The ECO stage on a patch that leaves out one changed register's cone, which sign-off's equivalence must fail
+eco1_BAD_DIR ?= build/baraboo_eco1_bad
+eco1_BAD_CONE ?= u_registers.read_data_q[0]
+eco1-bad:
+	mkdir -p $(eco1_BAD_DIR)
+	cp $(eco1_DIR)/1_synth.v $(eco1_BAD_DIR)/1_synth.v
+	python3 scripts/eco_patch.py --old $(baraboo_DIR)/1_synth.v --new $(eco1_BAD_DIR)/1_synth.v \
+		--layout $(eco1_START).v --def $(eco1_START).def $(addprefix --liberty ,$(eco1_LIBERTY)) \
+		--leave-out '$(eco1_BAD_CONE)' --out $(eco1_BAD_DIR)/patch.tcl 2>&1 | tee $(eco1_BAD_DIR)/patch.log
+	ECO_START=$(eco1_START).odb ECO_PATCH=$(eco1_BAD_DIR)/patch.tcl $(baraboo_ENV) \
+		$(call layout,flow/baraboo_eco1/eco.tcl,$(eco1_BAD_DIR),$(eco1_BAD_DIR)/6_eco1.log)
+	signoff run signoff/baraboo_eco1.toml -D eco=$(eco1_BAD_DIR) -j 4 --only equiv --out build/signoff/eco1_bad \
+		2>&1 | tee $(eco1_BAD_DIR)/equiv.log; test $${PIPESTATUS[0]} -ne 0
+	grep -q '^FAIL  equiv' $(eco1_BAD_DIR)/equiv.log
+	@echo "eco1-bad: equivalence fails on the patch without $(eco1_BAD_CONE), as it must"
+.PHONY: eco1-bad
+
+# CI: the ECO level's lock, design rules and testbench on the patched copy
+ci-eco1:
+	$(MAKE) --no-print-directory eco1-source
+	signoff run signoff/baraboo_eco1.toml -j 4 --only lock,design,bench --out $(ci_DIR)/signoff_eco1
+.PHONY: ci-eco1

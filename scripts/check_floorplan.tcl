@@ -74,10 +74,13 @@ set macros {}
 set partitions {}
 set cell_area 0.0
 set macro_area 0.0
+set fill_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [area_of [$inst getBBox]]
-    if {[$master getName] eq "lane"} {
+    if {[$master getName] in $kit_fill_cells} {
+        incr fill_cells
+    } elseif {[$master getName] eq "lane"} {
         lappend partitions $inst
     } elseif {[$master isBlock]} {
         lappend macros $inst
@@ -100,7 +103,12 @@ foreach inst $partitions {
 set utilization [expr {($cell_area + $macro_area) / $free_area}]
 set text [format "%.1f%% of %.0f um2 (cells %.0f um2, macros %.0f um2), target %.0f%% +-%.1f" [expr {100 * $utilization}] \
     $free_area $cell_area $macro_area [expr {100 * $target_utilization}] [expr {100 * $tolerance}]]
-if {abs($utilization - $target_utilization) <= $tolerance} {
+# A filled layout holds the tree, the repairs and any change order too, so its utilization is reported and the
+# target is judged on the placed database
+if {$fill_cells} {
+    puts [format "NOTE  utilization: %.1f%% of %.0f um2 (cells %.0f um2 without %d fill cells, macros %.0f um2) in a filled layout, not judged; the target is judged at placement" \
+        [expr {100 * $utilization}] $free_area $cell_area $fill_cells $macro_area]
+} elseif {abs($utilization - $target_utilization) <= $tolerance} {
     pass utilization $text
 } else {
     fail utilization $text

@@ -35,6 +35,8 @@ step coverage-top &
 coverage_top=$!
 step coverage-lane &
 coverage_lane=$!
+step eco1 &
+eco1=$!
 
 step lane
 step equiv-lane
@@ -45,15 +47,15 @@ step early-sky130
 step floorplan
 
 # Collect the verdicts of the background steps from their own lines of the times
-wait $design $coverage_top $coverage_lane
-for name in design coverage-top coverage-lane; do
+wait $design $coverage_top $coverage_lane $eco1
+for name in design coverage-top coverage-lane eco1; do
     if grep -q "^$name .*FAILED" "$times"; then
         failed+=("$name")
     fi
 done
 printf '%-12s %-7s %5d s\n' all "" $((SECONDS - begin)) | tee -a "$times"
 
-steps=10
+steps=11
 if [ ${#failed[@]} -gt 0 ]; then
     echo "ci: FAILED: ${failed[*]}"
     echo "ci: $((steps - ${#failed[@]})) passed, ${#failed[@]} failed"

@@ -360,7 +360,9 @@ class Patch:
         changed = []
         added = []
         for key, net in sorted(new_sinks.items()):
-            if key not in old_sinks:
+            if key[0] in arguments.leave_out:
+                say(f"left out: {key[0]}/{key[1]}")
+            elif key not in old_sinks:
                 added.append(key)
             elif self.value(self.new, net) != self.value(self.old, old_sinks[key]):
                 changed.append(key)
@@ -612,6 +614,9 @@ class Patch:
             if pin == "CLK":
                 room = [other for other in room
                         if all(load_pin == "CLK" for _, load_pin in self.layout.loads.get(other, []))]
+                depth = self.depth(net)
+                level = [other for other in room if self.depth(other) == depth]
+                room = level or room
             driver = self.layout.drivers[net][0]
             if not room and driver and not self.is_state(self.layout.master(driver)) and pin != "CLK":
                 clone = self.clone(driver, net, x, y)
@@ -642,6 +647,17 @@ class Patch:
         output_pin = self.layout.drivers[net][1]
         self.connections.append((name, output_pin, output))
         return output
+
+    # Buffers between a net and its source, which sets a clock leaf's arrival
+    def depth(self, net):
+        count = 0
+        while net in self.layout.drivers and self.layout.drivers[net][0]:
+            instance = self.layout.drivers[net][0]
+            if not self.is_buffer(self.layout.master(instance)):
+                break
+            net = self.inputs(self.layout, instance)[0][1]
+            count += 1
+        return count
 
     def distance(self, net, x, y):
         driver = self.layout.drivers.get(net)
@@ -722,6 +738,8 @@ def main():
     parser.add_argument("--def", dest="defin", required=True, help="DEF written from the layout")
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--out", required=True, help="Tcl file of the patch")
+    parser.add_argument("--leave-out", action="append", default=[],
+                        help="register whose cone the patch leaves out, to show that the checks find it")
     parser.add_argument("--max-fanout", type=int, default=8, help="loads that a net of the layout may drive")
     parser.add_argument("--patterns", type=int, default=1 << 18, help="random patterns that find the changed cones")
     Patch(parser.parse_args()).run(parser.parse_args())

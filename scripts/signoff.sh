@@ -33,11 +33,15 @@ step lane-layout make --no-print-directory gds-lane views-lane
 step top-layout make --no-print-directory gds-baraboo
 step sky130-netlist make --no-print-directory synth-sky130 gates-sky130
 
+# Make release 1.1 by the change order on the released top's routed database
+step eco1-layout make --no-print-directory eco1
+
 # Run the sign-off command on each level, the lane and the top at the release bars (figures compared with
 # runs/signoff.csv, nothing open). The sky130 reference has no layout by the specification, so it is run by the
 # checks that need no routed database.
 step signoff-lane signoff run signoff/lane.toml -j "$jobs" --release --out "$folder/lane"
 step signoff-top signoff run signoff/baraboo.toml -j "$jobs" --release --out "$folder/baraboo"
+step signoff-eco1 signoff run signoff/baraboo_eco1.toml -j "$jobs" --release --out "$folder/baraboo_eco1"
 step signoff-sky130 signoff run signoff/baraboo_sky130.toml -j "$jobs" --only design,bench,coverage,mutants,size \
     --out "$folder/baraboo_sky130"
 
@@ -56,6 +60,20 @@ step scan-lane make --no-print-directory scan-lane scan_DIR=$folder/scan
 step scan-top make --no-print-directory scan-baraboo scan_DIR=$folder/scan
 step four-state make --no-print-directory xcheck-netlist xcheck_DIR=$folder/xcheck \
     XCHECK_NETLISTS="build/baraboo/6_eco.v build/lane/6_final.v"
+
+# Run the same checks on the release 1.1 layout, with the unchanged lane
+eco1=(FLAT_TOP_NETLIST=build/baraboo_eco1/6_eco1.v FLAT_TOP_PARASITICS=$folder/baraboo_eco1/parasitics
+    FLAT_LANE_PARASITICS=$folder/lane/parasitics)
+step floorplan-eco1 make --no-print-directory check-floorplan-eco1
+step clock-eco1 make --no-print-directory clock-report-baraboo "${eco1[@]}" clock_DIR=$folder/eco1/clock_report
+step clock-slew-eco1 make --no-print-directory clock-slew "${eco1[@]}" slew_DIR=$folder/eco1/clock_slew
+step flat-timing-eco1 make --no-print-directory flat-timing "${eco1[@]}" flat_DIR=$folder/eco1/flat_timing
+step power-eco1 make --no-print-directory power-check power_DIR=$folder/eco1/power \
+    POWER_LANE_RUN=$folder/lane POWER_TOP_RUN=$folder/baraboo_eco1
+step scan-eco1 make --no-print-directory scan-baraboo scan_DIR=$folder/eco1/scan \
+    SCAN_TOP_NETLIST=build/baraboo_eco1/6_eco1.v
+step four-state-eco1 make --no-print-directory xcheck-netlist xcheck_DIR=$folder/eco1/xcheck \
+    XCHECK_NETLISTS="build/baraboo_eco1/6_eco1.v build/lane/6_final.v"
 
 steps=$(wc -l < "$summary")
 if [ ${#failed[@]} -gt 0 ]; then

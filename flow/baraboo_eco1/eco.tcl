@@ -42,8 +42,13 @@ proc touch {net} {
     }
 }
 
+# Names of the database keep DEF's escapes on bus brackets
+proc escaped {name} {
+    return [string map {\\[ \\[ \\] \\] [ \\[ ] \\]} $name]
+}
+
 proc find_net {name} {
-    set net [[ord::get_db_block] findNet $name]
+    set net [[ord::get_db_block] findNet [escaped $name]]
     if {$net eq "NULL"} {
         error "eco1: no net $name"
     }
@@ -51,7 +56,7 @@ proc find_net {name} {
 }
 
 proc find_inst {name} {
-    set inst [[ord::get_db_block] findInst $name]
+    set inst [[ord::get_db_block] findInst [escaped $name]]
     if {$inst eq "NULL"} {
         error "eco1: no instance $name"
     }
@@ -72,6 +77,7 @@ foreach cell [concat $eco_cells [lmap flop $eco_flops { lrange $flop 0 3 }]] {
     if {$master eq "NULL"} {
         error "eco1: no master $master_name"
     }
+    set name [escaped $name]
     if {[$design findInst $name] ne "NULL"} {
         error "eco1: instance $name already exists"
     }
@@ -133,7 +139,7 @@ dict for {name status} $released {
         lappend removed $name
     }
 }
-if {[lsort $removed] ne [lsort $eco_swept]} {
+if {[lsort $removed] ne [lsort [lmap name $eco_swept { escaped $name }]]} {
     error "eco1: swept [lsort $removed], the patch expected [lsort $eco_swept]"
 }
 foreach name $removed {
@@ -239,6 +245,40 @@ puts $handle [join [lsort [dict keys $touched]] \n]
 close $handle
 global_route -end_incremental
 detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
+
+# Route again the nets that the incremental session left without wires
+# The session lost some of the nets that the repair touched, and the router takes no net without a guide, so
+# each is reconnected in a session of its own to get its guide.
+proc unrouted_nets {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+for {set attempt 1} {$attempt <= 2} {incr attempt} {
+    set unrouted [unrouted_nets]
+    if {![llength $unrouted]} {
+        break
+    }
+    puts "eco1: [llength $unrouted] nets without wires, round $attempt: [lmap net $unrouted { $net getName }]"
+    global_route -start_incremental
+    foreach net $unrouted {
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
+}
+if {[llength [unrouted_nets]]} {
+    error "eco1: nets without wires: [lmap net [unrouted_nets] { $net getName }]"
+}
 
 # Mend antennas of the new routes
 for {set attempt 1} {$attempt <= 3} {incr attempt} {
