@@ -231,6 +231,9 @@ foreach name $added {
     puts "eco1: $name ([[$inst getMaster] getName]) at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
 }
 puts "eco1: [llength $repaired] repair buffers"
+set handle [open $block_dir/6_eco1.added w]
+puts $handle [join $added \n]
+close $handle
 
 # Route the touched nets anew
 foreach name [dict keys $touched] {
@@ -300,6 +303,39 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 puts "eco1: chains after"
 check_scan_chains 20
+
+# Record where the new flops sit in their chains
+proc chain_walk {chain} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    set order {}
+    while {1} {
+        set loads [scan_loads $net]
+        set next [concat [lsearch -all -inline -index 0 $loads flop] [lsearch -all -inline -index 0 $loads partition]]
+        if {![llength $next]} {
+            return $order
+        }
+        lassign [lindex $next 0] kind inst inverted index
+        if {$kind eq "partition"} {
+            lappend order "[$inst getName] chain $index"
+            set net [[$inst findITerm scan_out\[$index\]] getNet]
+        } else {
+            lappend order [$inst getName]
+            set net [[$inst findITerm Q] getNet]
+        }
+    }
+}
+set new_flops [lmap flop $eco_flops { escaped [lindex $flop 0] }]
+for {set chain 0} {$chain < 20} {incr chain} {
+    set order [chain_walk $chain]
+    foreach name $new_flops {
+        set position [lsearch -exact $order $name]
+        if {$position >= 0} {
+            puts "eco1: $name is element [expr {$position + 1}] of [llength $order] in chain $chain,\
+                after [lindex $order [expr {$position - 1}]], before [lindex $order [expr {$position + 1}]]"
+        }
+    }
+}
 
 # Save the database and report it on sign-off's parasitics
 save_stage 6_eco1
