@@ -136,6 +136,27 @@ holds the 86 ``pclk`` registers and chains 1 to 19 the ``clk`` registers of the 
 the four lanes' four chains each. Hold both low in functional use. Shift at 40 ns on both clocks. Capture is not
 simulated and no test patterns are delivered.
 
+Revision 1.1
+------------
+
+Revision 1.1 adds the ``STALLED`` interrupt (``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 3) and reads 0xBA5C0101 from
+``ID``, as the interface's Registers by revision gives. Nothing else that you see at the pins or in the registers
+changes: ports, pin places, outline, supplies, clocks, port budgets and resets are those of revision 1.0, and the
+lanes are the same partitions.
+
+The change was made on revision 1.0's routed top by a change order, not by a new layout, so every cell and wire
+of revision 1.0 keeps its place except around the 82 added and 17 removed cells in the register file and the
+path from the sample port. ``make handoff`` builds revision 1.1's top views from that database (the lane's views
+are unchanged); ``make handoff HANDOFF_RELEASE=1.0`` still gives revision 1.0's. Port timing moved by no more than
+the views' rounding: the top's Liberty again agrees with flat timing within 5% or 10 ps on all 3,414 port arcs,
+largest +0.025 ns at slow on ``scan_out[7]``.
+
+The scan chains keep their ports and count. Chain 17 holds three more flops (1,066), so a shift through the top
+takes 1,322 cycles of ``clk``.
+
+Software that reads ``ID`` can tell the revisions apart. On revision 1.0, bit 3 of ``IRQ_STATUS`` and
+``IRQ_ENABLE`` reads as 0 and ignores writes, so a driver that sets ``IRQ_ENABLE`` bit 3 works on both.
+
 What was not checked
 --------------------
 
