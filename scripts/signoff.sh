@@ -8,7 +8,6 @@ folder=build/signoff
 mkdir -p "$folder"
 summary=$folder/summary.txt
 : > "$summary"
-failed=()
 
 # Run one step with its log, and note a failure without stopping
 step() {
@@ -20,7 +19,6 @@ step() {
         local verdict=passed
     else
         local verdict=FAILED
-        failed+=("$name")
     fi
     printf '%-16s %-7s %6d s\n' "$name" "$verdict" $((SECONDS - start)) | tee -a "$summary"
     if [ "$verdict" = FAILED ]; then
@@ -31,19 +29,29 @@ step() {
 # Build the lane to its GDS and views, then the top on them
 step lane-layout make --no-print-directory gds-lane views-lane
 step top-layout make --no-print-directory gds-baraboo
-step sky130-netlist make --no-print-directory synth-sky130 gates-sky130
 
 # Make release 1.1 by the change order on the released top's routed database
 step eco1-layout make --no-print-directory eco1
 
-# Run the sign-off command on each level, the lane and the top at the release bars (figures compared with
-# runs/signoff.csv, nothing open). The sky130 reference has no layout by the specification, so it is run by the
-# checks that need no routed database.
+# Build and check the sky130 reference of both releases beside the IHP runs
+# The specification gives the reference no layout, so its sign-off runs the checks that read the synthesized
+# netlist, linked into a database of its own; its group has its own share of the cores.
+sky130() {
+    step sky130-netlist make --no-print-directory synth-sky130 gates-sky130 database-sky130
+    step sky130-eco1-netlist make --no-print-directory synth-sky130-eco1 gates-sky130-eco1 database-sky130-eco1
+    step signoff-sky130 signoff run signoff/baraboo_sky130.toml -j 4 \
+        --only design,bench,coverage,mutants,size,structure,crossings,equiv,rtl,gatesim --out "$folder/baraboo_sky130"
+    step signoff-sky130-eco1 signoff run signoff/baraboo_sky130_eco1.toml -j 4 \
+        --only lock,design,bench,size,structure,crossings,equiv,rtl,gatesim --out "$folder/baraboo_sky130_eco1"
+}
+sky130 &
+sky130_group=$!
+
+# Run the sign-off command on the lane and both releases of the top at the release bars (figures compared with
+# runs/signoff.csv, nothing open)
 step signoff-lane signoff run signoff/lane.toml -j "$jobs" --release --out "$folder/lane"
 step signoff-top signoff run signoff/baraboo.toml -j "$jobs" --release --out "$folder/baraboo"
 step signoff-eco1 signoff run signoff/baraboo_eco1.toml -j "$jobs" --release --out "$folder/baraboo_eco1"
-step signoff-sky130 signoff run signoff/baraboo_sky130.toml -j "$jobs" --only design,bench,coverage,mutants,size \
-    --out "$folder/baraboo_sky130"
 
 # Run the project's own checks on the final layouts and the sign-off runs' parasitics and drops
 step floorplan-lane make --no-print-directory check-floorplan-lane
@@ -75,7 +83,9 @@ step scan-eco1 make --no-print-directory scan-baraboo scan_DIR=$folder/eco1/scan
 step four-state-eco1 make --no-print-directory xcheck-netlist xcheck_DIR=$folder/eco1/xcheck \
     XCHECK_NETLISTS="build/baraboo_eco1/6_eco1.v build/lane/6_final.v"
 
+wait $sky130_group
 steps=$(wc -l < "$summary")
+failed=($(awk '$2 == "FAILED" { print $1 }' "$summary"))
 if [ ${#failed[@]} -gt 0 ]; then
     echo "signoff: FAILED: ${failed[*]}"
     echo "signoff: $((steps - ${#failed[@]})) passed, ${#failed[@]} failed"
