@@ -16,6 +16,23 @@ baraboo,setup_slack_ns,0.334499
 baraboo,synth_cells,21599
 baraboo,timed_endpoints,30406
 baraboo,wire_length_um,4.5281e+06
+baraboo_eco1,bench_burst_cycles,4225
+baraboo_eco1,bench_bursts_per_s,112495
+baraboo_eco1,bench_workload_from_ns,4578
+baraboo_eco1,bench_workload_to_ns,425421
+baraboo_eco1,cell_area_um2,646872
+baraboo_eco1,core_area_um2,7.50188e+06
+baraboo_eco1,die_area_um2,7.5872e+06
+baraboo_eco1,excepted_endpoints,3036
+baraboo_eco1,exceptions,15
+baraboo_eco1,hold_slack_ns,0.05448
+baraboo_eco1,max_delays_ns,48.5
+baraboo_eco1,period_ns,8.5
+baraboo_eco1,power_mw,108.7
+baraboo_eco1,setup_slack_ns,0.334499
+baraboo_eco1,synth_cells,21622
+baraboo_eco1,timed_endpoints,30427
+baraboo_eco1,wire_length_um,4.54946e+06
 baraboo_sky130,bench_burst_cycles,4225
 baraboo_sky130,bench_bursts_per_s,76497
 baraboo_sky130,bench_workload_from_ns,5553
