@@ -24,7 +24,7 @@ Release 1.0 is commit `5129e5f` for the figures below: layouts built by the flow
 bench of `a1783a1`. **Lane and top sign off: SIGNOFF PASS lane and SIGNOFF PASS baraboo** at the release bars in a clean
 `make signoff` (excerpts in runs/signoff/), with the figures of the record runs. The sky130 reference passes every check
 that needs no layout; its release run fails only on the checks that need a routed database, which the
-specification does not give it (listed in signoff/pending).
+specification does not give it (listed in signoff/pending; five of those checks now run, see Release 1.1).
 
 | item | state |
 |---|---|
@@ -37,9 +37,31 @@ specification does not give it (listed in signoff/pending).
 | own checks | flat timing, flat clock report, clock-path slew, summed IR drop and current density, scan shift at both levels, four-state run and floorplan check pass on the release layouts |
 | hand-off views (`make handoff`) | from the clean checkout after its `make signoff`: 30 views built and read back, manifest generated (commit `5129e5f`), the top's Liberty within 5% or 10 ps of flat timing on all 3,414 port arcs (largest +0.025 ns) |
 | `make ci` on a clean clone | 10 of 10 steps pass in 739 s (12 min, commit `3518618`) |
-| release sign-off (`--release`) | **SIGNOFF PASS lane, SIGNOFF PASS baraboo** in the clean `make signoff`; sky130 reference: fails only on its 22 layout checks (no layout by the specification, listed in signoff/pending) |
+| release sign-off (`--release`) | **SIGNOFF PASS lane, SIGNOFF PASS baraboo** in the clean `make signoff`; sky130 reference: fails only on its 22 layout checks (no layout by the specification, listed in signoff/pending; 17 since release 1.1, when five of them came to run on a linked netlist) |
 | `make signoff` from a clean checkout | 15 of 15 steps pass in 4,522 s (commit `5129e5f`); the rebuilt layouts give the recorded figures exactly |
-| open | the sky130 reference's release run (22 layout checks, no layout by the specification); the exact shared-word check accepts any order that loose starts allow; lane mutant 4 is shown invisible at the top by analysis only; the bench's twelve runs take over the 40 s the sign-off bench suggests on a loaded machine (runs/, release 1.0 sign-off) |
+| open | the sky130 reference's release run (22 layout checks at release 1.0, 17 now, no layout by the specification); the exact shared-word check accepts any order that loose starts allow; lane mutant 4 is shown invisible at the top by analysis only; the bench's twelve runs take over the 40 s the sign-off bench suggests on a loaded machine (runs/, release 1.0 sign-off) |
+
+## Release 1.1
+
+Release 1.1 adds the `STALLED` interrupt (`IRQ_STATUS` and `IRQ_ENABLE` bit 3, set when a sample is refused while
+the block is enabled) and reads 0xBA5C0101 from `ID` (interface, Registers by revision). It was made as a
+functional ECO on release 1.0's routed top, not by a new layout: the RTL and bench changes are patches in eco/,
+which make applies to a copy, and the change order copies the changed registers' cones from the patched RTL's
+synthesis into the routed database with every released cell held in place (runs/, release 1.1 ECO). The lanes are
+unchanged, and doc/eco1_area.png marks the added cells over the changed area. Figures in this section come from the record runs of commits `2fd5dba` (layout) and `8b62436` (bench),
+recorded at `070ee09`; the rest of this page keeps release 1.0's figures, which the ECO moved by at most 18 ps.
+
+| item | state |
+|---|---|
+| change | 3 registers' cones changed and 3 flops added; 82 cells added (68 copied gates, 3 flops, 11 buffers of a repair held to the patch), 17 swept, no released cell resized or moved, 223 nets rerouted; chain 17 from 1,063 to 1,066 flops |
+| sign-off | **SIGNOFF PASS baraboo_eco1** (31 checks, record run build/signoff/baraboo_eco1): frozen (ports, pins, pin order, outline, placement, clock tree), equiv, rtl, levels and the ECO's goals pass; setup +0.334 ns, hold +0.054 ns, as in release 1.0 |
+| bench | release 1.0's bench patched: `STALLED` predicted from the ports in every run, a directed stall case in `backpressure`; 12 of 12 runs on the patched RTL, 24 of 24 gate-level runs on the ECO netlist; coverage 100% and 100%; mutants 29 of 30 and 19 of 20 (no mutant drawn in the change; five faults made in it each fail the bench) |
+| wrong patch | the same stage on a patch without `read_data_q[0]`'s cone fails sign-off's `equiv` on that register alone (`make eco1-bad`) |
+| own checks on the ECO layout | floorplan check, flat timing (+0.338 / +0.055 ns), clock report (3.561 ns, 0.550 ns), clock-path slew, power and IR (0.166% / 0.147%), scan shift (20 chains, 1,322 shifts) and four-state pass |
+| sky130 reference | the patched RTL synthesizes at 12.5 ns with every instance mapped (86,954 cells) and the patched bench passes 12 of 12 on it; structure, crossings, equiv, rtl and gate simulation now run on a linked database of the netlist and pass for both releases |
+| hand-off | `make handoff` builds release 1.1's top views from the ECO database (lane views unchanged): 30 views read back, all 3,414 port arcs within 5% or 10 ps of flat timing (largest +0.025 ns) |
+| `make signoff`, `make ci` from a clean checkout | CLEAN |
+| open | the rule that a refusal at the same edge as a clear leaves `STALLED` set cannot be seen at the ports, so no test checks it; the sky130 reference keeps 17 checks that need a routed database pending |
 
 ## Targets and results
 
@@ -98,9 +120,11 @@ kits under `$PDK_ROOT`, Python 3.11 and GNU make. Make `build/` a link to a fold
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources and bench, coverage, the lane through global placement, equivalence, early sign-off of every level, the floorplan check |
+| `make ci` | the test command: sign-off of the sources and bench of both releases, coverage, the lane through global placement, equivalence, early sign-off of every level, the floorplan check |
 | `make signoff` | every level built to its GDS, the sign-off command on each, and the project's own checks |
-| `make handoff` | every hand-off view from the final layouts into build/handoff/, read back, the top's Liberty timed against flat timing, and a manifest |
+| `make handoff` | every hand-off view from the final layouts (release 1.1's top; `HANDOFF_RELEASE=1.0` for release 1.0's) into build/handoff/, read back, the top's Liberty timed against flat timing, and a manifest |
+| `make eco1` | release 1.1: the patched copy (`make eco1-source`), its synthesis, the change order on the released top and its GDS |
+| `make eco1-bad` | the change order on a patch that leaves one cone out, which sign-off's equivalence must fail |
 | `make clock-report-baraboo`, `make clock-slew` | flat clock insertion and skew, and clock-path slew at every corner and mode |
 | `make gds-lane`, `make gds-baraboo` | a level through routing (the top through its change order) to its GDS |
 | `make cases` | regenerates tests/cases from the reference model |
