@@ -614,7 +614,7 @@ CORDIC angle
    2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1. The angle is *Z* mod 2\ :sup:`16`.
 
 Value ranges
-   |*p*| ≤ 745 and |*u*| ≤ 1055 in each part, so *u* fits 12 bits. *C* fits 40 bits. *g'* - *q* fits 17 bits.
+   \|\ *p*\ \| ≤ 745 and \|\ *u*\ \| ≤ 1055 in each part, so *u* fits 12 bits. *C* fits 40 bits. *g'* - *q* fits 17 bits.
 
 Verification numbers
 --------------------
