@@ -49,7 +49,7 @@ functional ECO on release 1.0's routed top, not by a new layout: the RTL and ben
 which make applies to a copy, and the change order copies the changed registers' cones from the patched RTL's
 synthesis into the routed database with every released cell held in place (runs/, release 1.1 ECO). The lanes are
 unchanged, and doc/eco1_area.png marks the added cells over the changed area. Figures in this section come from the record runs of commits `2fd5dba` (layout) and `8b62436` (bench),
-recorded at `070ee09`; the rest of this page keeps release 1.0's figures, which the ECO moved by at most 18 ps.
+recorded at `070ee09`, and the clean `make signoff` of `070ee09` gave the same figures; the rest of this page keeps release 1.0's figures, which the ECO moved by at most 18 ps.
 
 | item | state |
 |---|---|
@@ -59,8 +59,8 @@ recorded at `070ee09`; the rest of this page keeps release 1.0's figures, which 
 | wrong patch | the same stage on a patch without `read_data_q[0]`'s cone fails sign-off's `equiv` on that register alone (`make eco1-bad`) |
 | own checks on the ECO layout | floorplan check, flat timing (+0.338 / +0.055 ns), clock report (3.561 ns, 0.550 ns), clock-path slew, power and IR (0.166% / 0.147%), scan shift (20 chains, 1,322 shifts) and four-state pass |
 | sky130 reference | the patched RTL synthesizes at 12.5 ns with every instance mapped (86,954 cells) and the patched bench passes 12 of 12 on it; structure, crossings, equiv, rtl and gate simulation now run on a linked database of the netlist and pass for both releases |
-| hand-off | `make handoff` builds release 1.1's top views from the ECO database (lane views unchanged): 30 views read back, all 3,414 port arcs within 5% or 10 ps of flat timing (largest +0.025 ns) |
-| `make signoff`, `make ci` from a clean checkout | CLEAN |
+| hand-off | `make handoff` builds release 1.1's top views from the ECO database (lane views unchanged); in the clean clone after its `make signoff` (502 s): 30 views read back, manifest stamped `070ee09` with a clean tree, all 3,414 port arcs within 5% or 10 ps of flat timing (largest +0.025 ns) |
+| `make signoff`, `make ci` from a clean checkout | `make signoff` on a clean clone of `070ee09`: 26 of 26 steps in 6,002 s, **SIGNOFF PASS lane, SIGNOFF PASS baraboo** (release 1.0's records unchanged) **and SIGNOFF PASS baraboo_eco1** at the release bars, every own script on both releases' layouts, the ECO's database equal bit for bit to this checkout's; `make ci` there: 11 of 11 steps in 724 s |
 | open | the rule that a refusal at the same edge as a clear leaves `STALLED` set cannot be seen at the ports, so no test checks it; the sky130 reference keeps 17 checks that need a routed database pending |
 
 ## Targets and results
