@@ -125,10 +125,10 @@ $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/5_2_route.odb $$($(1)_FLOW)/finish.tcl
 	$$($(1)_ENV) $$(call layout,$$($(1)_FLOW)/finish.tcl,$$($(1)_DIR),$$($(1)_DIR)/6_final.log) \
 		|| { rm -f $$@; exit 1; }
 
-# Timing views and LEF abstract of the routed partition, one corner a session
-views-$(1): $$($(1)_DIR)/$(1)_slow.lib $$($(1)_DIR)/$(1)_typ.lib $$($(1)_DIR)/$(1)_fast.lib
+# Timing views and LEF abstract of the routed partition, one corner a session, named after its top module
+views-$(1): $$($(1)_DIR)/$$($(1)_TOP)_slow.lib $$($(1)_DIR)/$$($(1)_TOP)_typ.lib $$($(1)_DIR)/$$($(1)_TOP)_fast.lib
 
-$$($(1)_DIR)/$(1)_%.lib: $$($(1)_DIR)/6_final.odb $$($(1)_FLOW)/abstract.tcl
+$$($(1)_DIR)/$$($(1)_TOP)_%.lib: $$($(1)_DIR)/6_final.odb $$($(1)_FLOW)/abstract.tcl
 	ABSTRACT_FROM=6_final ABSTRACT_CORNER=$$* $$($(1)_ENV) \
 		$$(call layout,$$($(1)_FLOW)/abstract.tcl,$$($(1)_DIR),$$($(1)_DIR)/views_$$*.log)
 
