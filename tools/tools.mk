@@ -23,6 +23,9 @@ export CLOCK_TREE_OPTIONS := -max_skew 0.2
 # Repair on the routed wires, by the layout tool's own command, which routes and extracts again itself
 export ROUTED_REPAIR := $(CURDIR)/tools/hooks/routed_repair.tcl
 
+# Layer range of single nets, by the layout tool's own rule, which the grade's global route gives its long late nets
+export NET_LAYERS := $(CURDIR)/tools/hooks/net_layers.tcl
+
 # Synthesis of a level: $(call synthesize,TOP,SOURCES,SDC,BLOCKS,NETLIST)
 # SYNTH_KIT names the kit description that the script reads; a level on another kit sets it for its netlist.
 SYNTH_KIT ?= flow/kit.tcl
