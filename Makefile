@@ -77,7 +77,10 @@ FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 flat_inputs = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
 	FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) FLAT_LANE_PARASITICS=$(FLAT_LANE_PARASITICS)
-flat_ENV = FLAT_OUT=$(flat_DIR) $(flat_inputs) FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT_CORNERS)"
+# The constraints of a level and mode are FLAT_CONSTRAINTS_MODE.sdc; a grade names its own stem
+FLAT_CONSTRAINTS ?= $(CURDIR)/constraints/baraboo
+flat_ENV = FLAT_OUT=$(flat_DIR) $(flat_inputs) FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT_CORNERS)" \
+	FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS)
 
 # Every session runs, and the summary fails on any that missed or left no results
 flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) scripts/flat_timing.tcl
@@ -91,9 +94,10 @@ flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) scripts/flat_timing.tcl
 clock_DIR ?= build/clock_report
 CLOCK_CORNER ?= slow
 CLOCK_SDC_DIR ?= constraints
+CLOCK_SDC_LEVEL ?= baraboo
 clock-report-baraboo: $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) scripts/clock_report.tcl scripts/flat_design.tcl
 	mkdir -p $(clock_DIR)
-	$(flat_inputs) CLOCK_CORNER=$(CLOCK_CORNER) CLOCK_SDC_DIR=$(CLOCK_SDC_DIR) \
+	$(flat_inputs) CLOCK_CORNER=$(CLOCK_CORNER) CLOCK_SDC_DIR=$(CLOCK_SDC_DIR) CLOCK_SDC_LEVEL=$(CLOCK_SDC_LEVEL) \
 		$(LAYOUT) -threads $(FLAT_THREADS) -exit scripts/clock_report.tcl 2>&1 | tee $(clock_DIR)/clock_report.log
 .PHONY: clock-report-baraboo
 
@@ -102,7 +106,7 @@ slew_DIR ?= build/clock_slew
 SLEW_MODES ?= func shift
 SLEW_CORNERS ?= slow typ fast
 slew_ENV = SLEW_OUT=$(slew_DIR) $(flat_inputs) SLEW_MODES="$(SLEW_MODES)" SLEW_CORNERS="$(SLEW_CORNERS)" \
-	CLOCK_SDC_DIR=$(CLOCK_SDC_DIR)
+	CLOCK_SDC_DIR=$(CLOCK_SDC_DIR) CLOCK_SDC_LEVEL=$(CLOCK_SDC_LEVEL)
 clock-slew: $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) scripts/clock_slew.tcl scripts/flat_design.tcl
 	mkdir -p $(slew_DIR)
 	for mode in $(SLEW_MODES); do for corner in $(SLEW_CORNERS); do \
@@ -553,6 +557,9 @@ $(eco1_DIR)/1_synth.v: $(eco1_SRC)/baraboo.f $(eco1_SRC)/patched $(baraboo_SDC) 
 
 # Synthesized sky130 reference: linked database and release 1.1
 include mk/sky130.mk
+
+# Release 1.2, the 125 MHz grade
+include mk/grade125.mk
 
 # Patch of the released layout: the changed registers' cones of the new netlist, the new flops and the sweep
 eco1_START := $(baraboo_DIR)/6_eco

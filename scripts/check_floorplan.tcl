@@ -31,14 +31,15 @@ proc area_of {box} {
     return [expr {[um [$box dx]] * [um [$box dy]]}]
 }
 
-# Read one setting of the flow's floorplan script
+# Read one setting of the flow's floorplan script, the level's own unless CHECK_FLOW names a grade's folder
+set flow_dir [expr {[info exists ::env(CHECK_FLOW)] && $::env(CHECK_FLOW) ne "" ? $::env(CHECK_FLOW) : "flow/$level"}]
 proc flow_setting {pattern} {
-    global root level
-    set handle [open $root/flow/$level/floorplan.tcl]
+    global root flow_dir
+    set handle [open $root/$flow_dir/floorplan.tcl]
     set text [read $handle]
     close $handle
     if {![regexp -line $pattern $text -> value]} {
-        error "check floorplan: flow/$level/floorplan.tcl has no line like $pattern"
+        error "check floorplan: $flow_dir/floorplan.tcl has no line like $pattern"
     }
     return $value
 }

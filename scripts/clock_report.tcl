@@ -9,7 +9,7 @@ proc setting {name default} {
 }
 set check_name "clock report"
 set corner [setting CLOCK_CORNER slow]
-set block_sdc [setting CLOCK_SDC_DIR $root/constraints]/baraboo_func.sdc
+set block_sdc [setting CLOCK_SDC_DIR $root/constraints]/[setting CLOCK_SDC_LEVEL baraboo]_func.sdc
 set insertion_budget [setting CLOCK_INSERTION_BUDGET 5.1]
 set skew_budget [setting CLOCK_SKEW_BUDGET 0.6]
 

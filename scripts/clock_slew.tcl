@@ -123,7 +123,7 @@ if {[setting SLEW_SUMMARY 0]} {
 set check_name "clock slew"
 set mode [setting SLEW_MODE func]
 set corner [setting SLEW_CORNER slow]
-set block_sdc [setting CLOCK_SDC_DIR $root/constraints]/baraboo_$mode.sdc
+set block_sdc [setting CLOCK_SDC_DIR $root/constraints]/[setting CLOCK_SDC_LEVEL baraboo]_$mode.sdc
 set stem $out/${mode}_$corner
 set start [clock seconds]
 file delete $stem.tsv

@@ -88,7 +88,7 @@ set top_netlist [setting FLAT_TOP_NETLIST $root/build/baraboo/6_final.v]
 set lane_netlist [setting FLAT_LANE_NETLIST $root/build/lane/6_final.v]
 set top_spef [setting FLAT_TOP_PARASITICS $root/build/signoff/baraboo/parasitics]/[corner_name $corner].spef
 set lane_spef [setting FLAT_LANE_PARASITICS $root/build/signoff/lane/parasitics]/[corner_name $corner].spef
-set block_sdc $root/constraints/baraboo_$mode.sdc
+set block_sdc [setting FLAT_CONSTRAINTS $root/constraints/baraboo]_$mode.sdc
 set stem $out/${mode}_$corner
 file delete $stem.tsv
 foreach file [list $top_netlist $lane_netlist $top_spef $lane_spef $block_sdc] {

@@ -3,7 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-jobs=${SIGNOFF_JOBS:-8}
+# Cores of one sign-off run; up to three run side by side beside the sky130 group's four
+jobs=${SIGNOFF_JOBS:-4}
 folder=build/signoff
 mkdir -p "$folder"
 summary=$folder/summary.txt
@@ -14,24 +15,20 @@ step() {
     local name=$1
     shift
     local start=$SECONDS
+    local begin
+    begin=$(date +%H:%M:%S)
     echo "signoff: $name started"
     if "$@" > "$folder/$name.log" 2>&1; then
         local verdict=passed
     else
         local verdict=FAILED
     fi
-    printf '%-16s %-7s %6d s\n' "$name" "$verdict" $((SECONDS - start)) | tee -a "$summary"
+    printf '%-16s %-7s %6d s  %s to %s\n' "$name" "$verdict" $((SECONDS - start)) "$begin" "$(date +%H:%M:%S)" \
+        | tee -a "$summary"
     if [ "$verdict" = FAILED ]; then
         tail -n 5 "$folder/$name.log"
     fi
 }
-
-# Build the lane to its GDS and views, then the top on them
-step lane-layout make --no-print-directory gds-lane views-lane
-step top-layout make --no-print-directory gds-baraboo
-
-# Make release 1.1 by the change order on the released top's routed database
-step eco1-layout make --no-print-directory eco1
 
 # Build and check the sky130 reference of both releases beside the IHP runs
 # The specification gives the reference no layout, so its sign-off runs the checks that read the synthesized
@@ -47,11 +44,33 @@ sky130() {
 sky130 &
 sky130_group=$!
 
-# Run the sign-off command on the lane and both releases of the top at the release bars (figures compared with
-# runs/signoff.csv, nothing open)
-step signoff-lane signoff run signoff/lane.toml -j "$jobs" --release --out "$folder/lane"
-step signoff-top signoff run signoff/baraboo.toml -j "$jobs" --release --out "$folder/baraboo"
-step signoff-eco1 signoff run signoff/baraboo_eco1.toml -j "$jobs" --release --out "$folder/baraboo_eco1"
+# Lay out the 125 MHz grade's lane beside release 1.0's lane and top
+step lane125-layout make --no-print-directory gds-lane_125 views-lane_125 &
+lane125_layout=$!
+
+# Build the lane to its GDS and views, then the top on them, then release 1.1 by the change order on the
+# released top's routed database
+step lane-layout make --no-print-directory gds-lane views-lane
+step top-layout make --no-print-directory gds-baraboo
+step eco1-layout make --no-print-directory eco1
+
+# Lay out the grade's top, which keeps release 1.1's die and pins, beside the sign-off of both lanes
+wait $lane125_layout
+step top125-layout make --no-print-directory gds-baraboo_125 &
+top125_layout=$!
+
+# Run the sign-off command on every level at the release bars (figures compared with runs/signoff.csv, nothing
+# open), the two lanes side by side and then the three tops, each top after its lane
+step signoff-lane signoff run signoff/lane.toml -j "$jobs" --release --out "$folder/lane" &
+lane_signoff=$!
+step signoff-lane125 signoff run signoff/lane_125.toml -j "$jobs" --release --out "$folder/lane_125"
+wait $lane_signoff $top125_layout
+step signoff-top signoff run signoff/baraboo.toml -j "$jobs" --release --out "$folder/baraboo" &
+top_signoff=$!
+step signoff-eco1 signoff run signoff/baraboo_eco1.toml -j "$jobs" --release --out "$folder/baraboo_eco1" &
+eco1_signoff=$!
+step signoff-top125 signoff run signoff/baraboo_125.toml -j "$jobs" --release --out "$folder/baraboo_125"
+wait $top_signoff $eco1_signoff
 
 # Run the project's own checks on the final layouts and the sign-off runs' parasitics and drops
 step floorplan-lane make --no-print-directory check-floorplan-lane
@@ -82,6 +101,10 @@ step scan-eco1 make --no-print-directory scan-baraboo scan_DIR=$folder/eco1/scan
     SCAN_TOP_NETLIST=build/baraboo_eco1/6_eco1.v
 step four-state-eco1 make --no-print-directory xcheck-netlist xcheck_DIR=$folder/eco1/xcheck \
     XCHECK_NETLISTS="build/baraboo_eco1/6_eco1.v build/lane/6_final.v"
+
+# Run them on the 125 MHz grade at 8.0 ns, with its own lane
+step own-checks-125 make --no-print-directory grade-own-checks grade_CHECKS=$folder/grade125 \
+    grade_SIGNOFF_TOP=$folder/baraboo_125 grade_SIGNOFF_LANE=$folder/lane_125
 
 wait $sky130_group
 steps=$(wc -l < "$summary")

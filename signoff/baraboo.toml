@@ -1,7 +1,10 @@
 # Baraboo-SIC top level, release 1.0
-include = ["signoff/baraboo.limits.toml", "signoff/baraboo_top.toml"]
+include = ["signoff/baraboo.limits.toml", "signoff/baraboo_top.toml", "signoff/baraboo_grade_117.toml"]
 design = "design.json"
 patience = 4
+
+[vars]
+lane = "build/lane"
 
 [files]
 synth = "build/baraboo/1_synth.v"

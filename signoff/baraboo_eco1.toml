@@ -2,11 +2,12 @@
 # The locked top limits and the shared part of the top's configuration stand unchanged; the netlist is the
 # patched RTL's synthesis, the design and bench are the patched copy (make eco1-source), and the layout the
 # ECO stage's output.
-include = ["signoff/baraboo.limits.toml", "signoff/baraboo_top.toml"]
+include = ["signoff/baraboo.limits.toml", "signoff/baraboo_top.toml", "signoff/baraboo_grade_117.toml"]
 design = "designs/baraboo_eco1.json"
 patience = 4
 
 [vars]
+lane = "build/lane"
 eco = "build/baraboo_eco1"
 
 [files]

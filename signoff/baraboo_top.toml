@@ -1,13 +1,6 @@
-# Baraboo-SIC top level, the part that releases 1.0 and 1.1 share: modes, macros, port environment, scan,
-# allowed structures and crossings. Each release's configuration includes it with the locked limits.
-
-[[mode]]
-name = "func"
-sdc = ["constraints/baraboo_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/baraboo_shift.sdc"]
+# Baraboo-SIC top level, the part that every release shares: macros, port environment, scan, allowed
+# structures and crossings. Each release's configuration includes it with the locked limits and names its
+# lane in [vars]; the modes and the scan ports' functional budgets follow the grade's core period.
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -20,9 +13,9 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "lane"
-lef = "build/lane/lane.lef"
-gds = "build/lane/6_final.gds"
-lib = { slow = "build/lane/lane_slow.lib", typical = "build/lane/lane_typ.lib", fast = "build/lane/lane_fast.lib" }
+lef = "$lane/lane.lef"
+gds = "$lane/6_final.gds"
+lib = { slow = "$lane/lane_slow.lib", typical = "$lane/lane_typ.lib", fast = "$lane/lane_fast.lib" }
 
 # Port environment: every port is driven by a 4x buffer and loads 10 fF, as the constraints set.
 [[timing.port]]
@@ -35,20 +28,6 @@ load_ff = 10
 name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 1.0]
-
-# In the functional mode the scan ports are held by scan_en but still timed: chain 0 at half the APB period,
-# the others at half the core period.
-[[timing.port]]
-name = ["scan_in[0]", "scan_out[0]"]
-modes = ["func"]
-input_ns = [0.0, 12.5]
-output_ns = [0.0, 12.5]
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 4.25]
-output_ns = [0.0, 4.25]
 
 # In scan shift, at 40 ns, every port gets half the period outside the block.
 [[timing.port]]

@@ -1,0 +1,112 @@
+{
+  "top": "baraboo",
+  "files": [
+    "build/eco1/src/rtl/baraboo_taps_pkg.sv",
+    "build/eco1/src/rtl/lane_rotator.sv",
+    "build/eco1/src/rtl/lane_nco.sv",
+    "build/eco1/src/rtl/lane_replica.sv",
+    "build/eco1/src/rtl/lane_correlator.sv",
+    "build/eco1/src/rtl/lane_estimator.sv",
+    "build/eco1/src/rtl/lane_table.sv",
+    "build/eco1/src/rtl/lane_store.sv",
+    "build/eco1/src/rtl/lane_loader.sv",
+    "build/eco1/src/rtl/lane_readout.sv",
+    "build/eco1/src/rtl/lane_sequencer.sv",
+    "build/eco1/src/rtl/lane.sv",
+    "build/eco1/src/rtl/slot_counter.sv",
+    "build/eco1/src/rtl/window_bank.sv",
+    "build/eco1/src/rtl/bank_crossbar.sv",
+    "build/eco1/src/rtl/receive_queue.sv",
+    "build/eco1/src/rtl/residual_queue.sv",
+    "build/eco1/src/rtl/sample_unit.sv",
+    "build/eco1/src/rtl/dispatch.sv",
+    "build/eco1/src/rtl/estimate_merge.sv",
+    "build/eco1/src/rtl/apb_bridge.sv",
+    "build/eco1/src/rtl/register_file.sv",
+    "build/eco1/src/rtl/reset_control.sv",
+    "build/eco1/src/rtl/baraboo.sv",
+    "build/eco1/src/rtl/ihp/sram_512x64.sv",
+    "build/eco1/src/rtl/ihp/sram_256x16.sv",
+    "build/eco1/src/rtl/ihp/sram_256x48.sv",
+    "build/eco1/src/rtl/ihp/clock_gate.sv",
+    "build/eco1/src/rtl/ihp/clock_buffer.sv",
+    "build/eco1/src/rtl/ihp/synchronizer.sv",
+    "build/eco1/src/rtl/ihp/reset_synchronizer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "baraboo_tb",
+    "files": [
+      "build/eco1/src/tb/baraboo_tb_pkg.sv",
+      "build/eco1/src/tb/baraboo_tb.sv",
+      "eco/stalled_check.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=single_lane",
+      "+test=passes_freq",
+      "+test=reject",
+      "+test=tail",
+      "+test=backpressure",
+      "+test=overlap",
+      "+test=wrap",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=limits"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/baraboo_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "lane"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/baraboo_125/setup.tcl",
+    "sdc": [
+      "constraints/baraboo_125_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

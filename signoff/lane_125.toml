@@ -1,0 +1,26 @@
+# Baraboo-SIC lane partition, 125 MHz grade (release 1.2)
+include = ["signoff/lane_125.limits.toml", "signoff/lane_shared.toml"]
+design = "designs/lane_125.json"
+
+[files]
+synth = "build/lane_125/1_synth.v"
+def = "build/lane_125/6_final.def"
+gds = "build/lane_125/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lane_125_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lane_125_shift.sdc"]
+
+# Lane port budgets: every lane port is registered next to its pin, and the top's paths to a lane run from one
+# register to one register through the crossbar, so each side takes half the period.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
