@@ -560,6 +560,7 @@ include mk/sky130.mk
 
 # Release 1.2, the 125 MHz grade
 include mk/grade125.mk
+include mk/stall_check.mk
 
 # Patch of the released layout: the changed registers' cones of the new netlist, the new flops and the sweep
 eco1_START := $(baraboo_DIR)/6_eco
