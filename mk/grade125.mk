@@ -100,3 +100,7 @@ grade-own-checks:
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLISTS="$(baraboo_125_DIR)/6_eco.v $(lane_125_DIR)/6_final.v" \
 		xcheck_DIR=$(grade_CHECKS)/xcheck
 .PHONY: grade-own-checks
+
+# CI: the patched copy, written once ahead of the steps that read it side by side
+ci-source: eco1-source
+.PHONY: ci-source

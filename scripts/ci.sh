@@ -27,8 +27,11 @@ step() {
     fi
 }
 
-# Run the testbench and its coverage beside the layout steps
+# Write the patched copy of releases 1.1 and 1.2 once, ahead of the steps that read it side by side
 begin=$SECONDS
+step source
+
+# Run the testbenches and their coverage beside the layout steps
 step design &
 design=$!
 step coverage-top &
@@ -37,6 +40,10 @@ step coverage-lane &
 coverage_lane=$!
 step eco1 &
 eco1=$!
+step grade-design &
+grade_design=$!
+step stall &
+stall=$!
 
 step lane
 step equiv-lane
@@ -45,17 +52,19 @@ step top
 step early-top
 step early-sky130
 step floorplan
+step grade-lane
+step grade-early-top
 
 # Collect the verdicts of the background steps from their own lines of the times
-wait $design $coverage_top $coverage_lane $eco1
-for name in design coverage-top coverage-lane eco1; do
+wait $design $coverage_top $coverage_lane $eco1 $grade_design $stall
+for name in design coverage-top coverage-lane eco1 grade-design stall; do
     if grep -q "^$name .*FAILED" "$times"; then
         failed+=("$name")
     fi
 done
 printf '%-12s %-7s %5d s\n' all "" $((SECONDS - begin)) | tee -a "$times"
 
-steps=11
+steps=15
 if [ ${#failed[@]} -gt 0 ]; then
     echo "ci: FAILED: ${failed[*]}"
     echo "ci: $((steps - ${#failed[@]})) passed, ${#failed[@]} failed"
