@@ -17,8 +17,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Port environment
+# Each output drives a crossbar or dispatch wire of the top, up to 0.18 pF (lane 2's est_valid on the first layout
+# at 8.0 ns), where the 1x port buffers took 1.4 ns with 1.1 ns edges. The outputs are loaded with 0.1 pF and held
+# to 0.3 ns edges, so the port buffers are sized for the top's wires.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.01 [all_outputs]
+set_load 0.1 [all_outputs]
+set_max_transition 0.3 [all_outputs]
 
 # Port budgets
 # The lane registers every port next to its pin, and the top's crossbar paths run register to register

@@ -16,11 +16,12 @@ name = "shift"
 sdc = ["constraints/lane_125_shift.sdc"]
 
 # Lane port budgets: every lane port is registered next to its pin, and the top's paths to a lane run from one
-# register to one register through the crossbar, so each side takes half the period.
+# register to one register through the crossbar, so each side takes half the period. Outputs carry 0.1 pF of the
+# top's wires.
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
-load_ff = 10
+load_ff = 100
