@@ -62,8 +62,7 @@
     "top": "baraboo_tb",
     "files": [
       "build/eco1/src/tb/baraboo_tb_pkg.sv",
-      "build/eco1/src/tb/baraboo_tb.sv",
-      "eco/stalled_check.sv"
+      "build/eco1/src/tb/baraboo_tb.sv"
     ],
     "inc": [],
     "data": [
