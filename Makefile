@@ -329,22 +329,44 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 4
 # The top's views are release 1.1's, from the change order's database; HANDOFF_RELEASE=1.0 gives the released
-# top's. The lane is the same in both.
+# top's. The lane is the same in both. HANDOFF_RELEASE=1.2 gives the 125 MHz grade's top and lane, each with
+# its own layout, flow and constraints.
+# Flows and constraints stand in prerequisites, which make expands while it reads them and so before the grade's
+# settings are included. The grade's flows and constraints are therefore named here, its folders by its settings.
 HANDOFF_RELEASE ?= 1.1
 ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_TOP_DIR ?= $(baraboo_DIR)
 HANDOFF_TOP_STAGE ?= 6_eco
 HANDOFF_SIGNOFF_TOP ?= build/signoff/baraboo/parasitics
+else ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF_TOP_DIR ?= $(baraboo_125_DIR)
+HANDOFF_TOP_STAGE ?= 6_eco
+HANDOFF_SIGNOFF_TOP ?= $(grade_SIGNOFF_TOP)/parasitics
+HANDOFF_TOP_FLOW ?= flow/baraboo_125
+HANDOFF_TOP_SDC ?= constraints/baraboo_125
+HANDOFF_LANE_DIR ?= $(lane_125_DIR)
+HANDOFF_SIGNOFF_LANE ?= $(grade_SIGNOFF_LANE)/parasitics
+HANDOFF_LANE_FLOW ?= flow/lane_125
+HANDOFF_LANE_SDC ?= constraints/lane_125
 else
 HANDOFF_TOP_DIR ?= build/baraboo_eco1
 HANDOFF_TOP_STAGE ?= 6_eco1
 HANDOFF_SIGNOFF_TOP ?= build/signoff/baraboo_eco1/parasitics
 endif
+
+# Flows and constraints of releases 1.0 and 1.1, and their lane
+HANDOFF_TOP_FLOW ?= flow/baraboo
+HANDOFF_TOP_SDC ?= constraints/baraboo
+HANDOFF_LANE_DIR ?= $(lane_DIR)
 HANDOFF_SIGNOFF_LANE ?= build/signoff/lane/parasitics
+HANDOFF_LANE_FLOW ?= flow/lane
+HANDOFF_LANE_SDC ?= constraints/lane
+
 handoff_checks = $(HANDOFF_DIR)/checks
 handoff_stamp = $(handoff_checks)/inputs.sha256
-handoff_inputs = $(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE).odb $(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE).gds $(lane_DIR)/6_final.odb $(lane_DIR)/6_final.gds \
-	$(lane_DIR)/lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(lane_DIR)/lane_$(corner).lib $(lane_DIR)/views_$(corner).log) \
+handoff_inputs = $(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE).odb $(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE).gds \
+	$(HANDOFF_LANE_DIR)/6_final.odb $(HANDOFF_LANE_DIR)/6_final.gds $(HANDOFF_LANE_DIR)/lane.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_DIR)/lane_$(corner).lib $(HANDOFF_LANE_DIR)/views_$(corner).log) \
 	$(baraboo_sky130_DIR)/1_synth.v $(baraboo_sky130_DIR)/1_synth.timing.rpt $(baraboo_sky130_DIR)/1_synth.cells.rpt \
 	$(wildcard $(HANDOFF_SIGNOFF_TOP)/*.spef $(HANDOFF_SIGNOFF_LANE)/*.spef)
 
@@ -366,8 +388,9 @@ handoff_reports = baraboo:check:-:func:checks/arcs.rpt baraboo:inputs:-:-:checks
 
 # Environment of the layout sessions of each level; the top reads the lane's views from the hand-off
 handoff_env_baraboo = BLOCK_DIR=$(HANDOFF_TOP_DIR) LANE_DIR=$(HANDOFF_DIR) HANDOFF_LEVEL=baraboo HANDOFF_STAGE=$(HANDOFF_TOP_STAGE) \
-	HANDOFF_DIR=$(HANDOFF_DIR)
-handoff_env_lane = BLOCK_DIR=$(lane_DIR) HANDOFF_LEVEL=lane HANDOFF_STAGE=6_final HANDOFF_DIR=$(HANDOFF_DIR)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_FLOW=$(HANDOFF_TOP_FLOW)
+handoff_env_lane = BLOCK_DIR=$(HANDOFF_LANE_DIR) HANDOFF_LEVEL=lane HANDOFF_STAGE=6_final HANDOFF_DIR=$(HANDOFF_DIR) \
+	HANDOFF_FLOW=$(HANDOFF_LANE_FLOW)
 handoff_lane_views = $(HANDOFF_DIR)/lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lane_$(corner).lib)
 
 # One session of the layout tool: $(call handoff_session,SCRIPT,LOG)
@@ -390,47 +413,50 @@ handoff-inputs:
 $(HANDOFF_DIR)/baraboo.gds: $(handoff_stamp)
 	cp $(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE).gds $@
 $(HANDOFF_DIR)/lane.gds: $(handoff_stamp)
-	cp $(lane_DIR)/6_final.gds $@
+	cp $(HANDOFF_LANE_DIR)/6_final.gds $@
 
 # Lane views, copied from the flow where its log shows that they come from the final database
 # abstract-lane writes the same files from an earlier stage, and only views-lane from 6_final.
+# The lane's flow folder names its block, so a grade's lane asks for its own views target.
+handoff_lane_block = $(notdir $(HANDOFF_LANE_FLOW))
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lane_$(corner).lib): $(HANDOFF_DIR)/lane_%.lib: $(handoff_stamp)
-	grep -q 'lane_$*.lib from 6_final$$' $(lane_DIR)/views_$*.log && test ! $(lane_DIR)/views_$*.log -ot $(lane_DIR)/lane_$*.lib \
-		&& test ! $(lane_DIR)/lane_$*.lib -ot $(lane_DIR)/6_final.odb \
-		|| { echo "handoff: $(lane_DIR)/lane_$*.lib is not the view of 6_final, run make views-lane"; exit 1; }
-	cp $(lane_DIR)/lane_$*.lib $@
+	grep -q 'lane_$*.lib from 6_final$$' $(HANDOFF_LANE_DIR)/views_$*.log && test ! $(HANDOFF_LANE_DIR)/views_$*.log -ot $(HANDOFF_LANE_DIR)/lane_$*.lib \
+		&& test ! $(HANDOFF_LANE_DIR)/lane_$*.lib -ot $(HANDOFF_LANE_DIR)/6_final.odb \
+		|| { echo "handoff: $(HANDOFF_LANE_DIR)/lane_$*.lib is not the view of 6_final, run make views-$(handoff_lane_block)"; exit 1; }
+	cp $(HANDOFF_LANE_DIR)/lane_$*.lib $@
 $(HANDOFF_DIR)/lane.lef: $(handoff_stamp)
-	grep -q 'lane.lef from 6_final$$' $(lane_DIR)/views_slow.log && test ! $(lane_DIR)/views_slow.log -ot $(lane_DIR)/lane.lef \
-		&& test ! $(lane_DIR)/lane.lef -ot $(lane_DIR)/6_final.odb \
-		|| { echo "handoff: $(lane_DIR)/lane.lef is not the abstract of 6_final, run make views-lane"; exit 1; }
-	cp $(lane_DIR)/lane.lef $@
+	grep -q 'lane.lef from 6_final$$' $(HANDOFF_LANE_DIR)/views_slow.log && test ! $(HANDOFF_LANE_DIR)/views_slow.log -ot $(HANDOFF_LANE_DIR)/lane.lef \
+		&& test ! $(HANDOFF_LANE_DIR)/lane.lef -ot $(HANDOFF_LANE_DIR)/6_final.odb \
+		|| { echo "handoff: $(HANDOFF_LANE_DIR)/lane.lef is not the abstract of 6_final, run make views-$(handoff_lane_block)"; exit 1; }
+	cp $(HANDOFF_LANE_DIR)/lane.lef $@
 
 # Netlists of each level, and the top's abstract
 $(HANDOFF_DIR)/baraboo.v $(HANDOFF_DIR)/baraboo_pg.v $(HANDOFF_DIR)/baraboo.lef &: $(handoff_stamp) $(handoff_lane_views) \
-		scripts/handoff_layout.tcl flow/baraboo/setup.tcl
+		scripts/handoff_layout.tcl $(HANDOFF_TOP_FLOW)/setup.tcl
 	$(handoff_env_baraboo) HANDOFF_LEF=1 $(call handoff_session,scripts/handoff_layout.tcl,$(handoff_checks)/layout_baraboo.log)
-$(HANDOFF_DIR)/lane.v $(HANDOFF_DIR)/lane_pg.v &: $(handoff_stamp) scripts/handoff_layout.tcl flow/lane/setup.tcl
+$(HANDOFF_DIR)/lane.v $(HANDOFF_DIR)/lane_pg.v &: $(handoff_stamp) scripts/handoff_layout.tcl $(HANDOFF_LANE_FLOW)/setup.tcl
 	$(handoff_env_lane) $(call handoff_session,scripts/handoff_layout.tcl,$(handoff_checks)/layout_lane.log)
 
 # Parasitics of each level as sign-off extracts them, one corner a session
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/baraboo_$(corner).spef): $(HANDOFF_DIR)/baraboo_%.spef: $(handoff_stamp) \
-		$(handoff_lane_views) scripts/handoff_parasitics.tcl flow/baraboo/setup.tcl $(wildcard flow/lib/*.tcl)
+		$(handoff_lane_views) scripts/handoff_parasitics.tcl $(HANDOFF_TOP_FLOW)/setup.tcl $(wildcard flow/lib/*.tcl)
 	$(handoff_env_baraboo) HANDOFF_CORNER=$* $(call handoff_session,scripts/handoff_parasitics.tcl,$(handoff_checks)/spef_baraboo_$*.log)
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lane_$(corner).spef): $(HANDOFF_DIR)/lane_%.spef: $(handoff_stamp) \
-		scripts/handoff_parasitics.tcl flow/lane/setup.tcl $(wildcard flow/lib/*.tcl)
+		scripts/handoff_parasitics.tcl $(HANDOFF_LANE_FLOW)/setup.tcl $(wildcard flow/lib/*.tcl)
 	$(handoff_env_lane) HANDOFF_CORNER=$* $(call handoff_session,scripts/handoff_parasitics.tcl,$(handoff_checks)/spef_lane_$*.log)
 
 # Timing views of the top in the functional mode, one corner a session, with the lanes by their views
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/baraboo_$(corner).lib): $(HANDOFF_DIR)/baraboo_%.lib: \
 		$(HANDOFF_DIR)/baraboo_%.spef $(HANDOFF_DIR)/lane_%.lib scripts/handoff_liberty.tcl scripts/handoff_common.tcl \
-		constraints/baraboo_func.sdc
-	$(handoff_env_baraboo) HANDOFF_CORNER=$* $(call handoff_session,scripts/handoff_liberty.tcl,$(handoff_checks)/liberty_baraboo_$*.log)
+		$(HANDOFF_TOP_SDC)_func.sdc
+	$(handoff_env_baraboo) HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_TOP_SDC)_func.sdc \
+		$(call handoff_session,scripts/handoff_liberty.tcl,$(handoff_checks)/liberty_baraboo_$*.log)
 
 # Constraints of each level and mode, with the sourced helper resolved on the final layout
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/baraboo_$(mode).sdc): $(HANDOFF_DIR)/baraboo_%.sdc: constraints/baraboo_%.sdc \
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/baraboo_$(mode).sdc): $(HANDOFF_DIR)/baraboo_%.sdc: $(HANDOFF_TOP_SDC)_%.sdc \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/baraboo_$(corner).spef) $(handoff_lane_views) scripts/handoff_sdc.tcl
 	$(handoff_env_baraboo) HANDOFF_MODE=$* HANDOFF_SDC=$< $(call handoff_session,scripts/handoff_sdc.tcl,$(handoff_checks)/sdc_baraboo_$*.log)
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/lane_$(mode).sdc): $(HANDOFF_DIR)/lane_%.sdc: constraints/lane_%.sdc \
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/lane_$(mode).sdc): $(HANDOFF_DIR)/lane_%.sdc: $(HANDOFF_LANE_SDC)_%.sdc \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lane_$(corner).spef) scripts/handoff_sdc.tcl
 	$(handoff_env_lane) HANDOFF_MODE=$* HANDOFF_SDC=$< $(call handoff_session,scripts/handoff_sdc.tcl,$(handoff_checks)/sdc_lane_$*.log)
 $(HANDOFF_DIR)/baraboo_sky130_func.sdc: $(baraboo_sky130_SDC) $(HANDOFF_DIR)/baraboo_sky130.v scripts/handoff_sdc.tcl
@@ -449,21 +475,21 @@ $(HANDOFF_DIR)/baraboo_sky130_area.rpt: $(handoff_stamp)
 $(handoff_checks)/baraboo_wrapper.v: $(HANDOFF_DIR)/baraboo.v scripts/handoff_wrapper.py
 	python3 scripts/handoff_wrapper.py --top baraboo --name baraboo_wrapper --out $@ $<
 
-handoff_arcs_env = HANDOFF_SDC=constraints/baraboo_func.sdc HANDOFF_TOP_NETLIST=$(HANDOFF_DIR)/baraboo.v \
+handoff_arcs_env = HANDOFF_SDC=$(HANDOFF_TOP_SDC)_func.sdc HANDOFF_TOP_NETLIST=$(HANDOFF_DIR)/baraboo.v \
 	HANDOFF_LANE_NETLIST=$(HANDOFF_DIR)/lane.v
 $(foreach corner,$(HANDOFF_CORNERS),$(handoff_checks)/arcs_model_$(corner).tsv): $(handoff_checks)/arcs_model_%.tsv: \
-		$(HANDOFF_DIR)/baraboo_%.lib $(handoff_checks)/baraboo_wrapper.v scripts/handoff_arcs.tcl constraints/baraboo_func.sdc
+		$(HANDOFF_DIR)/baraboo_%.lib $(handoff_checks)/baraboo_wrapper.v scripts/handoff_arcs.tcl $(HANDOFF_TOP_SDC)_func.sdc
 	$(handoff_arcs_env) HANDOFF_SIDE=model HANDOFF_CORNER=$* HANDOFF_ARCS=$@ HANDOFF_LIBERTY=$< \
 		HANDOFF_WRAPPER=$(handoff_checks)/baraboo_wrapper.v HANDOFF_WRAPPER_TOP=baraboo_wrapper \
 		$(call handoff_session,scripts/handoff_arcs.tcl,$(handoff_checks)/arcs_model_$*.log)
 $(foreach corner,$(HANDOFF_CORNERS),$(handoff_checks)/arcs_flat_signoff_$(corner).tsv): $(handoff_checks)/arcs_flat_signoff_%.tsv: \
-		$(HANDOFF_DIR)/baraboo.v $(HANDOFF_DIR)/lane.v scripts/handoff_arcs.tcl constraints/baraboo_func.sdc $(handoff_stamp)
+		$(HANDOFF_DIR)/baraboo.v $(HANDOFF_DIR)/lane.v scripts/handoff_arcs.tcl $(HANDOFF_TOP_SDC)_func.sdc $(handoff_stamp)
 	$(handoff_arcs_env) HANDOFF_SIDE=flat HANDOFF_CORNER=$* HANDOFF_ARCS=$@ HANDOFF_TOP_PARASITICS=$(HANDOFF_SIGNOFF_TOP) \
 		HANDOFF_LANE_PARASITICS=$(HANDOFF_SIGNOFF_LANE) \
 		$(call handoff_session,scripts/handoff_arcs.tcl,$(handoff_checks)/arcs_flat_signoff_$*.log)
 $(foreach corner,$(HANDOFF_CORNERS),$(handoff_checks)/arcs_flat_handoff_$(corner).tsv): $(handoff_checks)/arcs_flat_handoff_%.tsv: \
 		$(HANDOFF_DIR)/baraboo.v $(HANDOFF_DIR)/lane.v $(HANDOFF_DIR)/baraboo_%.spef $(HANDOFF_DIR)/lane_%.spef \
-		scripts/handoff_arcs.tcl constraints/baraboo_func.sdc
+		scripts/handoff_arcs.tcl $(HANDOFF_TOP_SDC)_func.sdc
 	$(handoff_arcs_env) HANDOFF_SIDE=flat HANDOFF_CORNER=$* HANDOFF_ARCS=$@ HANDOFF_TOP_PARASITICS=$(HANDOFF_DIR) \
 		HANDOFF_LANE_PARASITICS=$(HANDOFF_DIR) \
 		$(call handoff_session,scripts/handoff_arcs.tcl,$(handoff_checks)/arcs_flat_handoff_$*.log)

@@ -1,7 +1,12 @@
 # Hand-off netlists and abstract of a level
 
+source [file dirname [info script]]/handoff_common.tcl
 set level $::env(HANDOFF_LEVEL)
-source [file dirname [info script]]/../flow/$level/setup.tcl
+
+# Read the level's flow set-up, the release's own where it names one
+set flow [setting HANDOFF_FLOW flow/$level]
+source [file join [file dirname [info script]]/.. $flow]/setup.tcl
+puts "handoff: $level from $flow"
 set out [file normalize $::env(HANDOFF_DIR)]
 set ::clock_tree_built 1
 open_stage $::env(HANDOFF_STAGE)

@@ -1,14 +1,17 @@
 # Hand-off timing view of the top at one corner
 
-source [file dirname [info script]]/../flow/baraboo/setup.tcl
-source $root/scripts/handoff_common.tcl
+source [file dirname [info script]]/handoff_common.tcl
+set flow [setting HANDOFF_FLOW flow/baraboo]
+source [file join [file dirname [info script]]/.. $flow]/setup.tcl
 set corner [setting HANDOFF_CORNER]
 set out [file normalize [setting HANDOFF_DIR]]
 set stage [setting HANDOFF_STAGE]
+set committed [setting HANDOFF_SDC $root/constraints/baraboo_func.sdc]
+puts "handoff: baraboo at $corner from $flow with $committed"
 
 # Take the functional constraints without their driving cells, as the lane's views do
 set block_sdc $out/checks/baraboo_views_$corner.sdc
-constraints_without_drivers $root/constraints/baraboo_func.sdc $block_sdc
+constraints_without_drivers $committed $block_sdc
 
 # Time the final layout at this corner alone, the lanes by their views of the same corner
 # A session with several corners writes the slow corner's clock-to-output into the faster views.

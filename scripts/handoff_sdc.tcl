@@ -10,7 +10,9 @@ set corners {slow typ fast}
 
 # Time the final layout at every corner on the hand-off parasitics, or the reference's netlist before its tree
 if {[info exists ::env(HANDOFF_STAGE)]} {
-    source $root/flow/$level/setup.tcl
+    set flow [setting HANDOFF_FLOW flow/$level]
+    source [file join $root $flow]/setup.tcl
+    puts "sdc: $level from $flow"
     set block_sdc $committed
     set ::clock_tree_built 1
     open_stage $::env(HANDOFF_STAGE) $corners
