@@ -3,8 +3,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Cores of one sign-off run; up to three run side by side beside the sky130 group's four
-jobs=${SIGNOFF_JOBS:-4}
+# Cores of a top's sign-off run and of each lane's, beside the sky130 group's four
+jobs=${SIGNOFF_JOBS:-8}
+lane_jobs=${SIGNOFF_LANE_JOBS:-5}
 folder=build/signoff
 mkdir -p "$folder"
 summary=$folder/summary.txt
@@ -54,23 +55,23 @@ step lane-layout make --no-print-directory gds-lane views-lane
 step top-layout make --no-print-directory gds-baraboo
 step eco1-layout make --no-print-directory eco1
 
-# Lay out the grade's top, which keeps release 1.1's die and pins, beside the sign-off of both lanes
+# Lay out the grade's top, which keeps release 1.1's die and pins, beside the sign-off runs
 wait $lane125_layout
 step top125-layout make --no-print-directory gds-baraboo_125 &
 top125_layout=$!
 
 # Run the sign-off command on every level at the release bars (figures compared with runs/signoff.csv, nothing
-# open), the two lanes side by side and then the three tops, each top after its lane
-step signoff-lane signoff run signoff/lane.toml -j "$jobs" --release --out "$folder/lane" &
+# open): the two lanes side by side, then the three tops one at a time, each after its lane
+# A top's run took over 20 GB at its peak, in the design-rule and layout checks, so two of them beside the sky130
+# group would not fit the machine's 47 GB.
+step signoff-lane signoff run signoff/lane.toml -j "$lane_jobs" --release --out "$folder/lane" &
 lane_signoff=$!
-step signoff-lane125 signoff run signoff/lane_125.toml -j "$jobs" --release --out "$folder/lane_125"
-wait $lane_signoff $top125_layout
-step signoff-top signoff run signoff/baraboo.toml -j "$jobs" --release --out "$folder/baraboo" &
-top_signoff=$!
-step signoff-eco1 signoff run signoff/baraboo_eco1.toml -j "$jobs" --release --out "$folder/baraboo_eco1" &
-eco1_signoff=$!
+step signoff-lane125 signoff run signoff/lane_125.toml -j "$lane_jobs" --release --out "$folder/lane_125"
+wait $lane_signoff
+step signoff-top signoff run signoff/baraboo.toml -j "$jobs" --release --out "$folder/baraboo"
+step signoff-eco1 signoff run signoff/baraboo_eco1.toml -j "$jobs" --release --out "$folder/baraboo_eco1"
+wait $top125_layout
 step signoff-top125 signoff run signoff/baraboo_125.toml -j "$jobs" --release --out "$folder/baraboo_125"
-wait $top_signoff $eco1_signoff
 
 # Run the project's own checks on the final layouts and the sign-off runs' parasitics and drops
 step floorplan-lane make --no-print-directory check-floorplan-lane
