@@ -16,6 +16,23 @@ baraboo,setup_slack_ns,0.334499
 baraboo,synth_cells,21599
 baraboo,timed_endpoints,30406
 baraboo,wire_length_um,4.5281e+06
+baraboo_125,bench_burst_cycles,4225
+baraboo_125,bench_bursts_per_s,119526
+baraboo_125,bench_workload_from_ns,4503
+baraboo_125,bench_workload_to_ns,401203
+baraboo_125,cell_area_um2,631631
+baraboo_125,core_area_um2,7.50188e+06
+baraboo_125,die_area_um2,7.5872e+06
+baraboo_125,excepted_endpoints,3036
+baraboo_125,exceptions,15
+baraboo_125,hold_slack_ns,0.079381
+baraboo_125,max_delays_ns,48
+baraboo_125,period_ns,8
+baraboo_125,power_mw,55.7825
+baraboo_125,setup_slack_ns,0.104666
+baraboo_125,synth_cells,22133
+baraboo_125,timed_endpoints,30427
+baraboo_125,wire_length_um,4.52162e+06
 baraboo_eco1,bench_burst_cycles,4225
 baraboo_eco1,bench_bursts_per_s,112495
 baraboo_eco1,bench_workload_from_ns,4578
@@ -54,3 +71,19 @@ lane,setup_slack_ns,0.691616
 lane,synth_cells,22672
 lane,timed_endpoints,27477
 lane,wire_length_um,1.345e+06
+lane_125,bench_burst_cycles,4225
+lane_125,bench_bursts_per_s,119526
+lane_125,bench_workload_from_ns,4503
+lane_125,bench_workload_to_ns,401203
+lane_125,cell_area_um2,462333
+lane_125,core_area_um2,1.00422e+06
+lane_125,die_area_um2,1.02863e+06
+lane_125,excepted_endpoints,0
+lane_125,exceptions,1
+lane_125,hold_slack_ns,0.087349
+lane_125,period_ns,8
+lane_125,power_mw,14.7057
+lane_125,setup_slack_ns,0.459484
+lane_125,synth_cells,22713
+lane_125,timed_endpoints,27477
+lane_125,wire_length_um,1.36901e+06

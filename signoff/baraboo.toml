@@ -5,6 +5,7 @@ patience = 4
 
 [vars]
 lane = "build/lane"
+lane_run = "build/signoff/lane"
 
 [files]
 synth = "build/baraboo/1_synth.v"

@@ -7,6 +7,7 @@ patience = 4
 
 [vars]
 lane = "build/lane_125"
+lane_run = "build/signoff/lane_125"
 
 [files]
 synth = "build/baraboo_125/1_synth.v"

@@ -8,6 +8,7 @@ patience = 4
 
 [vars]
 lane = "build/lane"
+lane_run = "build/signoff/lane"
 eco = "build/baraboo_eco1"
 
 [files]

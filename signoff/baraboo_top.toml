@@ -1,6 +1,7 @@
 # Baraboo-SIC top level, the part that every release shares: macros, port environment, scan, allowed
 # structures and crossings. Each release's configuration includes it with the locked limits and names its
-# lane in [vars]; the modes and the scan ports' functional budgets follow the grade's core period.
+# lane and the lane's own sign-off run in [vars]; the modes and the scan ports' functional budgets follow the
+# grade's core period.
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -16,6 +17,7 @@ name = "lane"
 lef = "$lane/lane.lef"
 gds = "$lane/6_final.gds"
 lib = { slow = "$lane/lane_slow.lib", typical = "$lane/lane_typ.lib", fast = "$lane/lane_fast.lib" }
+report = "$lane_run/report.json"
 
 # Port environment: every port is driven by a 4x buffer and loads 10 fF, as the constraints set.
 [[timing.port]]
