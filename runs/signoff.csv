@@ -28,7 +28,7 @@ baraboo_125,exceptions,15
 baraboo_125,hold_slack_ns,0.079381
 baraboo_125,max_delays_ns,48
 baraboo_125,period_ns,8
-baraboo_125,power_mw,55.7825
+baraboo_125,power_mw,114.605
 baraboo_125,setup_slack_ns,0.104666
 baraboo_125,synth_cells,22133
 baraboo_125,timed_endpoints,30427
