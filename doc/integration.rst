@@ -157,6 +157,36 @@ takes 1,322 cycles of ``clk``.
 Software that reads ``ID`` can tell the revisions apart. On revision 1.0, bit 3 of ``IRQ_STATUS`` and
 ``IRQ_ENABLE`` reads as 0 and ignores writes, so a driver that sets ``IRQ_ENABLE`` bit 3 works on both.
 
+The 125 MHz grade
+-----------------
+
+Release 1.2 is revision 1.1 at 8.0 ns, laid out anew. You provide ``clk`` at 8.0 ns; ``pclk``, the shift clocks,
+the port budgets in nanoseconds, the resets, the pins and their places, the outline and the supplies are those of
+revision 1.1, so the block takes the same place in the chip floorplan. Build its views with ``make handoff
+HANDOFF_RELEASE=1.2``; they carry the same names as revision 1.1's. The lane inside is one row taller than in
+revision 1.1, which only its own views show.
+
+The clock latency on the final layout of the grade, as flat timing of the final netlists with the sign-off extraction reads it (functional mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk``, top registers: mean (range)
+     - ``clk``, lane registers (range)
+     - ``pclk``: mean (range)
+   * - slow, 1.08 V, 125 C
+     - 3.263 ns (2.770 to 3.415)
+     - 2.821 to 3.291 ns
+     - 1.051 ns (0.913 to 1.081)
+   * - fast, 1.32 V, -40 C
+     - 1.446 ns (1.225 to 1.538)
+     - 1.241 to 1.479 ns
+     - 0.438 ns (0.369 to 0.466)
+
+Skew across both levels is 0.494 ns by the clock report, and the worst clock-path slew 0.229 ns. The scan chains
+keep their ports and count; a shift through the top takes 1,321 cycles of ``clk``.
+
 What was not checked
 --------------------
 

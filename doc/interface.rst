@@ -16,7 +16,8 @@ Clocks and resets
    * - port
      - function
    * - ``clk``
-     - core clock, 8.5 ns (117.6 MHz). Every register of the core, the lanes and the banks is on ``clk``.
+     - core clock, 8.5 ns (117.6 MHz), or 8.0 ns (125 MHz) in the 125 MHz speed grade. Every register of the core,
+       the lanes and the banks is on ``clk``.
    * - ``pclk``
      - APB clock, 25 ns (40 MHz), asynchronous to ``clk``. Only the APB bridge and the ``irq`` output register are on it.
    * - ``rst_n``
@@ -645,14 +646,16 @@ Latency
 Throughput
    A lane with a queue of single-pass bursts completes one every 4,300 cycles or fewer (figure ``burst_cycles``,
    the mean cycles between the last estimate words of consecutive bursts, other lanes idle). Four lanes complete
-   at least 109,000 single-pass bursts per second at 8.5 ns (figure ``bursts_per_s``).
+   at least 109,000 single-pass bursts per second at 8.5 ns, and at least 116,000 at 8.0 ns (figure
+   ``bursts_per_s``).
 
 Port timing
 -----------
 
 The port budgets are the delay outside the block, counted from the clock edge at the external register, whose
 clock latency is taken equal to the mean latency of the block's port registers. Inputs may change from 0 ns after
-that edge (hold) and settle by the budget; outputs settle by the period less the budget.
+that edge (hold) and settle by the budget; outputs settle by the period less the budget. The budgets are the same
+in both speed grades, so at 8.0 ns the block keeps 0.5 ns less inside on each port path.
 
 .. list-table::
    :header-rows: 1

@@ -398,6 +398,34 @@ Lanes route signals on Metal1 to Metal5 and carry power on Metal5 and TopMetal1,
 TopMetal1. The top routes signals up to TopMetal1 and adds TopMetal2 power over everything, with Metal5 straps
 across the SRAMs' Metal4 supply pins.
 
+Speed grade at 8.0 ns
+---------------------
+
+The 125 MHz grade runs revision 1.1 at 8.0 ns in the die and pin places of release 1.1, so that it drops into the
+same chip floorplan. Both levels are synthesized and laid out anew from revision 1.1's RTL, and every other target
+stands as above.
+
+The port delays keep the specification's values in nanoseconds, so each port path has 0.5 ns less inside the block:
+3.5 ns for samples, 3.95 ns for residuals and 4.35 ns for each decoder link. The lane's ports keep half the period
+outside, now 4.0 ns, which leaves the lane 3.75 ns for its port buffer and register. A lane output drives a
+crossbar or dispatch wire of the top of up to 0.18 pF, so the lane's outputs are loaded with 0.1 pF and held to
+0.3 ns edges, and their port buffers are 4x. The clock's targets and the clock-path slew limits are unchanged. The
+reset and crossing bounds of one core period become 8.0 ns, which is still shorter than two synchronizer stages.
+
+Synthesis at 8.0 ns gives nearly the areas of 8.5 ns, but the 4x port buffers and repair grow the lane's cells by
+5.6% to placement, against 4.3%. Each lane row more takes 11,061 um\ :sup:`2` from the top's fixed core outside the
+lanes, so the lane's core grows by one row to 721.92 x 1,391.04 um (die 1,028,634 um\ :sup:`2`, within the 117.6 MHz
+grade's bound of 1,035,000) and holds 54.3% at placement, while the top's core outside the lanes holds 52.0%.
+
+The slot schedule counts cycles, so a single-pass burst still takes 4,225 cycles, and four lanes at 8.0 ns
+complete 119,526 bursts a second in the sustained workload, against 116,000 (figures ``burst_cycles`` and
+``bursts_per_s`` of the grade's bench).
+
+The layout of the grade differs from the 8.5 ns flow where its paths showed a cause (runs/, 125 MHz grade). Long
+nets on paths near the clock are kept to Metal4 and above, where TopMetal1 has a quarter of the thin layers'
+resistance. Global routing repairs twice, the second time on the routes of the first. Repair may size the scan flops
+of the crossbar's broadcast registers. The change order repairs setup once more on sign-off's parasitics.
+
 Verification
 ------------
 

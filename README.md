@@ -1,11 +1,12 @@
 # Baraboo-SIC
 
-Baraboo-SIC is the burst canceller of a satellite return-link demodulator, on IHP SG13G2 at 8.5 ns (117.6 MHz). It
-holds a window of 8,192 received samples in eight 512x64 banks, and four copies of one hardened lane regenerate,
-fit and subtract each decoded Enhanced Spread Spectrum Aloha burst from it in place, segment by segment, so that
-weaker bursts surface when the decoder looks again. A crossbar shares the single-port banks among the lanes by
-time slots, a dispatch feeds the lanes, and an APB port holds the registers. The same RTL synthesizes for sky130 at
-12.5 ns as a reference.
+Baraboo-SIC is the burst canceller of a satellite return-link demodulator, on IHP SG13G2 in two speed grades:
+8.5 ns (117.6 MHz), releases 1.0 and 1.1, and 8.0 ns (125 MHz), release 1.2, which is revision 1.1 laid out anew in
+the same die and pins. It holds a window of 8,192 received samples in eight 512x64 banks, and four copies of one
+hardened lane regenerate, fit and subtract each decoded Enhanced Spread Spectrum Aloha burst from it in place,
+segment by segment, so that weaker bursts surface when the decoder looks again. A crossbar shares the single-port
+banks among the lanes by time slots, a dispatch feeds the lanes, and an APB port holds the registers. The same RTL
+synthesizes for sky130 at 12.5 ns as a reference.
 
 ![Routed top level with the lanes](doc/layout_top.png)
 
@@ -13,9 +14,15 @@ The picture is the routed top with the four lanes merged, drawn by `make picture
 release run (commit `63db54b` (flow and design; documents later)).
 
 The specification is in doc/: the interface (ports, registers, formats and the arithmetic bit for bit), the plan
-(units, slot schedule, budgets and floorplan), the design review and the integration notes. Run records are in
-runs/. The tools that run each step, and their versions, are listed in tools/README.rst. The sign-off command
-`signoff` is a tool that the project needs.
+(units, slot schedule, budgets, floorplan and the 8.0 ns grade), the design review and the integration notes. Run
+records are in runs/. The tools that run each step, and their versions, are listed in tools/README.rst. The
+sign-off command `signoff` is a tool that the project needs.
+
+| release | clock | state |
+|---|---|---|
+| 1.0 | 8.5 ns | signed off: **SIGNOFF PASS lane, SIGNOFF PASS baraboo** (figures of `5129e5f`) |
+| 1.1 | 8.5 ns | signed off: **SIGNOFF PASS baraboo_eco1**, a functional ECO on 1.0's routed top (figures of `070ee09`) |
+| 1.2 | 8.0 ns | **SIGNOFF PASS lane_125** (record run); baraboo_125 passed 28 checks of its record run and failed drc, lvs and levels, which lacked the link to the lane's own run (since given); its release run in a clean `make signoff` of `c5bb3da` is under way (figures of `c5bb3da`) |
 
 ## Release 1.0
 
@@ -31,7 +38,7 @@ specification does not give it (listed in signoff/pending; five of those checks 
 | specification, reference model, protocol models, test cases | in place |
 | RTL of the top and the lane | frozen at `cb5c2a9` (assertions only since, held off during reset) |
 | top-level testbench, twelve runs | all pass on the RTL and on both netlists of each level from three random starts and all ones; shared words checked bit for bit in the lanes' derived order, every order that loose starts allow replayed; coverage 100% of lines and branches at both levels; mutants 26 of 30 and 19 of 20 on the lane, 29 of 30 and 19 of 20 on the top; six survivors proved equivalent, the seventh (lane 4) seen only at the lane's own pins (`make mutant-proofs`) |
-| sky130 reference | synthesized at 12.5 ns with every instance mapped (86,722 cells in the sign-off's count); bench, coverage and mutants pass on it, all twelve runs on its netlist |
+| sky130 reference | synthesized at 12.5 ns with every instance mapped (86,750 instances, 86,722 kit cells); bench, coverage and mutants pass on it, all twelve runs on its netlist |
 | lane | **SIGNOFF PASS lane** (29 checks, DRC and LVS included); setup +0.692 ns, hold +0.087 ns, clock latency 1.331 ns, skew 0.104 ns at the ports |
 | top | **SIGNOFF PASS baraboo** (30 checks, DRC, LVS and levels included); setup +0.334 ns, hold +0.054 ns |
 | own checks | flat timing, flat clock report, clock-path slew, summed IR drop and current density, scan shift at both levels, four-state run and floorplan check pass on the release layouts |
@@ -58,12 +65,58 @@ recorded at `070ee09`, and the clean `make signoff` of `070ee09` gave the same f
 | bench | release 1.0's bench patched: `STALLED` predicted from the ports in every run, a directed stall case in `backpressure`; 12 of 12 runs on the patched RTL, 24 of 24 gate-level runs on the ECO netlist; coverage 100% and 100%; mutants 29 of 30 and 19 of 20 (no mutant drawn in the change; five faults made in it each fail the bench) |
 | wrong patch | the same stage on a patch without `read_data_q[0]`'s cone fails sign-off's `equiv` on that register alone (`make eco1-bad`) |
 | own checks on the ECO layout | floorplan check, flat timing (+0.338 / +0.055 ns), clock report (3.561 ns, 0.550 ns), clock-path slew, power and IR (0.166% / 0.147%), scan shift (20 chains, 1,322 shifts) and four-state pass |
-| sky130 reference | the patched RTL synthesizes at 12.5 ns with every instance mapped (86,954 cells) and the patched bench passes 12 of 12 on it; structure, crossings, equiv, rtl and gate simulation now run on a linked database of the netlist and pass for both releases |
+| sky130 reference | the patched RTL synthesizes at 12.5 ns with every instance mapped (86,954 instances, 86,926 kit cells) and the patched bench passes 12 of 12 on it; structure, crossings, equiv, rtl and gate simulation now run on a linked database of the netlist and pass for both releases |
 | hand-off | `make handoff` builds release 1.1's top views from the ECO database (lane views unchanged); in the clean clone after its `make signoff` (502 s): 30 views read back, manifest stamped `070ee09` with a clean tree, all 3,414 port arcs within 5% or 10 ps of flat timing (largest +0.025 ns) |
 | `make signoff`, `make ci` from a clean checkout | `make signoff` on a clean clone of `070ee09`: 26 of 26 steps in 6,002 s, **SIGNOFF PASS lane, SIGNOFF PASS baraboo** (release 1.0's records unchanged) **and SIGNOFF PASS baraboo_eco1** at the release bars, every own script on both releases' layouts, the ECO's database equal bit for bit to this checkout's; `make ci` there: 11 of 11 steps in 724 s |
 | open | the rule that a refusal at the same edge as a clear leaves `STALLED` set cannot be seen at the ports, so no test checks it; the sky130 reference keeps 17 checks that need a routed database pending |
 
-## Targets and results
+## Release 1.2, the 125 MHz grade
+
+Release 1.2 runs revision 1.1 (the `STALLED` interrupt, `ID` 0xBA5C0101) at 8.0 ns (125 MHz). Both levels are
+synthesized and laid out anew from the patched copy that `make eco1-source` writes, in release 1.1's die, ports,
+pins and pin order, so the grade drops into the same chip floorplan; releases 1.0 and 1.1 are built and signed off
+as before. The grade's constraints (constraints/*_125_*), flow folders (flow/lane_125, flow/baraboo_125, which take
+the released stage scripts where nothing changes) and configurations (signoff/lane_125.toml,
+signoff/baraboo_125.toml) stand beside the released ones. Closing at 8.0 ns took five changes, each from a path that
+the layouts showed: long late nets kept to Metal4 and above, a second repair on the global routes, sized scan flops
+at the top, 4x port buffers on the lane's outputs for the top's wires, and a repair on sign-off's parasitics in the
+change order (runs/, 125 MHz grade). Figures come from the record runs on the layouts of the flow of commit `8b201bf` (build/signoff/lane_125,
+build/signoff/baraboo_125), recorded at `c5bb3da`, and the own checks on them.
+
+![Routed top of the 125 MHz grade with its lanes](doc/layout_top_125.png)
+
+The picture is the grade's routed top with its lanes merged (`make doc/layout_top_125.png`).
+
+| target | specification | measured | from |
+|---|---|---|---|
+| core clock | 8.0 ns at slow, 1.08 V, 125 C, 5% OCV; hold at fast | lane setup +0.459 ns, hold +0.087 ns; top setup +0.105 ns, hold +0.079 ns | sign-off record runs |
+| flat timing across the lanes | setup and hold in both modes | setup +0.091 ns (slow, bank 6's forward hit into lane 0's read data), hold +0.079 ns (fast, `sample_valid` into the sample port) | flat timing |
+| single-lane throughput | at most 4,300 cycles a burst | 4,225 cycles (`FIGURE burst_cycles`) | sign-off bench at 8.0 ns |
+| four-lane throughput | at least 116,000 bursts a second | 119,526 (`FIGURE bursts_per_s`) | sign-off bench at 8.0 ns |
+| segment turnaround | at most 17 cycles | 17 (even start), by assertion; RTL of revision 1.1, no stage added | bench |
+| insertion delay, skew | 5.1 ns from the pin, 0.6 ns in the core domain | 3.415 ns, 0.494 ns on the flat top with both levels' parasitics | clock report |
+| clock-path slew | 0.30 ns on `clk`, 0.20 ns on `pclk` | worst 0.229 ns (`clk`, in a lane) and 0.127 ns (`pclk`) at the slow corner; 194,274 readings over 3 corners and 2 modes within limits | clock-slew check |
+| lane size | ceiling 36,000 kit cells | 22,713 kit cells (22,149 logic cells) | sign-off's `synth_cells` |
+| top size | ceiling 28,000 kit cells | 22,133 kit cells outside the lanes | sign-off's `synth_cells` |
+| utilization | 54% in the lane, 52% outside the lanes, at placement | 54.3% and 52.0% | floorplan check |
+| die | release 1.1's top; lane within 1,035,000 um2 | top 3,373.44 x 2,249.10 um, outline, ports, pins and pin order as release 1.1 (`frozen` passes); lane 731.52 x 1,406.16 um (1,028,634 um2), one row taller | floorplans, `frozen`, `goals` |
+| channels between lanes | at most 30 um | 29.76 um | floorplan check |
+| static IR drop | 3% a rail, lane and top together | VDD 0.168%, VSS 0.178% summed (lane 0.61 and 0.73 mV, top 1.40 and 1.41 mV); every supply segment and via within its current limit | power check on the record runs' drops |
+| power at 8.0 ns | on the sustained workload | lane 14.71 mW each, top 114.6 mW with the lanes (typical corner) | sign-off record runs |
+| DRC, LVS, antennas | clean | lane clean (drc with the kit's extra rules, lvs, antenna, routing); top antenna and routing clean, drc and lvs to be judged in the release run with the lane linked | sign-off record runs |
+| scan | every chain shifts | lane 4 chains, 1,207 shifts; top 20 chains, 1,321 shifts; all flushed | scan shift |
+| four-state | no control output unknown after reset | 0 unknown on both final netlists | four-state run |
+| bench, coverage, mutants, gate simulation | release 1.1's bench at 8.0 ns | 12 of 12 runs; coverage 100% and 100% in the lane, 99.8% and 99.8% at the top (1,219 of 1,221 lines, 476 of 477 branches); mutants 26 of 30 and 19 of 20 (lane), 29 of 30 and 19 of 20 (top), the same survivors as release 1.0's; 24 of 24 gate-level runs at each level | sign-off record runs |
+| hand-off views | both levels (`HANDOFF_RELEASE=1.2`) | running | `make handoff` |
+
+| item | state |
+|---|---|
+| sign-off | **SIGNOFF PASS lane_125** (29 checks, record run build/signoff/lane_125); baraboo_125's record run (build/signoff/baraboo_125) passed 28 checks, frozen and goals among them, and failed drc, lvs and levels because the lane's macro did not name the lane's own run, so its layout was not taken as signed off (the extra rules then flagged 4,096 off-grid Metal1 pin shapes inside the kit's 256x48 SRAM of lane 3); with the run named, levels passes |
+| `STALLED` rule | an assertion bound into the patched register file checks bit 3's next state in every run of the 1.1 bench on the RTL (`make eco1-stall-check`, 16 coincident stalls and clears in `backpressure`), and fails on a copy with the clear winning (`make eco1-stall-bad`); sign-off's bench cannot carry it, since its design rules refuse a bench that reaches inside the design |
+| `make ci` | on a clean clone of `5682692` (`.ci/run`, empty HOME): 15 of 15 steps in 704 s, the design step (bench and mutants) the longest at 703 s, the grade's lock, design and bench 250 s, its lane through placement with early sign-off and floorplan check 30 s, its top's early sign-off 18 s, the `STALLED` checks 34 s |
+| open | baraboo_125's release run (under way); at 8.0 ns the bench no longer reaches the APB bridge's branch that holds a setup phase while the previous access drains (top coverage 99.8%, the locked bench is run as it is); the grade's scripts repeat the locked flow scripts where they differ (global route, change order, both floorplans, the lane's placement), since those cannot be refactored while locked; the assertion on `STALLED` runs in the project's own simulations, not in sign-off's bench |
+
+## Targets and results of the 117.6 MHz grade
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -75,8 +128,8 @@ recorded at `070ee09`, and the clean `make signoff` of `070ee09` gave the same f
 | segment turnaround | at most 17 cycles | 17 (even start), 15 (odd start), by assertion | bench |
 | insertion delay, skew | 5.1 ns from the pin, 0.6 ns in the core domain, macros' clock pins included | 3.561 ns, 0.550 ns on the flat top with both levels' parasitics and the derates, less the shared path's pessimism | clock report |
 | clock-path slew | 0.30 ns on `clk`, 0.20 ns on `pclk` (the constraints') | worst 0.256 ns (`clk`, in a lane) and 0.126 ns (`pclk`) at the slow corner; 200,316 readings over 3 corners and 2 modes within limits | clock-slew check |
-| lane size | ceiling 36,000 cells; planned 22,192 (IHP count) | 22,192 logic cells at 12 taps | lane synthesis |
-| top size | ceiling 28,000 cells; planned 20,387 | 20,387 cells outside the lanes (buffers and ties apart) | top synthesis |
+| lane size | ceiling 36,000 kit cells | 22,672 kit cells (21,941 logic cells) at 12 taps | lane synthesis, sign-off's `synth_cells` |
+| top size | ceiling 28,000 kit cells | 21,599 kit cells outside the lanes (20,055 logic cells) | top synthesis, sign-off's `synth_cells` |
 | utilization | 54% in the lane, 52% outside the lanes, at placement | 53.9% and 51.8% (check holds each to half a point) | floorplan check |
 | channels between lanes | at most 30 um | 29.76 um | floorplan check |
 | die | wide 1.5:1; goals 7,650,000 um2 (top), 1,035,000 um2 (lane) | 3,373.44 x 2,249.10 um (7,587,206 um2); lane 731.52 x 1,402.38 um (1,025,864 um2) | floorplans, `goals` |
@@ -85,12 +138,15 @@ recorded at `070ee09`, and the clean `make signoff` of `070ee09` gave the same f
 | DRC, LVS, antennas | clean | clean at both levels (drc, lvs, antenna and routing pass) | sign-off record runs |
 | scan | every chain shifts | lane 4 chains, 1,207 shifts; top 20 chains, 1,320 shifts; all flushed | scan shift |
 | hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, sky130 reference | all built and read back; top Liberty within 25 ps (0.4%) of flat timing on every port arc | `make handoff` |
-| sky130 reference | 12.5 ns at ss, no unmapped instance, bench passes | 86,722 cells, all mapped, 12.5 ns met by the synthesis estimate, bench, coverage and mutants pass, 12 of 12 runs on the netlist | sky130 release run (build/signoff/sky130_release) |
+| sky130 reference | 12.5 ns at ss, no unmapped instance, bench passes | 86,750 instances (86,722 kit cells), all mapped, 12.5 ns met by the synthesis estimate, bench, coverage and mutants pass, 12 of 12 runs on the netlist | sky130 release run (build/signoff/sky130_release) |
 
-On IHP SG13G2 the block synthesizes to 109,155 cells (22,192 a lane at 12 taps and 20,387 at the top outside the
-lanes, buffers and ties apart), 27% more than the same RTL on sky130 (86,214, at the first estimate of 86,000),
-because SG13G2 has no full adder or majority cell and only five AND-OR gates, while both kits hold the same
-registers (plan, Filter length and cell counts).
+Cell figures name their count. *Instances* are every instance of a synthesized netlist, SRAMs and lanes included,
+as synthesis reports them and the mapping check counts them. *Kit cells* are its standard cells alone, sign-off's
+`synth_cells`. *Logic cells* are the standard cells and macros less buffers and ties (`scripts/cell_count.py`).
+In logic cells, release 1.0 on IHP SG13G2 comes to 107,819 (21,941 a lane at 12 taps and 20,055 at the top outside the
+lanes), 25% more than the same RTL on sky130 (86,214), because SG13G2 has no full adder or majority cell and only
+five AND-OR gates, while both kits hold the same registers (plan, Filter length and cell counts, which derives the
+first synthesis's counts).
 
 ## Port from sky130
 
@@ -120,13 +176,16 @@ kits under `$PDK_ROOT`, Python 3.11 and GNU make. Make `build/` a link to a fold
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources and bench of both releases, coverage, the lane through global placement, equivalence, early sign-off of every level, the floorplan check |
+| `make ci` | the test command: sign-off of the sources and bench of every release (the 125 MHz grade's at 8.0 ns), coverage, both grades' lanes through global placement, equivalence, early sign-off of every level, the floorplan checks, the `STALLED` assertion on the RTL and on a faulty copy |
 | `make signoff` | every level built to its GDS, the sign-off command on each, and the project's own checks |
-| `make handoff` | every hand-off view from the final layouts (release 1.1's top; `HANDOFF_RELEASE=1.0` for release 1.0's) into build/handoff/, read back, the top's Liberty timed against flat timing, and a manifest |
+| `make handoff` | every hand-off view from the final layouts (release 1.1's top; `HANDOFF_RELEASE=1.0` for release 1.0's, `HANDOFF_RELEASE=1.2` for both levels of the 125 MHz grade) into build/handoff/, read back, the top's Liberty timed against flat timing, and a manifest |
 | `make eco1` | release 1.1: the patched copy (`make eco1-source`), its synthesis, the change order on the released top and its GDS |
 | `make eco1-bad` | the change order on a patch that leaves one cone out, which sign-off's equivalence must fail |
 | `make clock-report-baraboo`, `make clock-slew` | flat clock insertion and skew, and clock-path slew at every corner and mode |
 | `make gds-lane`, `make gds-baraboo` | a level through routing (the top through its change order) to its GDS |
+| `make gds-lane_125`, `make views-lane_125`, `make gds-baraboo_125` | the 125 MHz grade's levels to their GDS and the lane's views |
+| `make grade-own-checks` | the project's own checks on the 125 MHz grade's layouts at 8.0 ns |
+| `make eco1-stall-check`, `make eco1-stall-bad` | the `STALLED` assertion in every run of the 1.1 bench on the RTL, and on a copy where the clear wins |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make place-lane`, `make place-baraboo` | synthesis, floorplan and placement of a level |
 | `make synth-sky130`, `make gates-sky130` | the sky130 reference and its gate-level bench |
