@@ -107,7 +107,7 @@ The picture is the grade's routed top with its lanes merged (`make doc/layout_to
 | scan | every chain shifts | lane 4 chains, 1,207 shifts; top 20 chains, 1,321 shifts; all flushed | scan shift |
 | four-state | no control output unknown after reset | 0 unknown on both final netlists | four-state run |
 | bench, coverage, mutants, gate simulation | release 1.1's bench at 8.0 ns | 12 of 12 runs; coverage 100% and 100% in the lane, 99.8% and 99.8% at the top (1,219 of 1,221 lines, 476 of 477 branches); mutants 26 of 30 and 19 of 20 (lane), 29 of 30 and 19 of 20 (top), the same survivors as release 1.0's; 24 of 24 gate-level runs at each level | sign-off record runs |
-| hand-off views | both levels (`HANDOFF_RELEASE=1.2`) | running | `make handoff` |
+| hand-off views | both levels (`HANDOFF_RELEASE=1.2`) | 30 views built and read back (build/handoff_1.2), manifest stamped `40d6238` with a clean tree, the top's Liberty within 5% or 10 ps of flat timing on all 3,414 port arcs at three corners (largest +0.029 ns, `scan_out[10]` clock to output, slow) | `make handoff` |
 
 | item | state |
 |---|---|
