@@ -422,8 +422,8 @@ complete 119,526 bursts a second in the sustained workload, against 116,000 (fig
 ``bursts_per_s`` of the grade's bench).
 
 The layout of the grade differs from the 8.5 ns flow where its paths showed a cause (runs/, 125 MHz grade). Long
-nets on paths near the clock are kept to Metal4 and above, where TopMetal1 has a quarter of the thin layers'
-resistance. Global routing repairs twice, the second time on the routes of the first. Repair may size the scan flops
+nets on paths near the clock are kept to Metal4 and above, where TopMetal1 has a fifth of the thin layers'
+sheet resistance. Global routing repairs twice, the second time on the routes of the first. Repair may size the scan flops
 of the crossbar's broadcast registers. The change order repairs setup once more on sign-off's parasitics.
 
 Verification

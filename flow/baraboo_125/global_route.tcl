@@ -75,7 +75,7 @@ set_global_routing_layer_adjustment Metal2 0.0
 # At 8.0 ns the first global route left the crossbar's broadcasts (a bank's forward hit into every lane's read
 # data, the slot count into the residual queue) 0.18 ns short, with their wires at about 2 ns a millimetre on
 # the thin layers and detours of 1.5 to 2.1 times the distance. Nets longer than 300 um on paths within
-# 0.6 ns of the clock at placement are kept to Metal4 and above, where TopMetal1 has a quarter of the
+# 0.6 ns of the clock at placement are kept to Metal4 and above, where TopMetal1 has a fifth of the sheet
 # resistance. The layer rule is the layout tool's own, from the make include.
 estimate_parasitics -placement
 set late_nets [dict create]
