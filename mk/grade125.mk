@@ -63,10 +63,12 @@ ci-grade-design:
 	$(MAKE) --no-print-directory eco1-source
 	signoff run signoff/baraboo_125.toml -j 4 --only lock,design,bench --out $(ci_DIR)/signoff_grade
 
-# CI: the grade's lane from a clean folder through placement, with its early sign-off and floorplan check
+# CI: the grade's lane from a clean folder through placement, with the equivalence of its netlist to the RTL, its
+# early sign-off and its floorplan check
 ci-grade-lane:
 	rm -rf $(ci_DIR)/lane_125
 	$(MAKE) --no-print-directory place-lane_125 lane_125_DIR=$(ci_DIR)/lane_125 SYNTH_THREADS=4
+	$(MAKE) --no-print-directory equiv-lane_125 lane_125_DIR=$(ci_DIR)/lane_125
 	signoff run signoff/lane_125.toml -j 4 --early $(ci_DIR)/lane_125/3_place.def --out $(ci_DIR)/early_lane_125
 	CHECK_DB=$(ci_DIR)/lane_125/3_place.odb CHECK_FLOW=$(lane_125_FLOW) $(LAYOUT) -exit scripts/check_floorplan.tcl
 
