@@ -113,8 +113,8 @@ The picture is the grade's routed top with its lanes merged (`make doc/layout_to
 |---|---|
 | sign-off | **SIGNOFF PASS lane_125** (29 checks, record run build/signoff/lane_125); baraboo_125's record run (build/signoff/baraboo_125) passed 28 checks, frozen and goals among them, and failed drc, lvs and levels because the lane's macro did not name the lane's own run, so its layout was not taken as signed off (the extra rules then flagged 4,096 off-grid Metal1 pin shapes inside the kit's 256x48 SRAM of lane 3); with the run named, levels passes |
 | `STALLED` rule | an assertion bound into the patched register file checks bit 3's next state in every run of the 1.1 bench on the RTL (`make eco1-stall-check`, 16 coincident stalls and clears in `backpressure`), and fails on a copy with the clear winning (`make eco1-stall-bad`); sign-off's bench cannot carry it, since its design rules refuse a bench that reaches inside the design |
-| `make ci` | on a clean clone of `5682692` (`.ci/run`, empty HOME): 15 of 15 steps in 704 s, the design step (bench and mutants) the longest at 703 s, the grade's lock, design and bench 250 s, its lane through placement with early sign-off and floorplan check 30 s, its top's early sign-off 18 s, the `STALLED` checks 34 s |
-| open | baraboo_125's release run (under way); at 8.0 ns the bench no longer reaches the APB bridge's branch that holds a setup phase while the previous access drains (top coverage 99.8%, the locked bench is run as it is); the grade's scripts repeat the locked flow scripts where they differ (global route, change order, both floorplans, the lane's placement), since those cannot be refactored while locked; the assertion on `STALLED` runs in the project's own simulations, not in sign-off's bench |
+| `make ci` | on a clean clone of `6e03a37` (`.ci/run`, empty HOME), beside the clean `make signoff`: 15 of 15 steps in 1,114 s, the design step (bench and mutants) the longest; alone, on a clean clone of `5682692` before the lane's equivalence joined the grade's lane step: 15 of 15 in 704 s, the grade's lock, design and bench 250 s, its lane step 30 s, its top's early sign-off 18 s, the `STALLED` checks 34 s |
+| open | baraboo_125's release run (under way); sign-off's `rtl` check on the grade's lane rests 276 of 11,885 points (the correlator's products) on 20,000 random cycles, and the project's equivalence check proves that netlist equal to the RTL in full (`make equiv-lane_125`, in CI); at 8.0 ns the bench no longer reaches the APB bridge's branch that holds a setup phase while the previous access drains (top coverage 99.8%, the locked bench is run as it is); the grade's scripts repeat the locked flow scripts where they differ (global route, change order, both floorplans, the lane's placement), since those cannot be refactored while locked; the assertion on `STALLED` runs in the project's own simulations, not in sign-off's bench |
 
 ## Targets and results of the 117.6 MHz grade
 
