@@ -22,7 +22,7 @@ sign-off command `signoff` is a tool that the project needs.
 |---|---|---|
 | 1.0 | 8.5 ns | signed off: **SIGNOFF PASS lane, SIGNOFF PASS baraboo** (figures of `5129e5f`) |
 | 1.1 | 8.5 ns | signed off: **SIGNOFF PASS baraboo_eco1**, a functional ECO on 1.0's routed top (figures of `070ee09`) |
-| 1.2 | 8.0 ns | **SIGNOFF PASS lane_125** (record run); baraboo_125 passed 28 checks of its record run and failed drc, lvs and levels, which lacked the link to the lane's own run (since given); its release run in a clean `make signoff` of `c5bb3da` is under way (figures of `c5bb3da`) |
+| 1.2 | 8.0 ns | signed off: **SIGNOFF PASS lane_125, SIGNOFF PASS baraboo_125** at the release bars in a clean `make signoff` of `c5bb3da` (record runs' figures of `c5bb3da`) |
 
 ## Release 1.0
 
@@ -103,7 +103,7 @@ The picture is the grade's routed top with its lanes merged (`make doc/layout_to
 | channels between lanes | at most 30 um | 29.76 um | floorplan check |
 | static IR drop | 3% a rail, lane and top together | VDD 0.168%, VSS 0.178% summed (lane 0.61 and 0.73 mV, top 1.40 and 1.41 mV); every supply segment and via within its current limit | power check on the record runs' drops |
 | power at 8.0 ns | on the sustained workload | lane 14.71 mW each, top 114.6 mW with the lanes (typical corner) | sign-off record runs |
-| DRC, LVS, antennas | clean | lane clean (drc with the kit's extra rules, lvs, antenna, routing); top antenna and routing clean, drc and lvs to be judged in the release run with the lane linked | sign-off record runs |
+| DRC, LVS, antennas | clean | clean at both levels (drc, lvs, antenna and routing pass; the lane's record run also with the kit's extra rules, which a release of over 10,000 cells leaves out) | sign-off record and release runs |
 | scan | every chain shifts | lane 4 chains, 1,207 shifts; top 20 chains, 1,321 shifts; all flushed | scan shift |
 | four-state | no control output unknown after reset | 0 unknown on both final netlists | four-state run |
 | bench, coverage, mutants, gate simulation | release 1.1's bench at 8.0 ns | 12 of 12 runs; coverage 100% and 100% in the lane, 99.8% and 99.8% at the top (1,219 of 1,221 lines, 476 of 477 branches); mutants 26 of 30 and 19 of 20 (lane), 29 of 30 and 19 of 20 (top), the same survivors as release 1.0's; 24 of 24 gate-level runs at each level | sign-off record runs |
@@ -111,10 +111,11 @@ The picture is the grade's routed top with its lanes merged (`make doc/layout_to
 
 | item | state |
 |---|---|
-| sign-off | **SIGNOFF PASS lane_125** (29 checks, record run build/signoff/lane_125); baraboo_125's record run (build/signoff/baraboo_125) passed 28 checks, frozen and goals among them, and failed drc, lvs and levels because the lane's macro did not name the lane's own run, so its layout was not taken as signed off (the extra rules then flagged 4,096 off-grid Metal1 pin shapes inside the kit's 256x48 SRAM of lane 3); with the run named, levels passes |
+| `make signoff` from a clean checkout | on a clean clone of `c5bb3da`: 31 of 31 steps in 8,884 s, **SIGNOFF PASS lane, SIGNOFF PASS baraboo, SIGNOFF PASS baraboo_eco1** with their records unchanged and **SIGNOFF PASS lane_125, SIGNOFF PASS baraboo_125** at the release bars, every own script on the three releases' layouts; the lanes' sign-off ran side by side, the tops one at a time, with each step's times in runs/; every layout equal bit for bit to this checkout's |
+| sign-off | **SIGNOFF PASS lane_125** (29 checks) and **SIGNOFF PASS baraboo_125** (31 checks: frozen, levels, goals and record 19 of 19 included) at `--release` in the clean `make signoff` of `c5bb3da` (runs/signoff/); the lane's record run passed the same 29; the top's record run passed 28 checks and failed drc, lvs and levels because the lane's macro did not yet name the lane's own run, so the lane's layout was not taken as signed off (the kit's extra rules then flagged 4,096 off-grid Metal1 pin shapes inside the kit's 256x48 SRAM of lane 3); every top now names its lane's run |
 | `STALLED` rule | an assertion bound into the patched register file checks bit 3's next state in every run of the 1.1 bench on the RTL (`make eco1-stall-check`, 16 coincident stalls and clears in `backpressure`), and fails on a copy with the clear winning (`make eco1-stall-bad`); sign-off's bench cannot carry it, since its design rules refuse a bench that reaches inside the design |
 | `make ci` | on a clean clone of `6e03a37` (`.ci/run`, empty HOME), beside the clean `make signoff`: 15 of 15 steps in 1,114 s, the design step (bench and mutants) the longest; alone, on a clean clone of `5682692` before the lane's equivalence joined the grade's lane step: 15 of 15 in 704 s, the grade's lock, design and bench 250 s, its lane step 30 s, its top's early sign-off 18 s, the `STALLED` checks 34 s |
-| open | baraboo_125's release run (under way); sign-off's `rtl` check on the grade's lane rests 276 of 11,885 points (the correlator's products) on 20,000 random cycles, and the project's equivalence check proves that netlist equal to the RTL in full (`make equiv-lane_125`, in CI); at 8.0 ns the bench no longer reaches the APB bridge's branch that holds a setup phase while the previous access drains (top coverage 99.8%, the locked bench is run as it is); the grade's scripts repeat the locked flow scripts where they differ (global route, change order, both floorplans, the lane's placement), since those cannot be refactored while locked; the assertion on `STALLED` runs in the project's own simulations, not in sign-off's bench |
+| open | sign-off's `rtl` check on the grade's lane rests 276 of 11,885 points (the correlator's products) on 20,000 random cycles, and the project's equivalence check proves that netlist equal to the RTL in full (`make equiv-lane_125`, in CI); at 8.0 ns the bench no longer reaches the APB bridge's branch that holds a setup phase while the previous access drains (top coverage 99.8%, the locked bench is run as it is); the grade's scripts repeat the locked flow scripts where they differ (global route, change order, both floorplans, the lane's placement), since those cannot be refactored while locked; the assertion on `STALLED` runs in the project's own simulations, not in sign-off's bench |
 
 ## Targets and results of the 117.6 MHz grade
 
