@@ -36,10 +36,8 @@ define synthesize
 endef
 
 # One layout stage: $(call layout,SCRIPT,BUILD_DIR,LOG)
-# A stage file of one line, with no line end, names a released script, which scripts/linked_stage.tcl runs.
-linked_stage = $(shell test -f $(1) && test ! -L $(1) && test $$(wc -l < $(1)) -eq 0 && echo linked)
-layout = BLOCK_DIR=$(2) STAGE_SCRIPT=$(1) $(LAYOUT) -exit $(if $(call linked_stage,$(1)),scripts/linked_stage.tcl,$(1)) \
-	2>&1 | tee $(3)
+# scripts/run_stage.tcl runs the script, and follows a one-line stage file to the released script that it names.
+layout = BLOCK_DIR=$(2) STAGE_SCRIPT=$(1) $(LAYOUT) -exit scripts/run_stage.tcl 2>&1 | tee $(3)
 
 # Flat timing of the top with the lanes as logic, one mode and corner a session: $(call flat_timing,MODE,CORNER,LOG)
 # The inputs are the FLAT_* variables of the environment that scripts/flat_timing.tcl reads.
