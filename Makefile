@@ -588,6 +588,9 @@ include mk/sky130.mk
 include mk/grade125.mk
 include mk/stall_check.mk
 
+# Release 1.3, spare cells and revision cells in the 125 MHz grade
+include mk/release13.mk
+
 # Patch of the released layout: the changed registers' cones of the new netlist, the new flops and the sweep
 eco1_START := $(baraboo_DIR)/6_eco
 eco1_LIBERTY = $(KIT_SLOW_LIBERTY) $(lane_DIR)/lane_slow.lib
