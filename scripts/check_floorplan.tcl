@@ -35,9 +35,16 @@ proc area_of {box} {
 set flow_dir [expr {[info exists ::env(CHECK_FLOW)] && $::env(CHECK_FLOW) ne "" ? $::env(CHECK_FLOW) : "flow/$level"}]
 proc flow_setting {pattern} {
     global root flow_dir
-    set handle [open $root/$flow_dir/floorplan.tcl]
+    set file $root/$flow_dir/floorplan.tcl
+    set handle [open $file]
     set text [read $handle]
     close $handle
+    # A one-line file names the released script that the folder takes
+    if {[string first \n $text] < 0 && [string match *.tcl $text]} {
+        set handle [open [file join [file dirname $file] $text]]
+        set text [read $handle]
+        close $handle
+    }
     if {![regexp -line $pattern $text -> value]} {
         error "check floorplan: $flow_dir/floorplan.tcl has no line like $pattern"
     }
@@ -434,6 +441,216 @@ if {$seen != [llength $flops]} {
 }
 if {!$chain_fault} {
     pass scan "$chain_count chains in order by domain and partition, $seen scan flops"
+}
+
+# Check the spare pool: count and mix of the clusters, tied inputs, open outputs and the greatest distance
+# CHECK_SPARES gives the clusters and the greatest distance in um that the plan sets; without it the level
+# holds no spare cell.
+set spare_mix {sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_nand3_1 1 sg13g2_nor3_1 1 sg13g2_a21oi_1 1 sg13g2_inv_1 2
+    sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_buf_4 1 sg13g2_dfrbp_1 1 sg13g2_tielo 3}
+set clusters {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_([0-9]+)_} [$inst getName] -> index]} {
+        dict lappend clusters $index $inst
+    }
+}
+set spare_target [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : ""}]
+if {$spare_target eq ""} {
+    if {[dict size $clusters]} {
+        fail spares "[dict size $clusters] spare clusters in a level that has no pool"
+    } else {
+        pass spares "no spare cells, the level has no pool"
+    }
+} else {
+    lassign $spare_target want_clusters want_distance
+    set before $faults
+    if {[dict size $clusters] != $want_clusters} {
+        fail spares "[dict size $clusters] spare clusters, the plan sets $want_clusters"
+    }
+    set centres {}
+    set spare_cells 0
+    set spare_area 0.0
+    set held 0
+    set free_flops 0
+    dict for {index cells} $clusters {
+        set mix {}
+        set ties {}
+        set x_sum 0.0
+        set y_sum 0.0
+        foreach inst $cells {
+            set master [[$inst getMaster] getName]
+            dict incr mix $master
+            set box [$inst getBBox]
+            set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0}]
+            set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0}]
+            set spare_area [expr {$spare_area + [area_of $box]}]
+            incr spare_cells
+            if {$master eq "sg13g2_tielo"} {
+                lappend ties $inst
+            }
+            if {[$inst isDoNotTouch]} {
+                incr held
+            } elseif {$master eq "sg13g2_dfrbp_1"} {
+                incr free_flops
+            } else {
+                fail spares "[$inst getName] is not held from repair"
+            }
+        }
+        lappend centres [list [expr {$x_sum / [llength $cells]}] [expr {$y_sum / [llength $cells]}]]
+        foreach {master count} $spare_mix {
+            if {![dict exists $mix $master] || [dict get $mix $master] != $count} {
+                fail spares "cluster $index holds [expr {[dict exists $mix $master] ? [dict get $mix $master] : 0}] $master, the mix has $count"
+            }
+        }
+        if {[dict size $mix] != [llength $spare_mix] / 2} {
+            fail spares "cluster $index holds cells outside the mix: [dict keys $mix]"
+        }
+
+        # Every input on a tie of the cluster, the flop's clock on clk, no output loaded
+        foreach inst $cells {
+            foreach iterm [$inst getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                set net [$iterm getNet]
+                if {[$iterm isInputSignal]} {
+                    if {[[$inst getMaster] getName] eq "sg13g2_dfrbp_1" && $pin eq "CLK"} {
+                        if {[clock_root $inst] ne "clk"} {
+                            fail spares "[$inst getName]/CLK is not on clk"
+                        }
+                        continue
+                    }
+                    set driver ""
+                    if {$net ne "NULL"} {
+                        foreach other [$net getITerms] {
+                            if {[$other isOutputSignal]} {
+                                set driver [$other getInst]
+                            }
+                        }
+                    }
+                    if {$driver eq "" || $driver ni $ties} {
+                        fail spares "[$inst getName]/$pin is not tied by a tie cell of its cluster"
+                    }
+                } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+                    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+                    if {$inst in $ties} {
+                        if {$loads > 8} {
+                            fail spares "[$inst getName] drives $loads inputs, over the fanout limit of 8"
+                        }
+                        foreach other [$net getITerms] {
+                            if {[$other getInst] ni $cells} {
+                                fail spares "[$inst getName] drives [[$other getInst] getName] outside its cluster"
+                            }
+                        }
+                    } elseif {$loads} {
+                        fail spares "[$inst getName]/$pin drives $loads loads"
+                    }
+                }
+            }
+        }
+    }
+
+    # Greatest distance from a standard cell to its nearest cluster
+    set greatest 0.0
+    set farthest ""
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getName] in $kit_fill_cells || [regexp {^spare_[0-9]+_} [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set nearest ""
+        foreach centre $centres {
+            lassign $centre cx cy
+            set distance [expr {hypot($x - $cx, $y - $cy)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        incr cells
+        if {$nearest ne "" && $nearest > $greatest} {
+            set greatest $nearest
+            set farthest [$inst getName]
+        }
+    }
+    set greatest [um $greatest]
+    if {$greatest > $want_distance} {
+        fail spares [format "%s lies %.0f um from its nearest cluster, the plan allows %.0f" $farthest $greatest $want_distance]
+    }
+    if {$faults == $before} {
+        pass spares [format "%d clusters of the mix, %d cells, %.0f um2 (%.2f%% of %d cells by count), inputs tied, outputs open, %d held and %d flops free for the tree; greatest distance %.0f um (%s), the plan allows %.0f" \
+            [dict size $clusters] $spare_cells $spare_area [expr {100.0 * $spare_cells / $cells}] $cells $held $free_flops \
+            $greatest $farthest $want_distance]
+    }
+}
+
+# Check the revision cells: eight abutted pairs of tie-high and tie-low, each bit reading one of its pair
+# CHECK_REVISION gives the value that the cells draw; without it the level holds none.
+set revision {}
+foreach inst [$block getInsts] {
+    if {[regexp {u_revision\.g_bit\\?\[([0-9]+)\\?\]\.u_(high|low)$} [$inst getName] -> bit kind]} {
+        dict set revision $bit $kind $inst
+    }
+}
+set revision_target [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : ""}]
+if {$revision_target eq ""} {
+    if {[dict size $revision]} {
+        fail revision "[dict size $revision] revision bits in a level that has none"
+    } else {
+        pass revision "no revision cells, the level has none"
+    }
+} else {
+    set before $faults
+    set value 0
+    if {[dict size $revision] != 8} {
+        fail revision "[dict size $revision] revision bits, where 8 are drawn"
+    }
+    dict for {bit pair} $revision {
+        if {![dict exists $pair high] || ![dict exists $pair low]} {
+            fail revision "bit $bit lacks a cell of its pair"
+            continue
+        }
+        set high [dict get $pair high]
+        set low [dict get $pair low]
+        set high_box [$high getBBox]
+        set low_box [$low getBBox]
+        if {[$high_box yMin] != [$low_box yMin] || ([$high_box xMax] != [$low_box xMin] && [$low_box xMax] != [$high_box xMin])} {
+            fail revision "bit $bit: its tie-high and tie-low do not abut"
+        }
+        set read {}
+        foreach {kind inst} [list high $high low $low] {
+            if {![$inst isDoNotTouch]} {
+                fail revision "[$inst getName] is not held from repair"
+            }
+            set loads 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isOutputSignal] && $net ne "NULL"} {
+                    incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+                }
+            }
+            if {$loads == 1} {
+                lappend read $kind
+            } elseif {$loads > 1} {
+                fail revision "[$inst getName] drives $loads loads"
+            }
+        }
+        if {[llength $read] != 1} {
+            fail revision "bit $bit reads [llength $read] cells of its pair"
+        } elseif {$read eq "high"} {
+            set value [expr {$value | (1 << $bit)}]
+        }
+    }
+    if {$value != $revision_target} {
+        fail revision [format "the cells draw 0x%02X, the revision is 0x%02X" $value $revision_target]
+    }
+    if {$faults == $before} {
+        pass revision [format "8 abutted pairs held from repair, each bit reading one cell of its pair, 0x%02X" $value]
+    }
 }
 
 if {$faults} {

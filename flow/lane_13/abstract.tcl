@@ -1,0 +1,1 @@
+../lane/abstract.tcl

@@ -1,0 +1,1 @@
+../lane/clock.tcl

@@ -1,0 +1,1 @@
+../lane/finish.tcl

@@ -1,0 +1,1 @@
+../lane/global_route.tcl

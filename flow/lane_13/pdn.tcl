@@ -1,0 +1,1 @@
+../lane/pdn.tcl

@@ -1,0 +1,1 @@
+../lane/route.tcl
