@@ -330,7 +330,7 @@ HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 4
 # The top's views are release 1.1's, from the change order's database; HANDOFF_RELEASE=1.0 gives the released
 # top's. The lane is the same in both. HANDOFF_RELEASE=1.2 gives the 125 MHz grade's top and lane, each with
-# its own layout, flow and constraints.
+# its own layout, flow and constraints, and HANDOFF_RELEASE=1.3 release 1.3's, with each level's spare-cell list.
 # Flows and constraints stand in prerequisites, which make expands while it reads them and so before the grade's
 # settings are included. The grade's flows and constraints are therefore named here, its folders by its settings.
 HANDOFF_RELEASE ?= 1.1
@@ -348,6 +348,17 @@ HANDOFF_LANE_DIR ?= $(lane_125_DIR)
 HANDOFF_SIGNOFF_LANE ?= $(grade_SIGNOFF_LANE)/parasitics
 HANDOFF_LANE_FLOW ?= flow/lane_125
 HANDOFF_LANE_SDC ?= constraints/lane_125
+else ifeq ($(HANDOFF_RELEASE),1.3)
+HANDOFF_TOP_DIR ?= $(baraboo_13_DIR)
+HANDOFF_TOP_STAGE ?= 6_eco
+HANDOFF_SIGNOFF_TOP ?= $(r13_SIGNOFF_TOP)/parasitics
+HANDOFF_TOP_FLOW ?= flow/baraboo_13
+HANDOFF_TOP_SDC ?= constraints/baraboo_125
+HANDOFF_LANE_DIR ?= $(lane_13_DIR)
+HANDOFF_SIGNOFF_LANE ?= $(r13_SIGNOFF_LANE)/parasitics
+HANDOFF_LANE_FLOW ?= flow/lane_13
+HANDOFF_LANE_SDC ?= constraints/lane_125
+HANDOFF_SPARES := 1
 else
 HANDOFF_TOP_DIR ?= build/baraboo_eco1
 HANDOFF_TOP_STAGE ?= 6_eco1
@@ -383,6 +394,11 @@ handoff_views = baraboo:gds:-:-:baraboo.gds baraboo:lef:-:-:baraboo.lef \
 	$(foreach mode,$(HANDOFF_MODES),lane:sdc:-:$(mode):lane_$(mode).sdc) \
 	baraboo_sky130:netlist:-:-:baraboo_sky130.v baraboo_sky130:sdc:-:func:baraboo_sky130_func.sdc \
 	baraboo_sky130:timing_report:slow:func:baraboo_sky130_timing.rpt baraboo_sky130:area_report:-:-:baraboo_sky130_area.rpt
+# Release 1.3 adds each level's list of spare and revision cells
+ifeq ($(HANDOFF_SPARES),1)
+handoff_views += baraboo:spares:-:-:baraboo_spares.csv lane:spares:-:-:lane_spares.csv
+handoff_inputs += $(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE).def $(HANDOFF_LANE_DIR)/6_final.def
+endif
 handoff_view_files = $(foreach view,$(handoff_views),$(HANDOFF_DIR)/$(lastword $(subst :, ,$(view))))
 handoff_reports = baraboo:check:-:func:checks/arcs.rpt baraboo:inputs:-:-:checks/inputs.sha256
 
@@ -463,6 +479,12 @@ $(HANDOFF_DIR)/baraboo_sky130_func.sdc: $(baraboo_sky130_SDC) $(HANDOFF_DIR)/bar
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEVEL=baraboo_sky130 HANDOFF_MODE=func HANDOFF_SDC=$< HANDOFF_NETLIST=$(HANDOFF_DIR)/baraboo_sky130.v \
 		$(call handoff_session,scripts/handoff_sdc.tcl,$(handoff_checks)/sdc_baraboo_sky130_func.log)
 
+# Spare-cell lists of each level, from its final DEF, with instance, type, cluster and place
+$(HANDOFF_DIR)/baraboo_spares.csv: $(handoff_stamp) scripts/handoff_spares.py
+	python3 scripts/handoff_spares.py --def $(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE).def --out $@
+$(HANDOFF_DIR)/lane_spares.csv: $(handoff_stamp) scripts/handoff_spares.py
+	python3 scripts/handoff_spares.py --def $(HANDOFF_LANE_DIR)/6_final.def --out $@
+
 # Reference on sky130: its netlist and the synthesis reports of timing and area
 $(HANDOFF_DIR)/baraboo_sky130.v: $(handoff_stamp)
 	cp $(baraboo_sky130_DIR)/1_synth.v $@
@@ -521,6 +543,19 @@ handoff_readbacks = $(foreach corner,$(HANDOFF_CORNERS),$(handoff_checks)/views.
 	$(handoff_checks)/supplies.baraboo.-.slow.readback $(handoff_checks)/supplies.lane.-.slow.readback \
 	$(handoff_checks)/baraboo.gds.readback $(handoff_checks)/lane.gds.readback
 handoff_readback_scripts = scripts/handoff_readback.tcl scripts/handoff_common.tcl
+ifeq ($(HANDOFF_SPARES),1)
+handoff_readbacks += $(handoff_checks)/spares.baraboo.readback $(handoff_checks)/spares.lane.readback
+endif
+
+# Read each spare list back against its level's final DEF and hand-off netlist
+$(handoff_checks)/spares.baraboo.readback: $(HANDOFF_DIR)/baraboo_spares.csv $(HANDOFF_DIR)/baraboo.v scripts/handoff_spares.py
+	python3 scripts/handoff_spares.py --def $(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE).def --check $< \
+		--netlist $(HANDOFF_DIR)/baraboo.v | tee $@.part
+	mv $@.part $@
+$(handoff_checks)/spares.lane.readback: $(HANDOFF_DIR)/lane_spares.csv $(HANDOFF_DIR)/lane.v scripts/handoff_spares.py
+	python3 scripts/handoff_spares.py --def $(HANDOFF_LANE_DIR)/6_final.def --check $< --netlist $(HANDOFF_DIR)/lane.v \
+		| tee $@.part
+	mv $@.part $@
 
 $(filter $(handoff_checks)/views.% $(handoff_checks)/netlist.%,$(handoff_readbacks)): $(handoff_checks)/%.readback: \
 		$(handoff_view_files) $(handoff_checks)/baraboo_wrapper.v $(handoff_readback_scripts)
