@@ -72,3 +72,8 @@ $(apb_case_GOOD_DIR)/apb_drain.log: $(apb_case_GOOD_DIR)/bench.f
 
 $(apb_case_BAD_DIR)/apb_drain.log: $(apb_case_BAD_DIR)/bench.f
 	$(apb_case_simulate)
+
+# CI: the case on the patched copy and on the copy whose bridge answers the setup at once
+ci-apb-case:
+	$(MAKE) --no-print-directory -j 2 r13-apb-check r13-apb-bad apb_case_DIR=$(ci_DIR)/apb_case
+.PHONY: ci-apb-case

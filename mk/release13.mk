@@ -88,6 +88,9 @@ check-floorplan-baraboo_13: $(baraboo_13_DIR)/3_place.odb
 # Correlation of the parasitic models with sign-off
 include mk/correlation.mk
 
+# CI: the copy and its source lists, written once ahead of the steps that read them side by side
+ci-source: r13-source $(r13_SRC)/lane.f $(r13_SRC)/baraboo.f $(r13_SRC)/baraboo_sky130.f
+
 # CI: release 1.3's lock, design rules and testbench on its copy
 ci-r13-design:
 	$(MAKE) --no-print-directory r13-source

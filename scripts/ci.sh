@@ -27,7 +27,7 @@ step() {
     fi
 }
 
-# Write the patched copy of releases 1.1 and 1.2 once, ahead of the steps that read it side by side
+# Write the patched copies of releases 1.1 to 1.3 once, ahead of the steps that read them side by side
 begin=$SECONDS
 step source
 
@@ -44,6 +44,10 @@ step grade-design &
 grade_design=$!
 step stall &
 stall=$!
+step r13-design &
+r13_design=$!
+step apb-case &
+apb_case=$!
 
 step lane
 step equiv-lane
@@ -54,17 +58,20 @@ step early-sky130
 step floorplan
 step grade-lane
 step grade-early-top
+step r13-lane
+step r13-early-top
+step early-sky130-13
 
 # Collect the verdicts of the background steps from their own lines of the times
-wait $design $coverage_top $coverage_lane $eco1 $grade_design $stall
-for name in design coverage-top coverage-lane eco1 grade-design stall; do
+wait $design $coverage_top $coverage_lane $eco1 $grade_design $stall $r13_design $apb_case
+for name in design coverage-top coverage-lane eco1 grade-design stall r13-design apb-case; do
     if grep -q "^$name .*FAILED" "$times"; then
         failed+=("$name")
     fi
 done
 printf '%-12s %-7s %5d s\n' all "" $((SECONDS - begin)) | tee -a "$times"
 
-steps=15
+steps=20
 if [ ${#failed[@]} -gt 0 ]; then
     echo "ci: FAILED: ${failed[*]}"
     echo "ci: $((steps - ${#failed[@]})) passed, ${#failed[@]} failed"
