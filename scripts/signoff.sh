@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 # Cores of a top's sign-off run and of each lane's, beside the sky130 group's four
 jobs=${SIGNOFF_JOBS:-8}
-lane_jobs=${SIGNOFF_LANE_JOBS:-5}
+lane_jobs=${SIGNOFF_LANE_JOBS:-4}
 folder=build/signoff
 mkdir -p "$folder"
 summary=$folder/summary.txt
@@ -41,13 +41,18 @@ sky130() {
         --only design,bench,coverage,mutants,size,structure,crossings,equiv,rtl,gatesim --out "$folder/baraboo_sky130"
     step signoff-sky130-eco1 signoff run signoff/baraboo_sky130_eco1.toml -j 4 \
         --only lock,design,bench,size,structure,crossings,equiv,rtl,gatesim --out "$folder/baraboo_sky130_eco1"
+    step sky130-13-netlist make --no-print-directory synth-sky130-13 gates-sky130-13 database-sky130-13
+    step signoff-sky130-13 signoff run signoff/baraboo_sky130_13.toml -j 4 \
+        --only lock,design,bench,size,structure,crossings,equiv,rtl,gatesim --out "$folder/baraboo_sky130_13"
 }
 sky130 &
 sky130_group=$!
 
-# Lay out the 125 MHz grade's lane beside release 1.0's lane and top
+# Lay out the 125 MHz grade's lane and release 1.3's lane beside release 1.0's lane and top
 step lane125-layout make --no-print-directory gds-lane_125 views-lane_125 &
 lane125_layout=$!
+step lane13-layout make --no-print-directory gds-lane_13 views-lane_13 &
+lane13_layout=$!
 
 # Build the lane to its GDS and views, then the top on them, then release 1.1 by the change order on the
 # released top's routed database
@@ -60,18 +65,28 @@ wait $lane125_layout
 step top125-layout make --no-print-directory gds-baraboo_125 &
 top125_layout=$!
 
+# Lay out release 1.3's top, which keeps release 1.2's routed die and pins, once the grade's top is done
+wait $lane13_layout
+(while kill -0 $top125_layout 2>/dev/null; do sleep 10; done
+    step top13-layout make --no-print-directory gds-baraboo_13) &
+top13_layout=$!
+
 # Run the sign-off command on every level at the release bars (figures compared with runs/signoff.csv, nothing
-# open): the two lanes side by side, then the three tops one at a time, each after its lane
+# open): the three lanes side by side, then the four tops one at a time, each after its lane
 # A top's run took over 20 GB at its peak, in the design-rule and layout checks, so two of them beside the sky130
 # group would not fit the machine's 47 GB.
 step signoff-lane signoff run signoff/lane.toml -j "$lane_jobs" --release --out "$folder/lane" &
 lane_signoff=$!
+step signoff-lane13 signoff run signoff/lane_13.toml -j "$lane_jobs" --release --out "$folder/lane_13" &
+lane13_signoff=$!
 step signoff-lane125 signoff run signoff/lane_125.toml -j "$lane_jobs" --release --out "$folder/lane_125"
-wait $lane_signoff
+wait $lane_signoff $lane13_signoff
 step signoff-top signoff run signoff/baraboo.toml -j "$jobs" --release --out "$folder/baraboo"
 step signoff-eco1 signoff run signoff/baraboo_eco1.toml -j "$jobs" --release --out "$folder/baraboo_eco1"
 wait $top125_layout
 step signoff-top125 signoff run signoff/baraboo_125.toml -j "$jobs" --release --out "$folder/baraboo_125"
+wait $top13_layout
+step signoff-top13 signoff run signoff/baraboo_13.toml -j "$jobs" --release --out "$folder/baraboo_13"
 
 # Run the project's own checks on the final layouts and the sign-off runs' parasitics and drops
 step floorplan-lane make --no-print-directory check-floorplan-lane
@@ -106,6 +121,10 @@ step four-state-eco1 make --no-print-directory xcheck-netlist xcheck_DIR=$folder
 # Run them on the 125 MHz grade at 8.0 ns, with its own lane
 step own-checks-125 make --no-print-directory grade-own-checks grade_CHECKS=$folder/grade125 \
     grade_SIGNOFF_TOP=$folder/baraboo_125 grade_SIGNOFF_LANE=$folder/lane_125
+
+# Run them on release 1.3, with the spare pool and the revision cells in the floorplan check
+step own-checks-13 make --no-print-directory r13-own-checks r13_CHECKS=$folder/r13 \
+    r13_SIGNOFF_TOP=$folder/baraboo_13 r13_SIGNOFF_LANE=$folder/lane_13
 
 wait $sky130_group
 steps=$(wc -l < "$summary")
