@@ -104,7 +104,15 @@
 +endmodule
 --- a/tb/baraboo_tb.sv
 +++ b/tb/baraboo_tb.sv
-@@ -171,6 +171,14 @@
+@@ -28,6 +28,7 @@
+   localparam int LOAD_MIN = 10;
+   localparam int LOAD_MAX = 48;
+   localparam int LOAD_COLLISION = 30;
++  localparam int READOUT_TURNAROUND = 16;
+   localparam int IDLE_START = 34;
+   localparam int IDLE_SPREAD = 32;
+   localparam longint UNKNOWN_SPREAD = 64'd1 << 40;
+@@ -171,6 +172,14 @@
      .scan_out       (scan_out)
    );
  
@@ -119,7 +127,21 @@
    // Bench state
    string test_name;
    int error_count;
-@@ -4067,6 +4075,7 @@
+@@ -501,6 +510,13 @@
+         if (entries[i] != entry && entries[i].lane == entry.lane && entries[i].all_sent &&
+             entries[i].last_cycle >= cycle - LOAD_COLLISION && entries[i].last_cycle <= cycle - 6)
+           entry.completion_clear = 1'b0;
++
++      // A lane reads out one burst at a time, and its next burst's first word can follow the last word of the one
++      // before by up to READOUT_TURNAROUND cycles, so a word that close was held by that readout
++      foreach (entries[i])
++        if (entries[i] != entry && entries[i].lane == entry.lane && entries[i].accepted &&
++            entries[i].done_cycle >= cycle - READOUT_TURNAROUND)
++          entry.completion_clear = 1'b0;
+     end else if (tag != group_entry.tag) begin
+       fail($sformatf("estimate of tag %02h inside the eight words of tag %02h: %s", tag, group_entry.tag,
+                      estimate_text(word)));
+@@ -4067,6 +4083,7 @@
      note($sformatf("test %s, clk period %0.3f ns, pclk period %0.1f ns", test_name, clk_period_ns, PCLK_PERIOD_NS));
      power_on_reset();
      check_reset_values("after the power-on reset");
