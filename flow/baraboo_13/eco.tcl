@@ -61,6 +61,9 @@ set routed_setup_margin 0.05
 set routed_hold_margin 0.02
 routed_rounds 3 $routed_setup_margin $routed_hold_margin {-slew_margin 15 -cap_margin 15} $drc_report TopMetal1
 
+# Mend the antennas that OpenROAD's check finds, which sign-off runs
+mend_signoff_antennas $drc_report TopMetal1
+
 # Route the nets at markers and mend antennas, each attempt with another seed
 proc nets_near_markers {report margin} {
     set design [ord::get_db_block]
