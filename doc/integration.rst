@@ -187,6 +187,49 @@ The clock latency on the final layout of the grade, as flat timing of the final 
 Skew across both levels is 0.494 ns by the clock report, and the worst clock-path slew 0.229 ns. The scan chains
 keep their ports and count; a shift through the top takes 1,321 cycles of ``clk``.
 
+Release 1.3 and metal-only changes
+----------------------------------
+
+Release 1.3 is revision 1.1 at 8.0 ns laid out anew with spare cells in both levels, as the base for changes in
+metal alone. Clocks, port budgets, resets, pins and their places, the outline and the supplies are those of
+release 1.2, and ``ID`` still reads 0xBA5C0101. Build its views with ``make handoff HANDOFF_RELEASE=1.3``; beside
+the usual views they hold ``baraboo_spares.csv`` and ``lane_spares.csv``, which list every spare cell and revision
+cell of the level with its type, cluster, place and orientation. The lane inside is two rows taller than release
+1.2's (731.52 x 1,413.72 um), which only its own views show.
+
+Each spare cluster holds two-input NAND and NOR gates, a three-input NAND and NOR, an AND-OR-invert gate, two
+inverters, a 2:1 mux, an XOR, a 4x buffer and a flop with reset, beside three tie-low cells that tie every input
+(the plan, Spare cells and revision cells). Outputs are open, and the flop's clock pin is already on ``clk``. The
+lane holds 18 clusters, four rows of four over the core and one each among the sequencer's and the table's
+registers; the top holds 28, on a grid through the west strip, the crossbar band and both bank bands, with four
+at the register file, three at the dispatch and two at the APB bridge. No standard cell of the lane lies more
+than 196 um from a cluster, and none of the top more than 379 um.
+
+The minor revision in ``ID`` bits 7 to 0 comes from eight revision cells in one row beside the register file,
+at x 276.96 to 307.68 um, y 1,175.58 um of the top. Bit *n* is the pair ``u_registers.u_revision.g_bit[n].u_high``
+(tie-high) and ``u_low`` (tie-low), abutted, and its wire reads one of them: bit 0 the tie-high, bits 1 to 7 the
+tie-low, which gives 0x01. To set another value, move a bit's wire from one cell of its pair to the other. As the
+router drew them, each bit's wire reaches its cell's Metal1 pin through Via1 from Metal2, so the move changes
+Via1 and Metal2 over the pair; it is not drawn to need one layer alone.
+
+A metal-only change is made as follows:
+
+1. Write the functional change as a patch on release 1.3's copy, and synthesize it, so that the new logic is
+   known gate by gate.
+2. Map each new gate onto a spare of its kind in a cluster near its loads (``*_spares.csv`` gives the places),
+   a new register onto a spare flop, and a buffer onto the 4x buffer or a pair of spare inverters. A spare flop's
+   reset pin is tied low, so a register that must leave reset takes ``rst_n``'s wire or a tie-high.
+3. On the final routed database (the top's ``6_eco``, the lane's ``6_final``), cut the spares' inputs from their
+   ties, connect them and their outputs to the change's nets, remove the wiring of every net whose pins changed,
+   and route those nets again incrementally, with every cell left in place. Only the metal and via layers from
+   Metal1 and Via1 up to the level's top signal layer (TopMetal1 at the top, Metal5 in the lane) may change; the
+   base layers, the contacts and the power grid stay as released.
+4. Check the change with sign-off on a configuration of its own whose ``[frozen]`` table starts from release
+   1.3's routed database and keeps ports, pins, pin order, outline and every cell's placement, so that sign-off
+   fails on a moved, added or removed cell; its ``equiv`` and ``rtl`` checks hold the patched netlist to the
+   changed RTL, and the bench of the changed copy runs on it. Compare the new GDS with release 1.3's on every
+   layer below Metal1 and expect no difference.
+
 What was not checked
 --------------------
 

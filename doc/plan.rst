@@ -426,6 +426,177 @@ nets on paths near the clock are kept to Metal4 and above, where TopMetal1 has a
 sheet resistance. Global routing repairs twice, the second time on the routes of the first. Repair may size the scan flops
 of the crossbar's broadcast registers. The change order repairs setup once more on sign-off's parasitics.
 
+Spare cells and revision cells
+------------------------------
+
+Release 1.3 is the 125 MHz grade of revision 1.1 laid out anew with spare cells in both levels, so that later
+changes can be made in metal alone. The die, ports, pins and pin order of release 1.2 stay, and every target of
+the specification stands.
+
+A change is sized from the one that release 1.1 made. Its change order added 82 cells to the top: 13 inverters, 22
+gates of two inputs, 12 of three, 7 of four, 16 and-or-invert gates, 9 buffers and 3 scan flops, all around the
+register file. The spare pool is built from clusters of one mix, which holds what such a change is made of, at a
+ratio near that change's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - area (um\ :sup:`2`)
+     - for
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - 7.26 each
+     - gates of two inputs, decode terms
+   * - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``
+     - 1 each
+     - 9.07 each
+     - gates of three inputs
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 9.07
+     - and-or-invert for a next-state cone
+   * - ``sg13g2_inv_1``
+     - 2
+     - 5.44 each
+     - inverters
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 18.14
+     - a register's hold or a choice
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 14.52
+     - a compare or a count bit
+   * - ``sg13g2_buf_4``
+     - 1
+     - 14.52
+     - a strong buffer for a long new wire
+   * - ``sg13g2_dfrbp_1``
+     - 1
+     - 52.62
+     - a register with reset, clocked by ``clk``
+   * - ``sg13g2_tielo``
+     - 3
+     - 7.26 each
+     - the cluster's ties, eight inputs each at most (the kit's fanout limit)
+
+A cluster is 14 cells and 174.2 um\ :sup:`2` in one row. Every input is tied low by a tie cell of its own cluster and
+every output is left open, so that a change cuts a tie and draws the new wires. The flop's clock pin is on ``clk``
+from the start, so that the tree reaches it and a change needs no clock wire of its own, and its data and reset
+are tied. The pool is placed after the first global placement and held from removal and sizing by every repair;
+the flops are held once the tree is built, since the tree builder stops on a held flop.
+
+Clusters stand on a regular grid through every standard-cell region, each at the free row nearest its site, and
+more stand among the registers where changes are likeliest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid
+     - further clusters
+     - clusters
+     - cells
+     - area (um\ :sup:`2`)
+     - share of the level's cells
+     - greatest distance from a cell to its nearest cluster
+   * - lane
+     - 4 x 4 over the core, every site taken
+     - 1 at the sequencer, 1 at the table
+     - 18
+     - 252
+     - 3,135
+     - 0.97% by count, 0.70% by area
+     - 196 um
+   * - top
+     - 5 x 7 over the die, sites within 120 um of a free row (west strip, crossbar band, both bank bands)
+     - 4 at the register file, 3 at the dispatch, 2 at the APB bridge
+     - 28
+     - 392
+     - 4,877
+     - 1.3% by count, 0.9% by area
+     - 379 um
+
+Release 1.1's change, 70 gates, 9 buffers and 3 flops, needs about eight clusters' gates, and the buffers are
+often built from the spare gates and inverters. Six clusters stand within 300 um of the register file's
+registers.
+
+The pool counts in the utilization. The lane grows by two rows to a core of 721.92 x 1,398.60 um (die 731.52 x
+1,413.72 um, 1,034,166 um\ :sup:`2`, within the grade's bound of 1,035,000) and holds 54.5% at placement. The top
+keeps release 1.2's die, so the lanes' two rows take 22,121 um\ :sup:`2` from its core outside the lanes, and its pool
+is paid by its own overdesign: its placement is now timing driven without the placer's own repairs, which drew
+the late cones together and left the repairs 8,000 um\ :sup:`2` less to do, and the top holds 52.4% at placement.
+
+The low byte of ``ID``, the minor revision 0x01, comes from eight revision cells behind a wrapper for each kit
+(``revision_cells``). On IHP each bit is a tie-high and a tie-low cell side by side, and the bit reads one of
+them; on sky130 each bit is one ``conb_1`` with both outputs. The cells are kept by synthesis and held by every
+repair, and the layout places the eight pairs in one row next to the register file's read mux.
+
+Estimates against sign-off
+--------------------------
+
+Each stage of the flow reads slack by its own model of the wires, and repairs against it. On release 1.2's routed
+databases, each model was timed on the same final layout against sign-off's own parasitics, on sign-off's 500
+worst setup endpoints (slow corner) and 500 worst hold endpoints (fast corner). Positive figures are the model
+reading kinder than sign-off (runs/, estimates against sign-off).
+
+.. list-table:: Setup on release 1.2's top, model minus sign-off (ns)
+   :header-rows: 1
+
+   * - model
+     - mean
+     - median
+     - 95th percentile
+     - largest
+   * - placement estimate, as released
+     - 0.652
+     - 0.717
+     - 1.874
+     - 2.175
+   * - placement estimate by corner
+     - 0.447
+     - 0.425
+     - 1.544
+     - 1.823
+   * - global route estimate, as released
+     - 0.429
+     - 0.304
+     - 1.188
+     - 1.805
+   * - global route estimate by corner
+     - 0.190
+     - 0.097
+     - 0.690
+     - 1.781
+   * - the routed repair's extraction, as released
+     - 0.194
+     - 0.256
+     - 0.421
+     - 0.448
+   * - OpenROAD's extraction by corner, as sign-off
+     - 0
+     - 0
+     - 0
+     - 0
+
+Sign-off extracts one nominal model and scales capacitance by 1.12 at the slow corner and 0.88 at the fast one, and
+it reads the vias at the technology LEF's resistance, ten times the platform's value. Release 1.3 takes each
+level's nominal values of the released flow (the top's platform values, the lane's LEF values) at each corner's
+scale, with the LEF's via resistance, for the estimates of placement and global route, and its routed repair reads
+each corner's extraction as sign-off does, in place of the layout tool's one nominal extraction. What remains at
+the top is the tail of nets that detour 1.5 to 2 times their half-perimeter, which no estimate before routing
+sees (the residual queue's and the banks' nets, 447 of the 500).
+
+The margins follow from what remains. Placement repairs to no margin, since the global route repairs with the
+routes, and a margin there spends area that the utilization counts. The global route repairs setup to 0.2 ns, the
+mean residual of its estimate by corner, and leaves the tail to the routed repair. The routed repair aims 0.05 ns
+of setup and 0.02 ns of hold past sign-off's own reading, what a repaired net may lose once it is routed again.
+Hold margins of 0.1 ns before routing stay, for the memories' hold times. On the lane, whose estimates by corner
+read 0.24 ns kinder on average, placement aims 0.5 ns, the 95th percentile, and no stage repairs setup, since the
+lane keeps more slack than that at every stage.
+
 Verification
 ------------
 

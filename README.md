@@ -2,7 +2,7 @@
 
 Baraboo-SIC is the burst canceller of a satellite return-link demodulator, on IHP SG13G2 in two speed grades:
 8.5 ns (117.6 MHz), releases 1.0 and 1.1, and 8.0 ns (125 MHz), release 1.2, which is revision 1.1 laid out anew in
-the same die and pins. It holds a window of 8,192 received samples in eight 512x64 banks, and four copies of one
+the same die and pins, and release 1.3, the same again with spare cells as the base for metal-only changes. It holds a window of 8,192 received samples in eight 512x64 banks, and four copies of one
 hardened lane regenerate, fit and subtract each decoded Enhanced Spread Spectrum Aloha burst from it in place,
 segment by segment, so that weaker bursts surface when the decoder looks again. A crossbar shares the single-port
 banks among the lanes by time slots, a dispatch feeds the lanes, and an APB port holds the registers. The same RTL
@@ -23,6 +23,7 @@ sign-off command `signoff` is a tool that the project needs.
 | 1.0 | 8.5 ns | signed off: **SIGNOFF PASS lane, SIGNOFF PASS baraboo** (figures of `5129e5f`) |
 | 1.1 | 8.5 ns | signed off: **SIGNOFF PASS baraboo_eco1**, a functional ECO on 1.0's routed top (figures of `070ee09`) |
 | 1.2 | 8.0 ns | signed off: **SIGNOFF PASS lane_125, SIGNOFF PASS baraboo_125** at the release bars in a clean `make signoff` of `c5bb3da` (record runs' figures of `c5bb3da`) |
+| 1.3 | 8.0 ns | **SIGNOFF PASS lane_13**; baraboo_13 passed every check over two record runs, not yet in one, and the clean `make signoff` of 1.0 to 1.3 is open (figures of `280f539`, bench of `8dd27c4`) |
 
 ## Release 1.0
 
@@ -117,6 +118,56 @@ The picture is the grade's routed top with its lanes merged (`make doc/layout_to
 | `make ci` | on a clean clone of `6e03a37` (`.ci/run`, empty HOME), beside the clean `make signoff`: 15 of 15 steps in 1,114 s, the design step (bench and mutants) the longest; alone, on a clean clone of `5682692` before the lane's equivalence joined the grade's lane step: 15 of 15 in 704 s, the grade's lock, design and bench 250 s, its lane step 30 s, its top's early sign-off 18 s, the `STALLED` checks 34 s |
 | open | sign-off's `rtl` check on the grade's lane rests 276 of 11,885 points (the correlator's products) on 20,000 random cycles, and the project's equivalence check proves that netlist equal to the RTL in full (`make equiv-lane_125`, in CI); at 8.0 ns the bench no longer reaches the APB bridge's branch that holds a setup phase while the previous access drains (top coverage 99.8%, the locked bench is run as it is); the grade's scripts repeat the locked flow scripts where they differ (global route, change order, both floorplans, the lane's placement), since those cannot be refactored while locked; the assertion on `STALLED` runs in the project's own simulations, not in sign-off's bench |
 
+## Release 1.3, spare cells in the 125 MHz grade
+
+Release 1.3 is revision 1.1 at 8.0 ns laid out anew as the base for changes in metal alone: both levels hold a
+pool of spare clusters, and the minor revision of `ID` (still 0xBA5C0101) comes from eight pairs of revision
+cells that a metal change can rewire. The copy of the RTL and bench that `make r13-source` writes takes release
+1.1's patches and release 1.3's own: eco/r13_rtl.patch puts the revision cells behind a wrapper for each kit
+(`revision_cells`, rtl/ihp and rtl/sky130 in the copy), and eco/r13_tb.patch adds a directed APB case in a bench
+file of its own (tb/apb_drain_case.sv), which meets the bridge's drain in every run, and mends the bench's rule
+for a held-back estimate (runs/, release 1.3). The die, ports, pins and pin order are release 1.2's (`frozen`
+starts from its routed top). The flow folders flow/lane_13 and flow/baraboo_13 take the released stage scripts
+where nothing changes, and flow/lib13 holds the pool, the revision cells, the estimates by corner and the routed
+repair on sign-off's reading. The plan derives the pool and the margins (Spare cells and revision cells,
+Estimates against sign-off), and the integration notes say how a metal-only change is made on this base.
+
+![Routed top of release 1.3 with the spare clusters and the revision cells marked](doc/layout_top_13.png)
+
+The picture is release 1.3's routed top with its lanes merged; red frames mark the spare clusters of both
+levels and the cyan frame the revision cells (`make doc/layout_top_13.png`).
+
+Figures come from the record runs of the flow of commit `280f539` and the bench of `8dd27c4` (build/signoff/lane_13,
+build/signoff/baraboo_13 and, for the top's power, ir, drc, lvs and levels, build/signoff/baraboo_13_rest), and the
+own checks on those layouts (build/signoff/r13).
+
+| target | specification | measured | from |
+|---|---|---|---|
+| core clock | 8.0 ns at slow, 1.08 V, 125 C, 5% OCV; hold at fast | lane setup +0.722 ns, hold +0.097 ns; top setup +0.058 ns (lane 0's subtrahend into bank 3), hold +0.071 ns | sign-off record runs |
+| flat timing across the lanes | setup and hold in both modes | setup +0.061 ns (slow, lane 0's `sub_data[4]` into bank 3), hold +0.071 ns (fast, `apb_wdata[11]` into the bridge) | flat timing |
+| spare pool | clusters of a change's mix on a grid through every standard-cell region, denser where changes are likeliest | lane 18 clusters, 252 cells, 3,135 um2 (0.97% of its cells), greatest distance 196 um; top 28 clusters, 392 cells, 4,877 um2 (1.3% of its cells), greatest distance 379 um; every input tied by its own cluster's ties, no output loaded, all held | floorplan check |
+| revision cells | `ID` 0xBA5C0101, the minor byte from cells that a metal change rewires | 8 abutted tie-high and tie-low pairs, held, drawing 0x01; `ID` reads 0xBA5C0101 in every run | floorplan check, bench |
+| utilization | 54% in the lane, 52% outside the lanes, at placement, spares counted | 54.5% and 52.4% | floorplan check |
+| die | release 1.2's top; lane within 1,035,000 um2 | top 3,373.44 x 2,249.10 um, outline, ports, pins and pin order as release 1.2 (`frozen` 4 of 4); lane 731.52 x 1,413.72 um (1,034,166 um2), two rows taller than release 1.2's | floorplans, `frozen`, `goals` |
+| single-lane and four-lane throughput | at most 4,300 cycles a burst; at least 116,000 bursts a second | 4,225 cycles; 119,526 bursts a second | sign-off bench at 8.0 ns |
+| insertion delay, skew | 5.1 ns from the pin, 0.6 ns in the core domain | 3.374 ns, 0.462 ns on the flat top with both levels' parasitics | clock report |
+| clock-path slew | 0.30 ns on `clk`, 0.20 ns on `pclk` | worst 0.266 ns (`clk` at the top, slow); 194,766 readings over 3 corners and 2 modes within limits | clock-slew check |
+| static IR drop | 3% a rail, lane and top together | VDD 0.164%, VSS 0.183% summed; every supply segment and via within its current limit | power check |
+| power at 8.0 ns | on the sustained workload | lane 14.94 mW each, top 115.3 mW with the lanes (typical corner) | sign-off record runs |
+| DRC, LVS, antennas | clean | lane clean (drc with the kit's extra rules, lvs, antenna, routing); top clean (drc with the kit's extra rules, lvs, antenna after the change order's one diode, routing) | sign-off record runs |
+| scan | every chain shifts | lane 4 chains, 1,207 shifts; top 20 chains, 1,321 shifts; the spare flops stand outside the chains | scan shift |
+| four-state | no control output unknown after reset | 0 unknown on both final netlists | four-state run |
+| bench, coverage, mutants, gate simulation | release 1.1's bench with the APB drain case, at both levels | 12 of 12 runs, the drain case in each; coverage 100% and 100% at both levels (top 1,222 of 1,222 lines, 479 of 479 branches); mutants 26 of 30 and 19 of 20 (lane), 29 of 30 and 19 of 20 (top); 24 of 24 gate-level runs at each level | sign-off record runs |
+| estimates against sign-off | each stage's slack compared with sign-off's on its 500 worst paths, margins from the residual | the routed repair reads each corner as sign-off does: its last reading +0.061 ns against sign-off's +0.058 (release 1.2: +0.118 against -0.354 on sign-off's parasitics); the table before and after is in runs/ | `make correlation` |
+| sky130 reference | the copy at 12.5 ns, every instance mapped, bench on its netlist | 87,149 instances, all mapped, the 8 `conb_1` revision cells kept; 12 of 12 runs of the 1.3 bench on the netlist before the bench's last change; sign-off's checks that need no layout pass but gate simulation, which failed the same `single_lane` runs before that change | reference configuration signoff/baraboo_sky130_13.toml |
+
+| item | state |
+|---|---|
+| sign-off | **SIGNOFF PASS lane_13** (29 checks, record run); baraboo_13: 26 checks passed in its record run and power, ir, lvs, drc and levels (with the lane's run as signed off) in the run after the lane's, since the lane's run beside it had emptied the lane's run folder that those checks read; no single run has given SIGNOFF PASS baraboo_13 yet |
+| `make ci` | on a clean clone of `6e34c21`: 20 of 20 steps in 1,421 s, beside the lane's sign-off run; the design step (bench and mutants of release 1.0) the longest |
+| open | no single run has yet given SIGNOFF PASS baraboo_13 (its 31 checks passed over the two runs above), and the clean `make signoff` of releases 1.0 to 1.3 has not been run to its end (runs/, release 1.3); the revision cells are abutted pairs, but as routed a bit's change takes Via1 and Metal2 over its pair, not one metal layer alone; the lane places at 54.46%, inside the check's half point but near it; the sky130 reference of release 1.3 passed its 12 gate-level runs with the final bench, while sign-off's gate simulation on it ran only before the bench's last change; the APB bridge's pending flag, if never set, is covered by its take-up of a missed setup, so no test at the pins can see it; the bench's note for two starts closer than a pass stays a note, with its wording reversed (released bench); sign-off's `rtl` check on the lane rests 276 of 11,885 points on random cycles, as in release 1.2; release 1.3's scripts repeat released ones where they change them (the lane's floorplan and placement, the top's placement, global route, route and change order) |
+
+
 ## Targets and results of the 117.6 MHz grade
 
 | target | specification | measured | from |
@@ -177,15 +228,20 @@ kits under `$PDK_ROOT`, Python 3.11 and GNU make. Make `build/` a link to a fold
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources and bench of every release (the 125 MHz grade's at 8.0 ns), coverage, both grades' lanes through global placement, equivalence, early sign-off of every level, the floorplan checks, the `STALLED` assertion on the RTL and on a faulty copy |
+| `make ci` | the test command: sign-off of the sources and bench of every release (the 125 MHz grade's and release 1.3's at 8.0 ns), coverage, the lanes of both grades and of release 1.3 through global placement, equivalence, early sign-off of every level, the floorplan checks (release 1.3's with its pool), the `STALLED` assertion and the APB drain case on the RTL and on faulty copies |
 | `make signoff` | every level built to its GDS, the sign-off command on each, and the project's own checks |
-| `make handoff` | every hand-off view from the final layouts (release 1.1's top; `HANDOFF_RELEASE=1.0` for release 1.0's, `HANDOFF_RELEASE=1.2` for both levels of the 125 MHz grade) into build/handoff/, read back, the top's Liberty timed against flat timing, and a manifest |
+| `make handoff` | every hand-off view from the final layouts (release 1.1's top; `HANDOFF_RELEASE=1.0` for release 1.0's, `HANDOFF_RELEASE=1.2` for both levels of the 125 MHz grade, `HANDOFF_RELEASE=1.3` for release 1.3's with each level's spare-cell list) into build/handoff/, read back, the top's Liberty timed against flat timing, and a manifest |
 | `make eco1` | release 1.1: the patched copy (`make eco1-source`), its synthesis, the change order on the released top and its GDS |
 | `make eco1-bad` | the change order on a patch that leaves one cone out, which sign-off's equivalence must fail |
 | `make clock-report-baraboo`, `make clock-slew` | flat clock insertion and skew, and clock-path slew at every corner and mode |
 | `make gds-lane`, `make gds-baraboo` | a level through routing (the top through its change order) to its GDS |
 | `make gds-lane_125`, `make views-lane_125`, `make gds-baraboo_125` | the 125 MHz grade's levels to their GDS and the lane's views |
 | `make grade-own-checks` | the project's own checks on the 125 MHz grade's layouts at 8.0 ns |
+| `make gds-lane_13`, `make views-lane_13`, `make gds-baraboo_13` | release 1.3's levels to their GDS and the lane's views |
+| `make r13-own-checks` | the project's own checks on release 1.3's layouts at 8.0 ns, the floorplan check with the spare pool and the revision cells |
+| `make correlation CORRELATION_LEVEL=baraboo_13` | each of the flow's wire models timed on a level's final layout against sign-off's parasitics on its 500 worst setup and hold endpoints |
+| `make r13-apb-check`, `make r13-apb-bad` | the APB drain case on release 1.3's copy, and on a copy whose bridge answers such a setup at once |
+| `make synth-sky130-13`, `make gates-sky130-13` | the sky130 reference of release 1.3's copy and its gate-level bench |
 | `make eco1-stall-check`, `make eco1-stall-bad` | the `STALLED` assertion in every run of the 1.1 bench on the RTL, and on a copy where the clear wins |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make place-lane`, `make place-baraboo` | synthesis, floorplan and placement of a level |
