@@ -159,7 +159,8 @@ own checks on those layouts (build/signoff/r13).
 | four-state | no control output unknown after reset | 0 unknown on both final netlists | four-state run |
 | bench, coverage, mutants, gate simulation | release 1.1's bench with the APB drain case, at both levels | 12 of 12 runs, the drain case in each; coverage 100% and 100% at both levels (top 1,222 of 1,222 lines, 479 of 479 branches); mutants 26 of 30 and 19 of 20 (lane), 29 of 30 and 19 of 20 (top); 24 of 24 gate-level runs at each level | sign-off record runs |
 | estimates against sign-off | each stage's slack compared with sign-off's on its 500 worst paths, margins from the residual | the routed repair reads each corner as sign-off does: its last reading +0.061 ns against sign-off's +0.058 (release 1.2: +0.118 against -0.354 on sign-off's parasitics); the table before and after is in runs/ | `make correlation` |
-| sky130 reference | the copy at 12.5 ns, every instance mapped, bench on its netlist | 87,149 instances, all mapped, the 8 `conb_1` revision cells kept; 12 of 12 runs of the 1.3 bench on the netlist before the bench's last change; sign-off's checks that need no layout pass but gate simulation, which failed the same `single_lane` runs before that change | reference configuration signoff/baraboo_sky130_13.toml |
+| hand-off views | both levels with their spare-cell lists (`HANDOFF_RELEASE=1.3`) | 32 views built and read back (build/handoff_1.3), the lists of 408 and 252 spare and revision cells read back against the final DEFs and the hand-off netlists, manifest stamped `7270b79` with a clean tree, the top's Liberty within 5% or 10 ps of flat timing on all 3,414 port arcs (largest +0.025 ns, `scan_out[16]` clock to output, slow) | `make handoff` |
+| sky130 reference | the copy at 12.5 ns, every instance mapped, bench on its netlist | 87,149 instances, all mapped, the 8 `conb_1` revision cells kept; 12 of 12 runs of the final 1.3 bench on the netlist (`make gates-sky130-13`); sign-off's checks that need no layout passed, but its gate simulation ran only before the bench's last change, when it failed the same `single_lane` runs as the IHP levels | reference configuration signoff/baraboo_sky130_13.toml |
 
 | item | state |
 |---|---|
