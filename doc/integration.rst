@@ -225,8 +225,9 @@ A metal-only change is made as follows:
    Metal1 and Via1 up to the level's top signal layer (TopMetal1 at the top, Metal5 in the lane) may change; the
    base layers, the contacts and the power grid stay as released.
 4. Check the change with sign-off on a configuration of its own whose ``[frozen]`` table starts from release
-   1.3's routed database and keeps ports, pins, pin order, outline and every cell's placement, so that sign-off
-   fails on a moved, added or removed cell; its ``equiv`` and ``rtl`` checks hold the patched netlist to the
+   1.3's routed database and keeps ports, pins, pin order, outline, every cell's placement and the clock tree
+   (``keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]``), so that sign-off fails on a
+   moved, added or removed cell; its ``equiv`` and ``rtl`` checks hold the patched netlist to the
    changed RTL, and the bench of the changed copy runs on it. Compare the new GDS with release 1.3's on every
    layer below Metal1 and expect no difference.
 
