@@ -145,7 +145,7 @@ own checks on those layouts (build/signoff/r13).
 |---|---|---|---|
 | core clock | 8.0 ns at slow, 1.08 V, 125 C, 5% OCV; hold at fast | lane setup +0.722 ns, hold +0.097 ns; top setup +0.058 ns (lane 0's subtrahend into bank 3), hold +0.071 ns | sign-off record runs |
 | flat timing across the lanes | setup and hold in both modes | setup +0.061 ns (slow, lane 0's `sub_data[4]` into bank 3), hold +0.071 ns (fast, `apb_wdata[11]` into the bridge) | flat timing |
-| spare pool | clusters of a change's mix on a grid through every standard-cell region, denser where changes are likeliest | lane 18 clusters, 252 cells, 3,135 um2 (0.97% of its cells), greatest distance 196 um; top 28 clusters, 392 cells, 4,877 um2 (1.3% of its cells), greatest distance 379 um; every input tied by its own cluster's ties, no output loaded, all held | floorplan check |
+| spare pool | clusters of a change's mix on a grid through every standard-cell region, denser where changes are likeliest | lane 18 clusters, 252 cells, 3,135 um2 (0.97% of its cells), greatest distance 196 um; top 28 clusters, 392 cells, 4,877 um2 (1.3% of its cells), greatest distance 379 um; every input tied by its own cluster's ties, no output loaded, held from repair (the flops once the tree is built) | floorplan check |
 | revision cells | `ID` 0xBA5C0101, the minor byte from cells that a metal change rewires | 8 abutted tie-high and tie-low pairs, held, drawing 0x01; `ID` reads 0xBA5C0101 in every run | floorplan check, bench |
 | utilization | 54% in the lane, 52% outside the lanes, at placement, spares counted | 54.5% and 52.4% | floorplan check |
 | die | release 1.2's top; lane within 1,035,000 um2 | top 3,373.44 x 2,249.10 um, outline, ports, pins and pin order as release 1.2 (`frozen` 4 of 4); lane 731.52 x 1,413.72 um (1,034,166 um2), two rows taller than release 1.2's | floorplans, `frozen`, `goals` |
