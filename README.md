@@ -164,7 +164,7 @@ own checks on those layouts (build/signoff/r13).
 
 | item | state |
 |---|---|
-| clean `make signoff` | on a clean clone of `7270b79`, started at 15:31: every layout of releases 1.0 to 1.3 rebuilt bit for bit equal to this checkout's DEFs (lane, lane_125, lane_13, baraboo, baraboo_eco1, baraboo_125, baraboo_13), and **SIGNOFF PASS lane, SIGNOFF PASS lane_125, SIGNOFF PASS lane_13** at `--release` (records 18 of 18) by 16:33; the four tops' runs, one at a time, and the own checks were still to come when this landing stopped the run, so the run did not end (runs/, release 1.3) |
+| clean `make signoff` | on a clean clone of `7270b79`, started at 15:31: every layout of releases 1.0 to 1.3 rebuilt bit for bit equal to this checkout's DEFs (lane, lane_125, lane_13, baraboo, baraboo_eco1, baraboo_125, baraboo_13), and **SIGNOFF PASS lane, SIGNOFF PASS lane_125, SIGNOFF PASS lane_13** at `--release` (records 18 of 18) by 16:33, then **SIGNOFF PASS baraboo** (release 1.0's top, 30 checks) at 16:53 and the sky130 copy's netlist and gate runs of release 1.3; the other three tops' runs and the own checks were still to come when this landing stopped the run, so the run did not end (runs/, release 1.3) |
 | sign-off | **SIGNOFF PASS lane_13** (29 checks, record run, and again at `--release` in the clean run); baraboo_13: 26 checks passed in its record run and power, ir, lvs, drc and levels (with the lane's run as signed off) in the run after the lane's, since the lane's run beside it had emptied the lane's run folder that those checks read; no single run has given SIGNOFF PASS baraboo_13 yet |
 | `make ci` | on a clean clone of `6e34c21`: 20 of 20 steps in 1,421 s, beside the lane's sign-off run; the design step (bench and mutants of release 1.0) the longest |
 | open | no single run has yet given SIGNOFF PASS baraboo_13 (its 31 checks passed over the two runs above), and the clean `make signoff` of releases 1.0 to 1.3 has not run to its end, so its step times and its four-hour bound are not yet measured (runs/, release 1.3); the revision cells are abutted pairs, but as routed a bit's change takes Via1 and Metal2 over its pair, not one metal layer alone; the lane places at 54.46%, inside the check's half point but near it; the sky130 reference of release 1.3 passed its 12 gate-level runs with the final bench, while sign-off's gate simulation on it ran only before the bench's last change; the APB bridge's pending flag, if never set, is covered by its take-up of a missed setup, so no test at the pins can see it; the bench's note for two starts closer than a pass stays a note, with its wording reversed (released bench); sign-off's `rtl` check on the lane rests 276 of 11,885 points on random cycles, as in release 1.2; release 1.3's scripts repeat released ones where they change them (the lane's floorplan and placement, the top's placement, global route, route and change order) |
