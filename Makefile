@@ -396,7 +396,8 @@ handoff_views = baraboo:gds:-:-:baraboo.gds baraboo:lef:-:-:baraboo.lef \
 	baraboo_sky130:timing_report:slow:func:baraboo_sky130_timing.rpt baraboo_sky130:area_report:-:-:baraboo_sky130_area.rpt
 # Release 1.3 adds each level's list of spare and revision cells
 ifeq ($(HANDOFF_SPARES),1)
-handoff_views += baraboo:spares:-:-:baraboo_spares.csv lane:spares:-:-:lane_spares.csv
+handoff_views += baraboo:spares:-:-:baraboo_spares.csv lane:spares:-:-:lane_spares.csv \
+	baraboo:revision:-:-:baraboo_revision.csv
 handoff_inputs += $(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE).def $(HANDOFF_LANE_DIR)/6_final.def
 endif
 handoff_view_files = $(foreach view,$(handoff_views),$(HANDOFF_DIR)/$(lastword $(subst :, ,$(view))))
@@ -482,6 +483,10 @@ $(HANDOFF_DIR)/baraboo_sky130_func.sdc: $(baraboo_sky130_SDC) $(HANDOFF_DIR)/bar
 # Spare-cell lists of each level, from its final DEF, with instance, type, cluster and place
 $(HANDOFF_DIR)/baraboo_spares.csv: $(handoff_stamp) scripts/handoff_spares.py
 	python3 scripts/handoff_spares.py --def $(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE).def --out $@
+# Table of the revision cells' Metal2 switches, from the check of the top's routed database
+$(HANDOFF_DIR)/baraboo_revision.csv: $(handoff_stamp) scripts/check_revision.tcl flow/baraboo_13/revision.tcl
+	CHECK_DB=$(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE).odb CHECK_REVISION=1 CHECK_TABLE=$@ \
+		$(LAYOUT) -exit scripts/check_revision.tcl
 $(HANDOFF_DIR)/lane_spares.csv: $(handoff_stamp) scripts/handoff_spares.py
 	python3 scripts/handoff_spares.py --def $(HANDOFF_LANE_DIR)/6_final.def --out $@
 
@@ -544,8 +549,17 @@ handoff_readbacks = $(foreach corner,$(HANDOFF_CORNERS),$(handoff_checks)/views.
 	$(handoff_checks)/baraboo.gds.readback $(handoff_checks)/lane.gds.readback
 handoff_readback_scripts = scripts/handoff_readback.tcl scripts/handoff_common.tcl
 ifeq ($(HANDOFF_SPARES),1)
-handoff_readbacks += $(handoff_checks)/spares.baraboo.readback $(handoff_checks)/spares.lane.readback
+handoff_readbacks += $(handoff_checks)/spares.baraboo.readback $(handoff_checks)/spares.lane.readback \
+	$(handoff_checks)/revision.baraboo.readback
 endif
+
+# Read the revision table back by making its change of every bit on the handed-off GDS and checking it there
+$(handoff_checks)/revision.baraboo.readback: $(HANDOFF_DIR)/baraboo_revision.csv $(HANDOFF_DIR)/baraboo.gds \
+		scripts/revision_change.py
+	klayout -zz -r scripts/revision_change.py -rd gds=$(HANDOFF_DIR)/baraboo.gds -rd table=$< \
+		-rd out=$(handoff_checks)/baraboo_revision_changed.gds -rd flip="0 1 2 3 4 5 6 7" | tee $@.part
+	grep -q "^revision change: PASS" $@.part
+	mv $@.part $@
 
 # Read each spare list back against its level's final DEF and hand-off netlist
 $(handoff_checks)/spares.baraboo.readback: $(HANDOFF_DIR)/baraboo_spares.csv $(HANDOFF_DIR)/baraboo.v scripts/handoff_spares.py

@@ -37,19 +37,19 @@ baraboo_13,bench_burst_cycles,4225
 baraboo_13,bench_bursts_per_s,119526
 baraboo_13,bench_workload_from_ns,6528
 baraboo_13,bench_workload_to_ns,402708
-baraboo_13,cell_area_um2,628543
+baraboo_13,cell_area_um2,628345
 baraboo_13,core_area_um2,7.50188e+06
 baraboo_13,die_area_um2,7.5872e+06
 baraboo_13,excepted_endpoints,3036
 baraboo_13,exceptions,15
-baraboo_13,hold_slack_ns,0.070789
+baraboo_13,hold_slack_ns,0.072678
 baraboo_13,max_delays_ns,48
 baraboo_13,period_ns,8
-baraboo_13,power_mw,115.343
-baraboo_13,setup_slack_ns,0.05765
+baraboo_13,power_mw,115.326
+baraboo_13,setup_slack_ns,0.065704
 baraboo_13,synth_cells,22095
 baraboo_13,timed_endpoints,30427
-baraboo_13,wire_length_um,4.58287e+06
+baraboo_13,wire_length_um,4.5719e+06
 baraboo_eco1,bench_burst_cycles,4225
 baraboo_eco1,bench_bursts_per_s,112495
 baraboo_eco1,bench_workload_from_ns,4578

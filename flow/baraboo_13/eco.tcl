@@ -125,6 +125,12 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
     puts "eco: [llength $marked] marked nets routed anew and $antennas antenna violations mended, round $attempt"
 }
 
+# Draw the revision cells' arms, take their blockages out and check the switches
+# Each bit can then select its other cell by a change of Metal2 alone, listed in the table.
+source [file dirname [info script]]/revision.tcl
+lassign [draw_revision_switches] revision_value revision_lines
+write_revision_table $block_dir/6_eco.revision.csv $revision_lines
+
 # Fill the rows again and join the supplies
 filler_placement $kit_fill_cells
 global_connect

@@ -63,6 +63,12 @@ foreach inst [$design getInsts] {
     }
 }
 
+# Keep the revision cells' pairs free for their switches of Metal2 alone
+# The blockages leave each selected cell one Metal2 channel across its row and keep every other net off Metal2
+# and Metal3 over the pairs; the change order draws the other cells' arms and takes them out.
+source [file dirname [info script]]/revision.tcl
+block_revision_switches
+
 # Route with a small capacity cut on Metal2 alone
 # Larger cuts overflowed on the first floorplans (0.6, 0.5 and 0.15 as in the lane left 17,400 tracks over,
 # 0.1 on Metal2 alone 10). TopMetal1 keeps all of its tracks, since it alone crosses the bank rows north to
