@@ -208,9 +208,21 @@ than 196 um from a cluster, and none of the top more than 379 um.
 The minor revision in ``ID`` bits 7 to 0 comes from eight revision cells in one row beside the register file,
 at x 276.96 to 307.68 um, y 1,175.58 um of the top. Bit *n* is the pair ``u_registers.u_revision.g_bit[n].u_high``
 (tie-high) and ``u_low`` (tie-low), abutted, and its wire reads one of them: bit 0 the tie-high, bits 1 to 7 the
-tie-low, which gives 0x01. To set another value, move a bit's wire from one cell of its pair to the other. As the
-router drew them, each bit's wire reaches its cell's Metal1 pin through Via1 from Metal2, so the move changes
-Via1 and Metal2 over the pair; it is not drawn to need one layer alone.
+tie-low, which gives 0x01. Each pair is drawn so that a change of Metal2 alone selects its other cell:
+
+- the bit's wire reaches the cell it reads through Via1 and runs on one Metal2 track across the pair's row, with
+  no Via2 and no other net's Metal2 or Metal3 over the pair;
+- the other cell's output has its own Via1 and a Metal2 arm that ends 0.3 um short of that track;
+- to select the other cell, cut the track between the first cell's stub and the arm (0.21 um of Metal2) and fill
+  the 0.3 um gap with Metal2. Nothing else changes on any layer.
+
+The hand-off's ``baraboo_revision.csv`` gives each bit's cut and fill boxes in um, with the vias of both cells.
+``make r13-revision-change`` makes the change of every bit on the routed GDS and checks it there: the GDS differs
+on Metal2 alone, by exactly the cuts and fills; the changed layout reads 0xFE and the drawn one 0x01 (each wire
+traced from the row's edge to the cell it reaches, Metal1 to Metal3); and the change breaks no Metal2 width,
+spacing or area rule near the pairs. ``doc/revision_switches_13.png`` shows the pairs as drawn and as changed.
+A new minor revision is set this way, and the change's RTL, bench and equivalence check take the new value in
+the register file's ``MINOR_REVISION`` parameter (the wrapper's ``VALUE``).
 
 A metal-only change is made as follows:
 
@@ -238,3 +250,5 @@ What was not checked
 - Timing of the shift mode through the lane's views, which model the functional mode only.
 - Capture in scan mode, and scan shift with cell delays (the shift simulation has none).
 - Crosstalk beyond what the sign-off extraction's coupling gives.
+- A changed revision's layout was checked near the pairs only (Metal2 alone differs, the wires trace to the other
+  cells, Metal2 width, spacing and area), not by a full design-rule, layout-versus-schematic or sign-off run.

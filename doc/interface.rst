@@ -507,6 +507,11 @@ register are the same in both.
      - 0xBA5C0101
      - bits 3:0, with bit 3 ``STALLED``
 
+Bits 31:8 of ``ID`` are fixed in the logic. From release 1.3, bits 7:0, the minor revision, come from eight
+revision cells, one a bit, each drawn so that a change of Metal2 alone sets its bit to the other value; release
+1.3 draws 0x01, so ``ID`` reads 0xBA5C0101 as in revision 1.1 (integration notes, Release 1.3 and metal-only
+changes).
+
 Where requests meet
 -------------------
 

@@ -534,6 +534,20 @@ The low byte of ``ID``, the minor revision 0x01, comes from eight revision cells
 them; on sky130 each bit is one ``conb_1`` with both outputs. The cells are kept by synthesis and held by every
 repair, and the layout places the eight pairs in one row next to the register file's read mux.
 
+Each pair is drawn so that a change of Metal2 alone selects its other cell. Before global routing, blockages on
+Metal2 and Metal3 cover the pairs but for one Metal2 track at the cell that the bit reads (1.2 um from the cell's
+left edge, where the router reaches either tie's pin), open from that pin to the row's edge on the side of the
+other cell's pin, and Metal1 strips across the pairs' ends keep the router from leaving a pin on Metal1 (it did so
+on the first try, for four bits whose track pointed away from their loads). The router must then reach each
+selected cell by Via1 and that track. Once the change order has routed, it draws each other cell's Via1 and a
+Metal2 arm to a junction beside the track, 0.3 um short of it, and takes the blockages out. A change cuts the
+track between the selected cell's stub and the junction and fills the gap; with the kit's Metal2 rules (width
+0.2 um, spacing 0.21 um, area 0.144 um\ :sup:`2`) the stub left on the first cell is 0.72 um long, the cut
+0.21 um and the fill 0.3 x 0.2 um. The row of pairs is then closed to other nets on Metal2 and Metal3 over
+30.7 x 3.8 um, which they route round. The change order checks every switch as drawn
+(flow/baraboo_13/revision.tcl), and ``make r13-revision-change`` makes the change of every bit on the GDS and
+checks it there (integration notes, Release 1.3 and metal-only changes).
+
 Estimates against sign-off
 --------------------------
 
