@@ -98,15 +98,22 @@ r13-revision-change: check-revision-baraboo_13 $(baraboo_13_DIR)/6_eco.gds
 	klayout -zz -r scripts/revision_change.py -rd gds=$(baraboo_13_DIR)/6_eco.gds \
 		-rd table=$(r13_REVISION)/6_eco.revision.csv -rd out=$(r13_REVISION)/6_eco_changed.gds \
 		-rd flip="0 1 2 3 4 5 6 7" 2>&1 | tee $(r13_REVISION)/change.log
-# Both checks fail on bad inputs: the routed database before the change order drew the arms, and a table whose
-# fill for bit 0 stands a micron above its gap
+# The checks fail on bad inputs: the routed database before the change order drew the arms, a table whose fill
+# for bit 0 stands a micron above its gap (the wire reads neither cell), and one whose fill for bit 1 is 0.1 um
+# tall (under Metal2's width)
 r13-revision-bad: $(baraboo_13_DIR)/5_2_route.odb r13-revision-change
 	! CHECK_DB=$< CHECK_REVISION=1 $(LAYOUT) -exit scripts/check_revision.tcl
 	awk -F, 'BEGIN { OFS = "," } $$1 == "0" { $$10 += 1; $$12 += 1 } { print }' $(r13_REVISION)/6_eco.revision.csv \
 		> $(r13_REVISION)/bad.revision.csv
 	! klayout -zz -r scripts/revision_change.py -rd gds=$(baraboo_13_DIR)/6_eco.gds \
 		-rd table=$(r13_REVISION)/bad.revision.csv -rd out=$(r13_REVISION)/bad_changed.gds -rd flip="0"
-	@echo "revision checks: both fail on their bad inputs"
+	awk -F, 'BEGIN { OFS = "," } $$1 == "1" { $$12 = $$10 + 0.1 } { print }' $(r13_REVISION)/6_eco.revision.csv \
+		> $(r13_REVISION)/narrow.revision.csv
+	! klayout -zz -r scripts/revision_change.py -rd gds=$(baraboo_13_DIR)/6_eco.gds \
+		-rd table=$(r13_REVISION)/narrow.revision.csv -rd out=$(r13_REVISION)/narrow_changed.gds -rd flip="1" \
+		| tee $(r13_REVISION)/narrow.log
+	grep -q "breaks Metal2 rules" $(r13_REVISION)/narrow.log
+	@echo "revision checks: every one fails on its bad input"
 .PHONY: check-revision-baraboo_13 r13-revision-change r13-revision-bad
 
 # Correlation of the parasitic models with sign-off

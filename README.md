@@ -249,7 +249,7 @@ kits under `$PDK_ROOT`, Python 3.11 and GNU make. Make `build/` a link to a fold
 | `make grade-own-checks` | the project's own checks on the 125 MHz grade's layouts at 8.0 ns |
 | `make gds-lane_13`, `make views-lane_13`, `make gds-baraboo_13` | release 1.3's levels to their GDS and the lane's views |
 | `make r13-own-checks` | the project's own checks on release 1.3's layouts at 8.0 ns, the floorplan check with the spare pool and the revision cells, and the revision change below |
-| `make check-revision-baraboo_13`, `make r13-revision-change`, `make r13-revision-bad` | the revision cells' Metal2 switches as drawn on the routed top, with their table of cuts and fills; the change of every bit made on the GDS and checked there (Metal2 alone differs, each wire reads the other cell, no Metal2 rule broken); both checks on bad inputs |
+| `make check-revision-baraboo_13`, `make r13-revision-change`, `make r13-revision-bad` | the revision cells' Metal2 switches as drawn on the routed top, with their table of cuts and fills; the change of every bit made on the GDS and checked there (Metal2 alone differs, each wire reads the other cell, no Metal2 rule broken); the checks on three bad inputs |
 | `make doc/revision_switches_13.png` | the picture of the revision cells as drawn and as changed |
 | `make correlation CORRELATION_LEVEL=baraboo_13` | each of the flow's wire models timed on a level's final layout against sign-off's parasitics on its 500 worst setup and hold endpoints |
 | `make r13-apb-check`, `make r13-apb-bad` | the APB drain case on release 1.3's copy, and on a copy whose bridge answers such a setup at once |
