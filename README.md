@@ -167,7 +167,7 @@ on this one by the clean `make signoff` below.
 | four-state | no control output unknown after reset | top13-3: 0 unknown on both final netlists | four-state run |
 | bench, coverage, mutants, gate simulation | release 1.1's bench with the APB drain case, at both levels | 12 of 12 runs, the drain case in each; coverage 100% and 100% at both levels (top 1,222 of 1,222 lines, 479 of 479 branches); mutants 26 of 30 and 19 of 20 (lane), 29 of 30 and 19 of 20 (top); 24 of 24 gate-level runs at each level | sign-off record runs |
 | estimates against sign-off | each stage's slack compared with sign-off's on its 500 worst paths, margins from the residual | the routed repair reads each corner as sign-off does: the change order's last reading +0.065 ns against sign-off's +0.066 (top13-3: +0.061 against +0.058; release 1.2: +0.118 against -0.354 on sign-off's parasitics); the table before and after is in runs/ | `make correlation` |
-| hand-off views | both levels with their spare-cell lists (`HANDOFF_RELEASE=1.3`) | of top13-3, before the revision switches (the hand-off now adds their table, read back by making the change on the handed-off GDS): 32 views built and read back (build/handoff_1.3), the lists of 408 and 252 spare and revision cells read back against the final DEFs and the hand-off netlists, manifest stamped `7270b79` with a clean tree, the top's Liberty within 5% or 10 ps of flat timing on all 3,414 port arcs (largest +0.025 ns, `scan_out[16]` clock to output, slow) | `make handoff` |
+| hand-off views | both levels with their spare-cell lists (`HANDOFF_RELEASE=1.3`) | 33 views built and read back (build/handoff_1.3), the lists of 408 and 252 spare and revision cells read back against the final DEFs and the hand-off netlists, the revision cells' table of cuts and fills read back by making the change of every bit on the handed-off GDS (0xFE, Metal2 alone), manifest stamped `5eb8003` with a clean tree, the top's Liberty within 5% or 10 ps of flat timing on all 3,414 port arcs (largest +0.022 ns, `scan_out[14]` clock to output, slow) | `make handoff` |
 | sky130 reference | the copy at 12.5 ns, every instance mapped, bench on its netlist | 87,149 instances, all mapped, the 8 `conb_1` revision cells kept; 12 of 12 runs of the final 1.3 bench on the netlist (`make gates-sky130-13`); sign-off's checks that need no layout passed, but its gate simulation ran only before the bench's last change, when it failed the same `single_lane` runs as the IHP levels | reference configuration signoff/baraboo_sky130_13.toml |
 
 | item | state |
@@ -175,7 +175,7 @@ on this one by the clean `make signoff` below.
 | clean `make signoff` | running on a clean clone of `6e978ef` from 18:32 (all levels of releases 1.0 to 1.3, top13-5 included, and every own check); an earlier one on `7270b79` (top13-3) rebuilt every layout bit for bit and gave SIGNOFF PASS lane, lane_125, lane_13 and baraboo at `--release` before a landing stopped it (runs/, release 1.3) |
 | sign-off | **SIGNOFF PASS lane_13** (29 checks, record run, and again at `--release` in the clean run of `7270b79`); **SIGNOFF PASS baraboo_13** (31 checks in one record run of top13-5, flow of `6e978ef`) |
 | `make ci` | on a clean clone of `6e34c21`: 20 of 20 steps in 1,421 s, beside the lane's sign-off run; the design step (bench and mutants of release 1.0) the longest |
-| open | the clean `make signoff` of releases 1.0 to 1.3 has not yet run to its end, so its step times and its four-hour bound are not yet measured, and the own checks on top13-5 (flat timing, clock report and slew, IR, scan, four-state) come from it; the hand-off of release 1.3 was last built from top13-3; a changed revision's layout was checked near the pairs only (Metal2 alone differs, the wires trace to the other cells, Metal2 width, spacing and area), not by a full design-rule or layout check; the lane places at 54.46%, inside the check's half point but near it; the sky130 reference of release 1.3 passed its 12 gate-level runs with the final bench, while sign-off's gate simulation on it ran only before the bench's last change; the APB bridge's pending flag, if never set, is covered by its take-up of a missed setup, so no test at the pins can see it; the bench's note for two starts closer than a pass stays a note, with its wording reversed (released bench); sign-off's `rtl` check on the lane rests 276 of 11,885 points on random cycles, as in release 1.2; release 1.3's scripts repeat released ones where they change them (the lane's floorplan and placement, the top's placement, global route, route and change order) |
+| open | the clean `make signoff` of releases 1.0 to 1.3 has not yet run to its end, so its step times and its four-hour bound are not yet measured, and the own checks on top13-5 (flat timing, clock report and slew, IR, scan, four-state) come from it; a changed revision's layout was checked near the pairs only (Metal2 alone differs, the wires trace to the other cells, Metal2 width, spacing and area), not by a full design-rule or layout check; the lane places at 54.46%, inside the check's half point but near it; the sky130 reference of release 1.3 passed its 12 gate-level runs with the final bench, while sign-off's gate simulation on it ran only before the bench's last change; the APB bridge's pending flag, if never set, is covered by its take-up of a missed setup, so no test at the pins can see it; the bench's note for two starts closer than a pass stays a note, with its wording reversed (released bench); sign-off's `rtl` check on the lane rests 276 of 11,885 points on random cycles, as in release 1.2; release 1.3's scripts repeat released ones where they change them (the lane's floorplan and placement, the top's placement, global route, route and change order) |
 
 
 ## Targets and results of the 117.6 MHz grade
