@@ -23,7 +23,7 @@ sign-off command `signoff` is a tool that the project needs.
 | 1.0 | 8.5 ns | signed off: **SIGNOFF PASS lane, SIGNOFF PASS baraboo** (figures of `5129e5f`) |
 | 1.1 | 8.5 ns | signed off: **SIGNOFF PASS baraboo_eco1**, a functional ECO on 1.0's routed top (figures of `070ee09`) |
 | 1.2 | 8.0 ns | signed off: **SIGNOFF PASS lane_125, SIGNOFF PASS baraboo_125** at the release bars in a clean `make signoff` of `c5bb3da` (record runs' figures of `c5bb3da`) |
-| 1.3 | 8.0 ns | **SIGNOFF PASS lane_13** (record run, and at `--release` in a clean `make signoff` of `7270b79`) and **SIGNOFF PASS baraboo_13** (record run, all 31 checks, with the revision cells drawn for changes of Metal2 alone); the clean `make signoff` of the whole release is still to end (figures of `280f539` for the lane, `6e978ef` for the top, bench of `8dd27c4`) |
+| 1.3 | 8.0 ns | signed off: **SIGNOFF PASS lane_13, SIGNOFF PASS baraboo_13** at the release bars in a clean `make signoff` of `6e978ef`, with releases 1.0 to 1.2 signing off unchanged beside them; the revision cells are drawn for changes of Metal2 alone (record runs' figures of `280f539` for the lane, `6e978ef` for the top, bench of `8dd27c4`) |
 
 ## Release 1.0
 
@@ -145,37 +145,36 @@ short of the track. The change cuts the track at the red frame and fills the gap
 bit changed, reading 0xFE). `make doc/revision_switches_13.png`; the integration notes give the recipe.
 
 Figures come from the record runs of the lane's flow of commit `280f539` (build/signoff/lane_13) and of the top's
-flow of commit `6e978ef` (build/signoff/baraboo_13), with the bench of `8dd27c4`; the own checks marked top13-3
-ran on the top's previous layout (build/signoff/r13), before its revision switches were drawn, and are run again
-on this one by the clean `make signoff` below.
+flow of commit `6e978ef` (build/signoff/baraboo_13), with the bench of `8dd27c4`, and from the own checks of the
+clean `make signoff` of `6e978ef` (build/signoff/r13 of that run), which rebuilt both layouts bit for bit.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | core clock | 8.0 ns at slow, 1.08 V, 125 C, 5% OCV; hold at fast | lane setup +0.722 ns, hold +0.097 ns; top setup +0.066 ns (the crossbar's `subtract_lane_q[7]` into bank 3), hold +0.073 ns (`apb_wdata[4]` into the bridge) | sign-off record runs |
-| flat timing across the lanes | setup and hold in both modes | top13-3: setup +0.061 ns (slow, lane 0's `sub_data[4]` into bank 3), hold +0.071 ns (fast, `apb_wdata[11]` into the bridge) | flat timing |
+| flat timing across the lanes | setup and hold in both modes | setup +0.064 ns (slow, the crossbar's `subtract_lane_q[7]` into bank 3), hold +0.072 ns (fast, `apb_wdata[4]` into the bridge) | flat timing |
 | spare pool | clusters of a change's mix on a grid through every standard-cell region, denser where changes are likeliest | lane 18 clusters, 252 cells, 3,135 um2 (0.97% of its cells), greatest distance 196 um; top 28 clusters, 392 cells, 4,877 um2 (1.3% of its cells), greatest distance 379 um; every input tied by its own cluster's ties, no output loaded, held from repair (the flops once the tree is built) | floorplan check |
 | revision cells | `ID` 0xBA5C0101, the minor byte from cells each drawn so that a change of one metal layer selects the other value | 8 abutted tie-high and tie-low pairs, held, drawing 0x01; `ID` reads 0xBA5C0101 in every run; each bit switches by a change of Metal2 alone: made for all 8 bits on the GDS, only Metal2 differs (by the cuts and fills, 0.816 um2), the wires then read 0xFE, no Metal2 width, spacing or area fault near the pairs | floorplan check, bench, change order's switch check, `make r13-revision-change` |
 | utilization | 54% in the lane, 52% outside the lanes, at placement, spares counted | 54.5% and 52.4% | floorplan check |
 | die | release 1.2's top; lane within 1,035,000 um2 | top 3,373.44 x 2,249.10 um, outline, ports, pins and pin order as release 1.2 (`frozen` 4 of 4); lane 731.52 x 1,413.72 um (1,034,166 um2), two rows taller than release 1.2's | floorplans, `frozen`, `goals` |
 | single-lane and four-lane throughput | at most 4,300 cycles a burst; at least 116,000 bursts a second | 4,225 cycles; 119,526 bursts a second | sign-off bench at 8.0 ns |
-| insertion delay, skew | 5.1 ns from the pin, 0.6 ns in the core domain | top13-3: 3.374 ns, 0.462 ns on the flat top with both levels' parasitics | clock report |
-| clock-path slew | 0.30 ns on `clk`, 0.20 ns on `pclk` | top13-3: worst 0.266 ns (`clk` at the top, slow); 194,766 readings over 3 corners and 2 modes within limits | clock-slew check |
-| static IR drop | 3% a rail, lane and top together | top13-3: VDD 0.164%, VSS 0.183% summed; every supply segment and via within its current limit | power check |
+| insertion delay, skew | 5.1 ns from the pin, 0.6 ns in the core domain | 3.476 ns, 0.567 ns on the flat top with both levels' parasitics (top13-3: 3.374 ns, 0.462 ns) | clock report |
+| clock-path slew | 0.30 ns on `clk`, 0.20 ns on `pclk` | worst 0.265 ns (`clk` at the top, slow); 194,766 readings over 3 corners and 2 modes within limits | clock-slew check |
+| static IR drop | 3% a rail, lane and top together | VDD 0.159%, VSS 0.183% summed; every supply segment and via within its current limit | power check |
 | power at 8.0 ns | on the sustained workload | lane 14.94 mW each, top 115.3 mW with the lanes (typical corner) | sign-off record runs |
 | DRC, LVS, antennas | clean | lane clean (drc with the kit's extra rules, lvs, antenna, routing); top clean (drc with the kit's extra rules, lvs, antenna, routing) | sign-off record runs |
-| scan | every chain shifts | lane 4 chains, 1,207 shifts; top13-3: 20 chains, 1,321 shifts; the spare flops stand outside the chains | scan shift |
-| four-state | no control output unknown after reset | top13-3: 0 unknown on both final netlists | four-state run |
+| scan | every chain shifts | lane 4 chains, 1,207 shifts; top 20 chains, 1,321 shifts; the spare flops stand outside the chains | scan shift |
+| four-state | no control output unknown after reset | 0 unknown on both final netlists | four-state run |
 | bench, coverage, mutants, gate simulation | release 1.1's bench with the APB drain case, at both levels | 12 of 12 runs, the drain case in each; coverage 100% and 100% at both levels (top 1,222 of 1,222 lines, 479 of 479 branches); mutants 26 of 30 and 19 of 20 (lane), 29 of 30 and 19 of 20 (top); 24 of 24 gate-level runs at each level | sign-off record runs |
 | estimates against sign-off | each stage's slack compared with sign-off's on its 500 worst paths, margins from the residual | the routed repair reads each corner as sign-off does: the change order's last reading +0.065 ns against sign-off's +0.066 (top13-3: +0.061 against +0.058; release 1.2: +0.118 against -0.354 on sign-off's parasitics); the table before and after is in runs/ | `make correlation` |
 | hand-off views | both levels with their spare-cell lists (`HANDOFF_RELEASE=1.3`) | 33 views built and read back (build/handoff_1.3), the lists of 408 and 252 spare and revision cells read back against the final DEFs and the hand-off netlists, the revision cells' table of cuts and fills read back by making the change of every bit on the handed-off GDS (0xFE, Metal2 alone), manifest stamped `5eb8003` with a clean tree, the top's Liberty within 5% or 10 ps of flat timing on all 3,414 port arcs (largest +0.022 ns, `scan_out[14]` clock to output, slow) | `make handoff` |
-| sky130 reference | the copy at 12.5 ns, every instance mapped, bench on its netlist | 87,149 instances, all mapped, the 8 `conb_1` revision cells kept; 12 of 12 runs of the final 1.3 bench on the netlist (`make gates-sky130-13`); sign-off's checks that need no layout passed, but its gate simulation ran only before the bench's last change, when it failed the same `single_lane` runs as the IHP levels | reference configuration signoff/baraboo_sky130_13.toml |
+| sky130 reference | the copy at 12.5 ns, every instance mapped, bench on its netlist | 87,149 instances, all mapped, the 8 `conb_1` revision cells kept; 12 of 12 runs of the final 1.3 bench on the netlist (`make gates-sky130-13`); sign-off's checks that need no layout passed, gate simulation 24 of 24 with the final bench among them (clean `make signoff`) | reference configuration signoff/baraboo_sky130_13.toml |
 
 | item | state |
 |---|---|
-| clean `make signoff` | running on a clean clone of `6e978ef` from 18:32 (all levels of releases 1.0 to 1.3, top13-5 included, and every own check); an earlier one on `7270b79` (top13-3) rebuilt every layout bit for bit and gave SIGNOFF PASS lane, lane_125, lane_13 and baraboo at `--release` before a landing stopped it (runs/, release 1.3) |
-| sign-off | **SIGNOFF PASS lane_13** (29 checks, record run, and again at `--release` in the clean run of `7270b79`); **SIGNOFF PASS baraboo_13** (31 checks in one record run of top13-5, flow of `6e978ef`) |
-| `make ci` | on a clean clone of `6e34c21`: 20 of 20 steps in 1,421 s, beside the lane's sign-off run; the design step (bench and mutants of release 1.0) the longest |
-| open | the clean `make signoff` of releases 1.0 to 1.3 has not yet run to its end, so its step times and its four-hour bound are not yet measured, and the own checks on top13-5 (flat timing, clock report and slew, IR, scan, four-state) come from it; a changed revision's layout was checked near the pairs only (Metal2 alone differs, the wires trace to the other cells, Metal2 width, spacing and area), not by a full design-rule or layout check; the lane places at 54.46%, inside the check's half point but near it; the sky130 reference of release 1.3 passed its 12 gate-level runs with the final bench, while sign-off's gate simulation on it ran only before the bench's last change; the APB bridge's pending flag, if never set, is covered by its take-up of a missed setup, so no test at the pins can see it; the bench's note for two starts closer than a pass stays a note, with its wording reversed (released bench); sign-off's `rtl` check on the lane rests 276 of 11,885 points on random cycles, as in release 1.2; release 1.3's scripts repeat released ones where they change them (the lane's floorplan and placement, the top's placement, global route, route and change order) |
+| clean `make signoff` | on a clean clone of `6e978ef` with an empty build folder: 38 of 38 steps in 9,386 s (2 h 36 min, within the four-hour bound), every layout of releases 1.0 to 1.3 rebuilt bit for bit; **SIGNOFF PASS lane, baraboo, baraboo_eco1, lane_125, baraboo_125, lane_13 and baraboo_13** at `--release` with their records (18 or 19 of each) unchanged, the sky130 references' checks without layout, and every own script on every release's layouts (runs/, clean make signoff of releases 1.0 to 1.3, with its step table) |
+| sign-off | **SIGNOFF PASS lane_13** (29 checks) and **SIGNOFF PASS baraboo_13** (31 checks, top13-5, flow of `6e978ef`), in their record runs and at `--release` in the clean run |
+| `make ci` | on a clean clone of `3fea040` (`.ci/run`, empty HOME), alone: 20 of 20 steps in 698 s; the design step (bench and mutants of release 1.0) the longest, 695 s |
+| open | the clock skew on the flat top is 0.567 ns against the 0.6 ns budget (top13-3: 0.462 ns), from one branch of the banks' gated clock that came out 0.1 ns later after routing, not traced further; a changed revision's layout was checked near the pairs only (Metal2 alone differs, the wires trace to the other cells, Metal2 width, spacing and area), not by a full design-rule or layout check; the lane places at 54.46%, inside the check's half point but near it; the APB bridge's pending flag, if never set, is covered by its take-up of a missed setup, so no test at the pins can see it; the bench's note for two starts closer than a pass stays a note, with its wording reversed (released bench); sign-off's `rtl` check on the lane rests 276 of 11,885 points on random cycles, as in release 1.2; release 1.3's scripts repeat released ones where they change them (the lane's floorplan and placement, the top's placement, global route, route and change order) |
 
 
 ## Targets and results of the 117.6 MHz grade
