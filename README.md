@@ -174,7 +174,7 @@ clean `make signoff` of `6e978ef` (build/signoff/r13 of that run), which rebuilt
 | clean `make signoff` | on a clean clone of `6e978ef` with an empty build folder: 38 of 38 steps in 9,386 s (2 h 36 min, within the four-hour bound), every layout of releases 1.0 to 1.3 rebuilt bit for bit; **SIGNOFF PASS lane, baraboo, baraboo_eco1, lane_125, baraboo_125, lane_13 and baraboo_13** at `--release` with their records (18 or 19 of each) unchanged, the sky130 references' checks without layout, and every own script on every release's layouts (runs/, clean make signoff of releases 1.0 to 1.3, with its step table; verdicts in runs/signoff/clean_signoff_13.txt) |
 | sign-off | **SIGNOFF PASS lane_13** (29 checks) and **SIGNOFF PASS baraboo_13** (31 checks, top13-5, flow of `6e978ef`), in their record runs and at `--release` in the clean run |
 | `make ci` | on a clean clone of `3fea040` (`.ci/run`, empty HOME), alone: 20 of 20 steps in 698 s; the design step (bench and mutants of release 1.0) the longest, 695 s |
-| open | the clock skew on the flat top is 0.567 ns against the 0.6 ns budget (top13-3: 0.462 ns), from one branch of the banks' gated clock that came out 0.1 ns later after routing, not traced further; a changed revision's layout was checked near the pairs only (Metal2 alone differs, the wires trace to the other cells, Metal2 width, spacing and area), not by a full design-rule or layout check; the lane places at 54.46%, inside the check's half point but near it; the APB bridge's pending flag, if never set, is covered by its take-up of a missed setup, so no test at the pins can see it; the bench's note for two starts closer than a pass stays a note, with its wording reversed (released bench); sign-off's `rtl` check on the lane rests 276 of 11,885 points on random cycles, as in release 1.2; release 1.3's scripts repeat released ones where they change them (the lane's floorplan and placement, the top's placement, global route, route and change order) |
+| open | the clock skew on the flat top is 0.567 ns against the 0.6 ns budget (top13-3: 0.462 ns): the router laid one two-pin net of bank 2's gated capture clock 1,325 um long where top13-3 had 610 um (runs/, clean make signoff of releases 1.0 to 1.3), which was not rerouted, since that would change the signed-off layout; a changed revision's layout was checked near the pairs only (Metal2 alone differs, the wires trace to the other cells, Metal2 width, spacing and area), not by a full design-rule or layout check; the lane places at 54.46%, inside the check's half point but near it; the APB bridge's pending flag, if never set, is covered by its take-up of a missed setup, so no test at the pins can see it; the bench's note for two starts closer than a pass stays a note, with its wording reversed (released bench); sign-off's `rtl` check on the lane rests 276 of 11,885 points on random cycles, as in release 1.2; release 1.3's scripts repeat released ones where they change them (the lane's floorplan and placement, the top's placement, global route, route and change order) |
 
 
 ## Targets and results of the 117.6 MHz grade
