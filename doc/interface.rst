@@ -410,8 +410,8 @@ about eight ``pclk`` cycles. Addresses are byte addresses of 32-bit registers.
    * - 0x000
      - ``ID``
      - RO
-     - 0xBA5C0101
-     - block identifier and revision (see `Registers by revision`_)
+     - 0xBA5C0102
+     - block identifier and revision (see `Registers by revision`_; 0xBA5C0101 in revision 1.1)
    * - 0x004
      - ``CTRL``
      - RW
@@ -448,7 +448,8 @@ about eight ``pclk`` cycles. Addresses are byte addresses of 32-bit registers.
      - RW1C
      - 0x00000000
      - bit 0 ``MALFORMED``, bit 1 ``REJECTED``, bit 2 ``DONE`` (the last estimate word of a burst was transferred),
-       bit 3 ``STALLED`` (a sample was refused, see below)
+       bit 3 ``STALLED`` (a sample was refused, see below), bit 4 ``IDLE`` (the block's work drained, see below;
+       from revision 1.2)
    * - 0x020
      - ``IRQ_ENABLE``
      - RW
@@ -484,6 +485,18 @@ core is in reset never set it. As for the other bits, a refusal that sets ``STAL
 of 1 clears it leaves it set. ``sample_ready`` stays low while the fence or a full residual queue holds the
 window, so the upstream sample queue overflows unless software sees ``STALLED`` and throttles it.
 
+``IRQ_STATUS.IDLE`` (revision 1.2) tells software that the block's work has drained. The block is busy in a cycle
+when ``STATUS`` bit 2 (dispatch busy) or any of bits 7:4 (a lane busy) would read as set, that is, in the value
+that a read takes at the rising edge of ``clk`` that ends the cycle. ``IDLE`` is set at the edge that ends the first
+cycle in which the block is not busy after a cycle in which it was, whatever ``CTRL.ENABLE`` holds: at the same edge
+as the first read of ``STATUS`` that sees no busy bit, so a read of ``IRQ_STATUS`` whose value the core takes at
+that edge still sees ``IDLE`` clear, and one taken at the next edge or later sees it set. The lanes' busy flags
+reach ``STATUS`` through a register, so ``IDLE`` follows a lane's own ``lane_busy`` output by two edges. A reset
+of either domain never sets ``IDLE``, neither while it is asserted nor when it ends: a core reset clears the busy
+flags and ``IDLE`` together, so busy flags that it clears are no drain, and ``presetn`` alone leaves the core as
+it is. As for the other bits, a drain that sets ``IDLE`` at the same edge as a write of 1 clears it leaves it set,
+and ``irq`` follows ``IDLE`` while ``IRQ_ENABLE`` bit 4 is set.
+
 ``irq`` is driven from a ``pclk`` register. It follows the core's interrupt level through a synchronizer, so it
 rises and falls within four ``pclk`` cycles of the core level. The core level is set one ``clk`` edge after a
 status bit and its enable are both set.
@@ -491,8 +504,8 @@ status bit and its enable are both set.
 Registers by revision
 ~~~~~~~~~~~~~~~~~~~~~
 
-Revision 1.1 is revision 1.0 with one more interrupt source. Reset values, ``apb_slverr`` rules and every other
-register are the same in both.
+Revision 1.1 is revision 1.0 with one more interrupt source, and revision 1.2 is revision 1.1 with another.
+Reset values, ``apb_slverr`` rules and every other register are the same in all three.
 
 .. list-table::
    :header-rows: 1
@@ -505,12 +518,16 @@ register are the same in both.
      - bits 2:0 (``MALFORMED``, ``REJECTED``, ``DONE``); bit 3 reads as 0 and ignores writes
    * - 1.1
      - 0xBA5C0101
-     - bits 3:0, with bit 3 ``STALLED``
+     - bits 3:0, with bit 3 ``STALLED``; bit 4 reads as 0 and ignores writes
+   * - 1.2
+     - 0xBA5C0102
+     - bits 4:0, with bit 4 ``IDLE``
 
 Bits 31:8 of ``ID`` are fixed in the logic. From release 1.3, bits 7:0, the minor revision, come from eight
 revision cells, one a bit, each drawn so that a change of Metal2 alone sets its bit to the other value; release
 1.3 draws 0x01, so ``ID`` reads 0xBA5C0101 as in revision 1.1 (integration notes, Release 1.3 and metal-only
-changes).
+changes). Release 1.4 is revision 1.2 made in metal on release 1.3's layout: its revision cells are changed in
+Metal2 for bits 0 and 1, so ``ID`` reads 0xBA5C0102.
 
 Where requests meet
 -------------------
