@@ -368,10 +368,107 @@ proc clock_root {inst} {
     return ""
 }
 
+# Muxes whose A1 a chain's net reaches, through the buffers, inverters and gates that the flow's walk passes
+proc mux_loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set output "NULL"
+        if {[regexp {_mux2_[0-9]+$} $master] && [[$iterm getMTerm] getName] eq "A1"} {
+            lappend found $inst
+        } elseif {[regexp {_(buf|dlygate[0-9a-z]*|and2)_[0-9]+$} $master]} {
+            set output [[$inst findITerm X] getNet]
+        } elseif {[regexp {_inv_[0-9]+$} $master]} {
+            set output [[$inst findITerm Y] getNet]
+        }
+        if {$output ne "NULL"} {
+            lappend found {*}[mux_loads $output]
+        }
+    }
+    return $found
+}
+
+# Why a mux's select is not scan_en or a copy of it, or nothing where it is
+# Repair builds the enable's tree of inverter pairs as well as buffers, so inverters are passed and counted, and
+# a select that arrives inverted fails.
+proc enable_fault {net} {
+    set inverters {}
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} {
+            return "is open"
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] ne "INPUT"} {
+                continue
+            }
+            if {[$bterm getName] ne "scan_en"} {
+                return "comes from the port [$bterm getName]"
+            }
+            if {[llength $inverters] % 2} {
+                return "is scan_en inverted, through [join $inverters {, }]"
+            }
+            return ""
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return "is undriven ([$net getName])"
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {_inv_[0-9]+$} $master]} {
+            lappend inverters [$driver getName]
+        } elseif {![regexp {_(buf|dlygate[0-9a-z]*)_[0-9]+$} $master]} {
+            return "is driven by $master [$driver getName]"
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return "passes more than 64 buffers and inverters"
+}
+
+# Judge a mux that a chain reaches on A1: {element FLOP} where it is a scan mux before a plain flop, {functional
+# REASON} where its select is not scan_en, {broken REASON} where it is on scan_en but drives anything else
+proc scan_mux {mux} {
+    set fault [enable_fault [[$mux findITerm S] getNet]]
+    if {$fault ne ""} {
+        return [list functional "[$mux getName], whose S $fault"]
+    }
+    set output [$mux findITerm X]
+    set net [$output getNet]
+    set loads {}
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $output} {
+                lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                set load $iterm
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lappend loads "the port [$bterm getName]"
+        }
+    }
+    if {[llength $loads] == 1 && [info exists load] && [[$load getMTerm] getName] eq "D"} {
+        set flop [$load getInst]
+        if {[$flop findITerm SCD] eq "NULL" && [$flop findITerm CLK] ne "NULL" && [$flop findITerm Q] ne "NULL"} {
+            return [list element $flop]
+        }
+    }
+    return [list broken "the scan mux [$mux getName], whose X drives [expr {[llength $loads] ? [join $loads {, }] : {nothing}}], not the D of one plain flop alone"]
+}
+
 # Check the scan chains: their count, the domain of each and the partitions that they pass
+# A chain may also hold a plain flop behind a scan mux, which a change in metal stitches in from the spares.
 set flops [scan_flops]
 set seen 0
 set chain_fault 0
+set muxed {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set port [$block findBTerm scan_in\[$chain\]]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -381,12 +478,29 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set net [$port getNet]
     set length 0
+    set elements 0
     set domains {}
     set passes {}
     set ended 0
-    while {$length <= [llength $flops]} {
+    set reasons {}
+    set broken ""
+    while {$length <= [llength $flops] && $elements <= [llength $flops]} {
         set loads [scan_loads $net]
         set next [concat [lsearch -all -inline -index 0 $loads flop] [lsearch -all -inline -index 0 $loads partition]]
+        set reasons {}
+        foreach mux [mux_loads $net] {
+            lassign [scan_mux $mux] verdict value
+            if {$verdict eq "element"} {
+                lappend next [list element $value 0 $mux]
+            } elseif {$verdict eq "functional"} {
+                lappend reasons $value
+            } else {
+                set broken $value
+            }
+        }
+        if {$broken ne ""} {
+            break
+        }
         if {[llength $next] != 1} {
             set ended [expr {[lsearch -exact [lmap load $loads { lindex $load 1 }] scan_out\[$chain\]] >= 0}]
             if {[llength $next] > 1} {
@@ -407,12 +521,29 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         if {$domain ni $domains} {
             lappend domains $domain
         }
-        incr length
+        if {$kind eq "element"} {
+            dict lappend muxed $chain "[$inst getName] behind [$index getName]"
+            incr elements
+        } else {
+            incr length
+        }
         set net [[$inst findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            break
+        }
     }
     incr seen $length
+    if {$broken ne ""} {
+        fail scan "chain $chain reaches $broken"
+        set chain_fault 1
+        continue
+    }
+    if {$elements} {
+        puts "NOTE  scan: chain $chain holds $elements plain [expr {$elements == 1 ? "flop" : "flops"}] behind a scan mux: [join [dict get $muxed $chain] {, }]"
+    }
     if {!$ended} {
-        fail scan "chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\]"
+        set beside [expr {[llength $reasons] ? ", it reaches [join $reasons {; }]" : ""}]
+        fail scan "chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\]$beside"
         set chain_fault 1
         continue
     }
@@ -440,10 +571,16 @@ if {$seen != [llength $flops]} {
     set chain_fault 1
 }
 if {!$chain_fault} {
-    pass scan "$chain_count chains in order by domain and partition, $seen scan flops"
+    set behind ""
+    if {[dict size $muxed]} {
+        set counts [lmap {chain cells} $muxed { string cat "[llength $cells] in chain $chain" }]
+        set behind ", and plain flops behind a scan mux: [join $counts {, }]"
+    }
+    pass scan "$chain_count chains in order by domain and partition, $seen scan flops$behind"
 }
 
-# Check the spare pool: count and mix of the clusters, tied inputs, open outputs and the greatest distance
+# Check the spare pool: count and mix of the clusters, the cells that a change in metal used, tied inputs and
+# open outputs of the others, and the greatest distance
 # CHECK_SPARES gives the clusters and the greatest distance in um that the plan sets; without it the level
 # holds no spare cell.
 set spare_mix {sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_nand3_1 1 sg13g2_nor3_1 1 sg13g2_a21oi_1 1 sg13g2_inv_1 2
@@ -472,6 +609,7 @@ if {$spare_target eq ""} {
     set spare_area 0.0
     set held 0
     set free_flops 0
+    set used_cells 0
     dict for {index cells} $clusters {
         set mix {}
         set ties {}
@@ -506,8 +644,13 @@ if {$spare_target eq ""} {
             fail spares "cluster $index holds cells outside the mix: [dict keys $mix]"
         }
 
-        # Every input on a tie of the cluster, the flop's clock on clk, no output loaded
+        # Sort the cells into used and spare: a used cell has an input off the cluster's ties or an output with a
+        # load, a spare one has every input on a tie of the cluster and no output loaded
         foreach inst $cells {
+            set master [[$inst getMaster] getName]
+            set inputs {}
+            set outputs {}
+            set used 0
             foreach iterm [$inst getITerms] {
                 set pin [[$iterm getMTerm] getName]
                 if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
@@ -515,7 +658,7 @@ if {$spare_target eq ""} {
                 }
                 set net [$iterm getNet]
                 if {[$iterm isInputSignal]} {
-                    if {[[$inst getMaster] getName] eq "sg13g2_dfrbp_1" && $pin eq "CLK"} {
+                    if {$master eq "sg13g2_dfrbp_1" && $pin eq "CLK"} {
                         if {[clock_root $inst] ne "clk"} {
                             fail spares "[$inst getName]/CLK is not on clk"
                         }
@@ -530,22 +673,65 @@ if {$spare_target eq ""} {
                         }
                     }
                     if {$driver eq "" || $driver ni $ties} {
-                        fail spares "[$inst getName]/$pin is not tied by a tie cell of its cluster"
+                        set used 1
                     }
-                } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
-                    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+                    lappend inputs $pin $net $driver
+                } elseif {[$iterm isOutputSignal]} {
+                    set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
                     if {$inst in $ties} {
                         if {$loads > 8} {
                             fail spares "[$inst getName] drives $loads inputs, over the fanout limit of 8"
                         }
-                        foreach other [$net getITerms] {
-                            if {[$other getInst] ni $cells} {
-                                fail spares "[$inst getName] drives [[$other getInst] getName] outside its cluster"
+                        if {$net ne "NULL"} {
+                            foreach other [$net getITerms] {
+                                if {[$other getInst] ni $cells} {
+                                    fail spares "[$inst getName] drives [[$other getInst] getName] outside its cluster"
+                                }
                             }
                         }
                     } elseif {$loads} {
-                        fail spares "[$inst getName]/$pin drives $loads loads"
+                        set used 1
                     }
+                    lappend outputs $pin $net $loads
+                }
+            }
+            if {!$used || $inst in $ties} {
+                continue
+            }
+
+            # List a used cell, then check that it has left no input on a tie and drives a load
+            incr used_cells
+            set connections {}
+            foreach {pin net driver} $inputs {
+                lappend connections "$pin [expr {$net eq "NULL" ? "open" : [$net getName]}]"
+            }
+            foreach {pin net loads} $outputs {
+                lappend connections "$pin [expr {$net eq "NULL" ? "open" : "[$net getName] ($loads [expr {$loads == 1 ? "load" : "loads"}])"}]"
+            }
+            puts "NOTE  spares: [$inst getName] ($master) is used: [join $connections {, }]"
+            foreach {pin net driver} $inputs {
+                if {$net eq "NULL"} {
+                    fail spares "[$inst getName]/$pin is open on a used cell"
+                    continue
+                }
+                # The pool's ties alone count, because a scan flop's reset may sit on a tie-high of the design
+                if {($driver ne "" && [regexp {^spare_[0-9]+_tie[0-9]+$} [$driver getName]]) || [regexp {^spare_[0-9]+_tied} [$net getName]]} {
+                    fail spares "[$inst getName]/$pin is left on the tie net [$net getName] of a used cell"
+                }
+                set ported 0
+                foreach bterm [$net getBTerms] {
+                    if {[$bterm getIoType] eq "INPUT"} {
+                        set ported 1
+                    }
+                }
+                if {$driver eq "" && !$ported} {
+                    fail spares "[$inst getName]/$pin is on the undriven net [$net getName]"
+                }
+            }
+            # A used flop may leave Q_N open
+            foreach {pin net loads} $outputs {
+                if {!$loads && !($master eq "sg13g2_dfrbp_1" && $pin eq "Q_N")} {
+                    fail spares "[$inst getName]/$pin drives no load on a used cell"
                 }
             }
         }
@@ -582,14 +768,16 @@ if {$spare_target eq ""} {
         fail spares [format "%s lies %.0f um from its nearest cluster, the plan allows %.0f" $farthest $greatest $want_distance]
     }
     if {$faults == $before} {
-        pass spares [format "%d clusters of the mix, %d cells, %.0f um2 (%.2f%% of %d cells by count), inputs tied, outputs open, %d held and %d flops free for the tree; greatest distance %.0f um (%s), the plan allows %.0f" \
-            [dict size $clusters] $spare_cells $spare_area [expr {100.0 * $spare_cells / $cells}] $cells $held $free_flops \
+        set state [expr {$used_cells ? "$used_cells used, the others' inputs tied and outputs open" : "inputs tied, outputs open"}]
+        pass spares [format "%d clusters of the mix, %d cells, %.0f um2 (%.2f%% of %d cells by count), %s, %d held and %d flops free for the tree; greatest distance %.0f um (%s), the plan allows %.0f" \
+            [dict size $clusters] $spare_cells $spare_area [expr {100.0 * $spare_cells / $cells}] $cells $state $held $free_flops \
             $greatest $farthest $want_distance]
     }
 }
 
 # Check the revision cells: eight abutted pairs of tie-high and tie-low, each bit reading one of its pair
-# CHECK_REVISION gives the value that the cells draw; without it the level holds none.
+# CHECK_REVISION turns the check on, and CHECK_REVISION_VALUE gives the value that the cells draw, 0x01 unless
+# set, so that a change in metal can select the other cell of a bit; without CHECK_REVISION the level holds none.
 set revision {}
 foreach inst [$block getInsts] {
     if {[regexp {u_revision\.g_bit\\?\[([0-9]+)\\?\]\.u_(high|low)$} [$inst getName] -> bit kind]} {
@@ -606,6 +794,14 @@ if {$revision_target eq ""} {
 } else {
     set before $faults
     set value 0
+    set revision_target 0x01
+    if {[info exists ::env(CHECK_REVISION_VALUE)] && $::env(CHECK_REVISION_VALUE) ne ""} {
+        set revision_target $::env(CHECK_REVISION_VALUE)
+    }
+    if {![string is integer -strict $revision_target] || $revision_target < 0 || $revision_target > 0xFF} {
+        fail revision "CHECK_REVISION_VALUE is $revision_target, not a value of 8 bits"
+        set revision_target 0x01
+    }
     if {[dict size $revision] != 8} {
         fail revision "[dict size $revision] revision bits, where 8 are drawn"
     }
@@ -639,10 +835,16 @@ if {$revision_target eq ""} {
                 fail revision "[$inst getName] drives $loads loads"
             }
         }
+        set selected [expr {($revision_target >> $bit) & 1 ? "high" : "low"}]
         if {[llength $read] != 1} {
             fail revision "bit $bit reads [llength $read] cells of its pair"
-        } elseif {$read eq "high"} {
+            continue
+        }
+        if {$read eq "high"} {
             set value [expr {$value | (1 << $bit)}]
+        }
+        if {$read ne $selected} {
+            fail revision [format "bit %d reads its tie-%s, the revision 0x%02X selects the tie-%s" $bit $read $revision_target $selected]
         }
     }
     if {$value != $revision_target} {

@@ -14,6 +14,7 @@ CONSTANT = re.compile(r"(\d*)'([bBhHdDoO])([0-9a-fA-FxXzZ_]+)")
 MODEL = re.compile(r"^\s*module\s+(\w+)\s*\((.*?)\)\s*;(.*?)^\s*endmodule", re.S | re.M)
 MODEL_PORTS = re.compile(r"^\s*(input|output|inout)\s+(\[\s*\d+\s*:\s*\d+\s*\]\s*)?([^;]+);", re.M)
 SCAN_GATE = re.compile(r"_and2_\d+$")
+SCAN_MUX = re.compile(r"_mux2_\d+$")
 MODEL_GATE = re.compile(r"^\s*(buf|not)\s*\(\s*(\w+)\s*,\s*(\w+)\s*\)\s*;", re.M)
 SYNCHRONIZER_FIRST = re.compile(r"stage1_q")
 
@@ -84,6 +85,10 @@ def read_cells(files):
                 kind, input_pin, output_pin = "flop", "SCD", "Q"
             elif {"CLK", "GCLK"} <= directions.keys():
                 kind, input_pin, output_pin = "clock_gate", "CLK", "GCLK"
+            elif {"D", "CLK", "Q"} <= directions.keys():
+                kind, input_pin, output_pin = "register", "D", "Q"
+            elif SCAN_MUX.search(cell) and directions.keys() == {"A0", "A1", "S", "X"}:
+                kind, input_pin, output_pin = "mux", "A1", "X"
             elif len(inputs) == 1 and len(outputs) == 1 and len(gates) == 1 \
                     and gates[0][1:] == (outputs[0], inputs[0]):
                 kind = "buffer" if gates[0][0] == "buf" else "inverter"
@@ -330,6 +335,8 @@ class Design:
                     found.append(("flop", index, inverted))
                 elif kind == "partition" and re.fullmatch(r"scan_in\[\d+\]", bit):
                     found.append(("partition", (index, int(bit[8:-1])), inverted))
+                elif kind == "mux" and bit == "A1":
+                    found.append(("mux", index, inverted))
                 elif kind in ("buffer", "inverter"):
                     output = self.pin_net(module, index, self.cells[master].output_pin)
                     if output is not None:
@@ -341,6 +348,56 @@ class Design:
                     if output is not None:
                         pending.append((output, inverted))
         return found
+
+    def enable_fault(self, module, net):
+        """Why a mux's select is not scan_en or a copy of it, or None where it is"""
+        # Repair builds the enable's tree of inverter pairs as well as buffers, so inverters are passed and
+        # counted, and a select that arrives inverted fails
+        inverters = []
+        hops = 0
+        while True:
+            port = module.port_nets.get(net)
+            if port and port[0] == "input":
+                if port[1] != "scan_en":
+                    return f"comes from the port {port[1]}"
+                if len(inverters) % 2:
+                    return f"is scan_en inverted, through {', '.join(inverters)}"
+                return None
+            if net not in module.drivers:
+                return f"is undriven ({net})"
+            index, bit = module.drivers[net]
+            master, name = module.instances[index][:2]
+            kind = self.kind(master)
+            if kind == "inverter":
+                inverters.append(name)
+            elif kind != "buffer":
+                return f"is driven by {master} {name}"
+            net = self.pin_net(module, index, self.cells[master].input_pin)
+            hops += 1
+            if net is None or hops > 10000:
+                return f"stops at {name}"
+
+    def scan_mux(self, module, index):
+        """A mux that a chain reaches on A1: the plain flop behind it, or why it is functional or broken"""
+        # A mux whose select is not scan_en is functional logic on a flop's output, so only a chain that ends
+        # there tells of it
+        master, name, _ = module.instances[index]
+        select = self.pin_net(module, index, "S")
+        fault = "is open" if select is None else self.enable_fault(module, select)
+        if fault:
+            return "functional", f"{name}, whose S {fault}"
+        output = self.pin_net(module, index, "X")
+        loads = module.loads.get(output, []) if output is not None else []
+        port = module.port_nets.get(output)
+        registers = [load for load in loads if self.kind(module.instances[load[0]][0]) == "register"
+                     and load[1] == "D"]
+        if port or len(loads) != 1 or len(registers) != 1:
+            described = [f"{module.instances[load][1]}/{bit}" for load, bit in loads]
+            if port:
+                described.append(f"the port {port[1]}")
+            return "broken", (f"the scan mux {name}, whose X drives {', '.join(described) or 'nothing'}, "
+                              "not the D of one plain flop alone")
+        return "element", registers[0][0]
 
     def clock_root(self, module, net):
         """Where a clock pin's net comes from, through buffers, inverters and clock gates"""
@@ -417,24 +474,37 @@ class Design:
         clocks = set()
         members = []
         own = 0
+        muxes = 0
         while True:
             loads = self.chain_loads(module, net, inverted)
-            onward = [load for load in loads if load[0] != "port"]
+            onward = [load for load in loads if load[0] not in ("port", "mux")]
+            passed = []
+            for kind, index, mux_inverted in [load for load in loads if load[0] == "mux"]:
+                verdict, value = self.scan_mux(module, index)
+                if verdict == "broken":
+                    raise TraceError(f"{module.name}: chain {chain} reaches {value}, after {length} flops")
+                if verdict == "functional":
+                    passed.append(value)
+                else:
+                    onward.append(("element", (index, value), mux_inverted))
             if len(onward) > 1:
                 names = ", ".join(self.load_name(module, load) for load in onward)
                 raise TraceError(f"{module.name}: chain {chain} forks after {length} flops, to {names}")
             if not onward:
                 break
             kind, where, inverted = onward[0]
+            if kind == "element":
+                mux, where = where
+                muxes += 1
             if where in used:
                 raise TraceError(f"{module.name}: chain {chain} reaches {self.load_name(module, onward[0])}, "
                                  f"which chain {used[where]} holds already")
             used[where] = chain
-            if kind == "flop":
+            if kind in ("flop", "element"):
                 master, name, _ = module.instances[where]
                 root = self.clock_root(module, self.pin_net(module, where, "CLK"))
                 clocks.add(root)
-                members.append(name)
+                members.append(name if kind == "flop" else f"{name} (scan mux {module.instances[mux][1]})")
                 length += 1
                 own += 1
                 net = self.pin_net(module, where, "Q")
@@ -447,6 +517,7 @@ class Design:
                 segments.append((own, name, inner))
                 own = 0
                 length += part["length"]
+                muxes += part["muxes"]
                 inverted ^= part["inverted"]
                 members += [f"{name}/{member}" for member in part["members"]]
                 for kind_root, root, root_inverted in part["clocks"]:
@@ -467,18 +538,21 @@ class Design:
         target = [load for load in ends if load[1] == f"scan_out[{chain}]"]
         if not target:
             away = ", ".join(load[1] for load in ends) or "no port"
+            beside = "".join(f"; it reaches {reason}" for reason in passed)
             raise TraceError(f"{module.name}: chain {chain} ends after {length} flops at {away}, "
-                             f"not at scan_out[{chain}]")
+                             f"not at scan_out[{chain}]{beside}")
         if length == 0:
             raise TraceError(f"{module.name}: chain {chain} holds no flop")
         segments.append((own, None, None))
         return {"length": length, "inverted": target[0][2], "segments": segments, "clocks": sorted(clocks),
-                "members": members}
+                "members": members, "muxes": muxes}
 
     def load_name(self, module, load):
         kind, where, _ = load
         if kind == "flop":
             return module.instances[where][1]
+        if kind == "element":
+            return f"{module.instances[where[1]][1]} through {module.instances[where[0]][1]}"
         if kind == "partition":
             return f"{module.instances[where[0]][1]} scan_in[{where[1]}]"
         return where
@@ -491,6 +565,8 @@ def describe(chain, info):
             parts.append(f"{own} own")
         if partition:
             parts.append(f"{partition} chain {inner}")
+    if info["muxes"]:
+        parts.append(f"{info['muxes']} behind a scan mux")
     clocks = " ".join(f"{'~' if inverted else ''}{root}" for _, root, inverted in info["clocks"])
     return f"chain {chain:3d} length {info['length']:5d}  ({', '.join(parts)})  clock {clocks}"
 
@@ -613,6 +689,9 @@ def main():
     write_harness(args.out / "scan_harness.sv", args.top, top, set(args.clock), set(args.reset), source)
     write_members(args.out / "scan_chains.txt", args.top, chains, source)
     lengths = [info["length"] for info in chains.values()]
+    muxed = {chain: info["muxes"] for chain, info in sorted(chains.items()) if info["muxes"]}
+    print(f"scan chains: plain flops behind a scan mux: {sum(muxed.values())}"
+          + "".join(f", {count} in chain {chain}" for chain, count in muxed.items()))
     print(f"scan chains: {len(chains)} chains in {args.top}, {sum(lengths)} flops, lengths {min(lengths)} "
           f"to {max(lengths)}, {warnings} warnings ({time.time() - started:.1f} s)")
     print(f"scan chains: wrote scan_chains_pkg.sv, scan_harness.sv and scan_chains.txt in {args.out}")
