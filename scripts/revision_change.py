@@ -7,10 +7,16 @@
 #   - in the layout as drawn, each channel's point on the row's edge joins the selected cell's Via1 and not the
 #     other's, and in the changed layout the other cell's and not the selected one's (Metal1 to Metal3);
 #   - the changed layout breaks no Metal2 width, spacing or area rule that the layout as drawn keeps.
-# It fails on any difference from that, and prints the value that each layout reads.
+# It fails on any difference from that, and prints the value that each layout reads. With 'expect' the changed
+# layout must read that value.
+#
+# With no bit in 'flip' and no 'out', the GDS is read as it stands: each wire must join exactly one cell of its
+# pair, the Metal2 around the pairs must keep the width, spacing and area rules, and the value must equal
+# 'expect'.
 #
 # klayout -zz -r scripts/revision_change.py -rd gds=IN.gds -rd table=IN.revision.csv -rd out=OUT.gds \
 #     -rd flip="0 1 2 3 4 5 6 7"
+# klayout -zz -r scripts/revision_change.py -rd gds=IN.gds -rd table=IN.revision.csv -rd flip="" -rd expect=0x02
 
 import csv
 import sys
@@ -29,19 +35,35 @@ METAL2_AREA = 0.144
 MARGIN = 20.0
 
 
-def fail(message):
-    print(f"revision change: FAIL: {message}")
-    sys.exit(1)
-
-
 gds = globals().get("gds")
 table = globals().get("table")
 out = globals().get("out")
-flip = [int(bit) for bit in globals().get("flip", "").split()]
-if not gds or not table or not out:
+flip_text = globals().get("flip", "")
+expect_text = globals().get("expect")
+reading = not flip_text.split() and not out
+prefix = "revision read" if reading else "revision change"
+
+
+def fail(message):
+    print(f"{prefix}: FAIL: {message}")
+    sys.exit(1)
+
+
+if not gds or not table:
+    fail("gds and table must be given")
+if not reading and not out:
     fail("gds, table and out must be given")
-if not flip:
+try:
+    flip = [int(bit) for bit in flip_text.split()]
+    expect = int(expect_text, 0) if expect_text else None
+except ValueError:
+    fail(f"flip '{flip_text}' and expect '{expect_text}' must be numbers")
+if not reading and not flip:
     fail("no bit to change")
+if reading and expect is None:
+    fail("a read needs the value that the GDS must draw, in expect")
+if expect is not None and not 0 <= expect <= 0xFF:
+    fail(f"expect 0x{expect:X} is not a value of 8 bits")
 
 with open(table) as handle:
     rows = {int(row["bit"]): row for row in csv.DictReader(handle)}
@@ -88,6 +110,98 @@ def flat(target, name):
     return (pya.Region(iterator) & pya.Region(window_i)).merged()
 
 
+# Metal2 width, spacing and area faults around the pairs
+def metal2_faults(target):
+    region = flat(target, "Metal2")
+    inner = pya.Region(window.enlarged(-2.0, -2.0).to_itype(dbu))
+    width = region.width_check(int(round(METAL2_WIDTH / dbu))).edges().inside(inner)
+    space = region.space_check(int(round(METAL2_SPACE / dbu))).edges().inside(inner)
+    area = region.with_area(None, int(round(METAL2_AREA / dbu / dbu)), False).inside(inner)
+    return width.count(), space.count(), area.count()
+
+
+# Connectivity from Metal1 to Metal3 within the window
+STACK = [("Metal1", "Via1", "Metal2"), ("Metal2", "Via2", "Metal3")]
+
+
+def net_at(regions, start_layer, start):
+    probe = pya.Region(pya.DBox(start, start).enlarged(0.005, 0.005).to_itype(dbu))
+    found = {name: pya.Region() for name in regions}
+    found[start_layer] = regions[start_layer].interacting(probe)
+    while True:
+        sizes = [found[name].count() for name in found]
+        for lower, via, upper in STACK:
+            cuts_here = regions[via].interacting(found[lower]) + regions[via].interacting(found[upper])
+            found[via] = cuts_here.merged()
+            found[lower] = (found[lower] + regions[lower].interacting(found[via])).merged()
+            found[upper] = (found[upper] + regions[upper].interacting(found[via])).merged()
+        if [found[name].count() for name in found] == sizes:
+            return found
+
+
+def touches(net, layer, spot):
+    probe = pya.Region(pya.DBox(spot, spot).enlarged(0.005, 0.005).to_itype(dbu))
+    return not net[layer].interacting(probe).is_empty()
+
+
+# Which cell of its pair each bit's wire joins: True where it is the other cell
+def trace(target, label):
+    regions = {name: flat(target, name) for name in ("Metal1", "Via1", "Metal2", "Via2", "Metal3")}
+    other = {}
+    for bit, row in sorted(rows.items()):
+        # The channel's point on the row's edge, a little inside the row
+        exit_point = point(row, "exit")
+        inward = 0.05 if float(row["exit_y"]) <= float(row["selected_via_y"]) else -0.05
+        net = net_at(regions, "Metal2", pya.DPoint(exit_point.x, exit_point.y + inward))
+        on_selected = touches(net, "Via1", point(row, "selected_via"))
+        on_other = touches(net, "Via1", point(row, "other_via"))
+        if on_selected and on_other:
+            fail(f"{label}: bit {bit}'s wire joins both cells of its pair")
+        if not on_selected and not on_other:
+            fail(f"{label}: bit {bit}'s wire reads neither cell of its pair")
+        other[bit] = on_other
+    return other
+
+
+def value_of(other):
+    value = 0
+    for bit, row in rows.items():
+        reads = row["reads"] if not other[bit] else ("low" if row["reads"] == "high" else "high")
+        if reads == "high":
+            value |= 1 << bit
+    return value
+
+
+def read_value(target, label, flipped):
+    other = trace(target, label)
+    for bit, on_other in sorted(other.items()):
+        expect_other = bit in flipped
+        if on_other != expect_other:
+            fail(f"{label}: bit {bit}'s wire reads the {'other' if on_other else 'selected'} cell, where the "
+                 f"{'other' if expect_other else 'selected'} one is due")
+    value = value_of(other)
+    print(f"revision change: {label} reads 0x{value:02X}")
+    return value
+
+
+# Read the GDS as it stands
+if reading:
+    other = trace(layout, gds)
+    for bit, row in sorted(rows.items()):
+        cell = row["other"] if other[bit] else row["selected"]
+        state = "changed from the table's drawing" if other[bit] else "as the table draws it"
+        print(f"{prefix}: bit {bit} reads {cell}, {state}")
+    value = value_of(other)
+    print(f"{prefix}: {gds} reads 0x{value:02X}")
+    width, space, area = metal2_faults(layout)
+    if width or space or area:
+        fail(f"Metal2 width, spacing and area faults around the pairs ({width}, {space}, {area})")
+    print(f"{prefix}: Metal2 width, spacing and area faults around the pairs (0, 0, 0)")
+    if value != expect:
+        fail(f"{gds} reads 0x{value:02X}, where 0x{expect:02X} is expected")
+    print(f"{prefix}: PASS: {gds} reads 0x{expect:02X}")
+    sys.exit(0)
+
 # The change: cut each named channel and fill its gap, on the top cell's own Metal2, where the router's wires lie
 changed = pya.Layout()
 changed.read(gds)
@@ -128,68 +242,12 @@ for name in LAYERS:
         fail(f"{name} differs by {difference.area() * dbu * dbu:.4f} um2")
 print(f"revision change: no other layer differs within {MARGIN:.0f} um of the pairs")
 
-# Connectivity from Metal1 to Metal3 within the window
-STACK = [("Metal1", "Via1", "Metal2"), ("Metal2", "Via2", "Metal3")]
-
-
-def net_at(regions, start_layer, start):
-    probe = pya.Region(pya.DBox(start, start).enlarged(0.005, 0.005).to_itype(dbu))
-    found = {name: pya.Region() for name in regions}
-    found[start_layer] = regions[start_layer].interacting(probe)
-    while True:
-        sizes = [found[name].count() for name in found]
-        for lower, via, upper in STACK:
-            cuts_here = regions[via].interacting(found[lower]) + regions[via].interacting(found[upper])
-            found[via] = cuts_here.merged()
-            found[lower] = (found[lower] + regions[lower].interacting(found[via])).merged()
-            found[upper] = (found[upper] + regions[upper].interacting(found[via])).merged()
-        if [found[name].count() for name in found] == sizes:
-            return found
-
-
-def touches(net, layer, spot):
-    probe = pya.Region(pya.DBox(spot, spot).enlarged(0.005, 0.005).to_itype(dbu))
-    return not net[layer].interacting(probe).is_empty()
-
-
-def read_value(target, label, flipped):
-    regions = {name: flat(target, name) for name in ("Metal1", "Via1", "Metal2", "Via2", "Metal3")}
-    value = 0
-    for bit, row in sorted(rows.items()):
-        # The channel's point on the row's edge, a little inside the row
-        exit_point = point(row, "exit")
-        inward = 0.05 if float(row["exit_y"]) <= float(row["selected_via_y"]) else -0.05
-        net = net_at(regions, "Metal2", pya.DPoint(exit_point.x, exit_point.y + inward))
-        on_selected = touches(net, "Via1", point(row, "selected_via"))
-        on_other = touches(net, "Via1", point(row, "other_via"))
-        expect_other = bit in flipped
-        if on_selected and on_other:
-            fail(f"{label}: bit {bit}'s wire joins both cells of its pair")
-        if not on_selected and not on_other:
-            fail(f"{label}: bit {bit}'s wire reads neither cell of its pair")
-        if on_other != expect_other:
-            fail(f"{label}: bit {bit}'s wire reads the {'other' if on_other else 'selected'} cell, where the "
-                 f"{'other' if expect_other else 'selected'} one is due")
-        reads = row["reads"] if not expect_other else ("low" if row["reads"] == "high" else "high")
-        if reads == "high":
-            value |= 1 << bit
-    print(f"revision change: {label} reads 0x{value:02X}")
-    return value
-
-
 read_value(layout, "the layout as drawn", [])
-read_value(changed, "the changed layout", flip)
+changed_value = read_value(changed, "the changed layout", flip)
+if expect is not None and changed_value != expect:
+    fail(f"the changed layout reads 0x{changed_value:02X}, where 0x{expect:02X} is expected")
 
 # Metal2 rules around the pairs: the change adds no violation
-def metal2_faults(target):
-    region = flat(target, "Metal2")
-    inner = pya.Region(window.enlarged(-2.0, -2.0).to_itype(dbu))
-    width = region.width_check(int(round(METAL2_WIDTH / dbu))).edges().inside(inner)
-    space = region.space_check(int(round(METAL2_SPACE / dbu))).edges().inside(inner)
-    area = region.with_area(None, int(round(METAL2_AREA / dbu / dbu)), False).inside(inner)
-    return width.count(), space.count(), area.count()
-
-
 before = metal2_faults(layout)
 after = metal2_faults(changed)
 if any(b < a for a, b in zip(after, before)):
