@@ -16,10 +16,38 @@ def fail(message):
     sys.exit(1)
 
 
+def used_spares(path):
+    """Spare cells with a pin on a net other than their cluster's ties, the flop's clock aside"""
+    used = set()
+    inside = False
+    statement = ""
+    for line in open(path):
+        if line.startswith("NETS"):
+            inside = True
+            continue
+        if line.startswith("END NETS"):
+            break
+        if not inside:
+            continue
+        statement += line
+        if not line.rstrip().endswith(";"):
+            continue
+        head = statement.split("+")[0]
+        statement = ""
+        name = head.split()[1]
+        if re.match(r"spare_\d+_tied\d+$", name):
+            continue
+        for inst, pin in re.findall(r"\(\s*(spare_\d+_\S+)\s+(\S+)\s*\)", head):
+            if pin != "CLK" and not re.match(r"spare_\d+_tie\d+$", inst):
+                used.add(inst)
+    return used
+
+
 def spare_rows(path):
     units = None
     rows = []
     inside = False
+    used = used_spares(path)
     for line in open(path):
         if line.startswith("UNITS DISTANCE MICRONS"):
             units = float(line.split()[3])
@@ -40,6 +68,8 @@ def spare_rows(path):
             name, master, _, x, y, orient = match.groups()
             if spare:
                 cluster, role = spare.group(1), "tie" if spare.group(2).startswith("tie") else "spare"
+                if role == "spare" and name in used:
+                    role = "spare used"
             else:
                 cluster, role = "-", f"revision bit {revision.group(1)} {revision.group(2)}"
             rows.append((name.replace("\\", ""), master, cluster, f"{int(x) / units:.3f}", f"{int(y) / units:.3f}", orient, role))
@@ -65,8 +95,8 @@ if arguments.out:
         writer.writerows(rows)
     os.replace(arguments.out + ".part", arguments.out)
     clusters = len({row[2] for row in rows if row[2] != "-"})
-    print(f"spares: {len(rows)} cells in {clusters} clusters and {sum(1 for row in rows if row[2] == '-')} revision cells"
-          f" written to {arguments.out}")
+    print(f"spares: {len(rows)} cells in {clusters} clusters, {sum(1 for row in rows if row[6] == 'spare used')} used,"
+          f" and {sum(1 for row in rows if row[2] == '-')} revision cells written to {arguments.out}")
 
 if arguments.check:
     if not arguments.netlist:
