@@ -331,6 +331,8 @@ HANDOFF_THREADS ?= 4
 # The top's views are release 1.1's, from the change order's database; HANDOFF_RELEASE=1.0 gives the released
 # top's. The lane is the same in both. HANDOFF_RELEASE=1.2 gives the 125 MHz grade's top and lane, each with
 # its own layout, flow and constraints, and HANDOFF_RELEASE=1.3 release 1.3's, with each level's spare-cell list.
+# HANDOFF_RELEASE=1.4 gives the top of the change in metal with release 1.3's lane, the spares used marked in the
+# list and the revision table as changed.
 # Flows and constraints stand in prerequisites, which make expands while it reads them and so before the grade's
 # settings are included. The grade's flows and constraints are therefore named here, its folders by its settings.
 HANDOFF_RELEASE ?= 1.1
@@ -359,6 +361,18 @@ HANDOFF_SIGNOFF_LANE ?= $(r13_SIGNOFF_LANE)/parasitics
 HANDOFF_LANE_FLOW ?= flow/lane_13
 HANDOFF_LANE_SDC ?= constraints/lane_125
 HANDOFF_SPARES := 1
+else ifeq ($(HANDOFF_RELEASE),1.4)
+HANDOFF_TOP_DIR ?= build/baraboo_14
+HANDOFF_TOP_STAGE ?= 6_eco14
+HANDOFF_SIGNOFF_TOP ?= build/signoff/baraboo_14/parasitics
+HANDOFF_TOP_FLOW ?= flow/baraboo_13
+HANDOFF_TOP_SDC ?= constraints/baraboo_125
+HANDOFF_LANE_DIR ?= build/lane_13
+HANDOFF_SIGNOFF_LANE ?= build/signoff/lane_13/parasitics
+HANDOFF_LANE_FLOW ?= flow/lane_13
+HANDOFF_LANE_SDC ?= constraints/lane_125
+HANDOFF_SPARES := 1
+HANDOFF_REVISION_CHANGED := 0 1
 else
 HANDOFF_TOP_DIR ?= build/baraboo_eco1
 HANDOFF_TOP_STAGE ?= 6_eco1
@@ -483,10 +497,19 @@ $(HANDOFF_DIR)/baraboo_sky130_func.sdc: $(baraboo_sky130_SDC) $(HANDOFF_DIR)/bar
 # Spare-cell lists of each level, from its final DEF, with instance, type, cluster and place
 $(HANDOFF_DIR)/baraboo_spares.csv: $(handoff_stamp) scripts/handoff_spares.py
 	python3 scripts/handoff_spares.py --def $(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE).def --out $@
-# Table of the revision cells' Metal2 switches, from the check of the top's routed database
+# Table of the revision cells' Metal2 switches, from the check of the top's routed database; after a change,
+# release 1.3's table with each bit's state, from the check of the changed database
+ifeq ($(HANDOFF_REVISION_CHANGED),)
 $(HANDOFF_DIR)/baraboo_revision.csv: $(handoff_stamp) scripts/check_revision.tcl flow/baraboo_13/revision.tcl
 	CHECK_DB=$(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE).odb CHECK_REVISION=1 CHECK_TABLE=$@ \
 		$(LAYOUT) -exit scripts/check_revision.tcl
+else
+$(HANDOFF_DIR)/baraboo_revision.csv: $(handoff_stamp) scripts/revision_table.py scripts/check_revision_change.tcl
+	CHECK_DB=$(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE).odb CHECK_VALUE=0x02 CHECK_FLIPPED="$(HANDOFF_REVISION_CHANGED)" \
+		CHECK_TABLE=$(baraboo_13_DIR)/6_eco.revision.csv $(LAYOUT) -exit scripts/check_revision_change.tcl
+	python3 scripts/revision_table.py --table $(baraboo_13_DIR)/6_eco.revision.csv \
+		--flip "$(HANDOFF_REVISION_CHANGED)" --out $@
+endif
 $(HANDOFF_DIR)/lane_spares.csv: $(handoff_stamp) scripts/handoff_spares.py
 	python3 scripts/handoff_spares.py --def $(HANDOFF_LANE_DIR)/6_final.def --out $@
 
@@ -553,13 +576,24 @@ handoff_readbacks += $(handoff_checks)/spares.baraboo.readback $(handoff_checks)
 	$(handoff_checks)/revision.baraboo.readback
 endif
 
-# Read the revision table back by making its change of every bit on the handed-off GDS and checking it there
+# Read the revision table back by making its change of every bit on the handed-off GDS and checking it there;
+# after a change, by reading on the handed-off GDS the value that the table's bits give
+ifeq ($(HANDOFF_REVISION_CHANGED),)
 $(handoff_checks)/revision.baraboo.readback: $(HANDOFF_DIR)/baraboo_revision.csv $(HANDOFF_DIR)/baraboo.gds \
 		scripts/revision_change.py
 	klayout -zz -r scripts/revision_change.py -rd gds=$(HANDOFF_DIR)/baraboo.gds -rd table=$< \
 		-rd out=$(handoff_checks)/baraboo_revision_changed.gds -rd flip="0 1 2 3 4 5 6 7" | tee $@.part
 	grep -q "^revision change: PASS" $@.part
 	mv $@.part $@
+else
+$(handoff_checks)/revision.baraboo.readback: $(HANDOFF_DIR)/baraboo_revision.csv $(HANDOFF_DIR)/baraboo.gds \
+		scripts/revision_change.py
+	value=$$(awk -F, '!/^#/ && $$1 ~ /^[0-7]$$/ && $$20 == "high" { v += 2 ^ $$1 } END { printf "0x%02X", v }' $<); \
+		klayout -zz -r scripts/revision_change.py -rd gds=$(HANDOFF_DIR)/baraboo.gds \
+		-rd table=$(baraboo_13_DIR)/6_eco.revision.csv -rd flip="" -rd expect=$$value | tee $@.part
+	grep -q "^revision read: PASS" $@.part
+	mv $@.part $@
+endif
 
 # Read each spare list back against its level's final DEF and hand-off netlist
 $(handoff_checks)/spares.baraboo.readback: $(HANDOFF_DIR)/baraboo_spares.csv $(HANDOFF_DIR)/baraboo.v scripts/handoff_spares.py
@@ -639,6 +673,7 @@ include mk/stall_check.mk
 
 # Release 1.3, spare cells and revision cells in the 125 MHz grade
 include mk/release13.mk
+include mk/release14.mk
 
 # Patch of the released layout: the changed registers' cones of the new netlist, the new flops and the sweep
 eco1_START := $(baraboo_DIR)/6_eco

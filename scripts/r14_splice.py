@@ -24,32 +24,69 @@ def on_segment(point, item):
     return False
 
 
-def join(parent, branch, technology):
-    """Split the parent's segments where the branch's end points fall inside them"""
-    points = {}
-    for item in branch:
-        for point in item.points:
-            layers = [item.layer]
-            if item.kind == "via":
-                layers = list(technology.via_layers(item.via))
-            for layer in layers:
-                points.setdefault(layer, set()).add(point)
-    joined = []
-    splits = 0
-    for item in parent:
-        cuts = []
-        if item.kind == "seg":
-            cuts = sorted(point for point in points.get(item.layer, ()) if on_segment(point, item))
-        if not cuts:
-            joined.append(item)
+def projection(point, item, technology):
+    """The point of a segment's centre line beside a point inside its wire, or None"""
+    (x0, y0), (x1, y1) = item.points
+    x, y = point
+    half = technology.width(item.layer) // 2
+    if x0 == x1 and abs(x - x0) <= half and min(y0, y1) <= y <= max(y0, y1):
+        return (x0, y)
+    if y0 == y1 and abs(y - y0) <= half and min(x0, x1) <= x <= max(x0, x1):
+        return (x, y0)
+    return None
+
+
+def end_points(items, technology):
+    """Each item's points with the layers they lie on"""
+    for item in items:
+        layers = list(technology.via_layers(item.via)) if item.kind == "via" else [item.layer]
+        if item.kind == "rect":
             continue
-        (x0, y0), (x1, y1) = item.points
-        forward = (x1, y1) > (x0, y0)
-        chain = [(x0, y0)] + (cuts if forward else cuts[::-1]) + [(x1, y1)]
-        for start, end in zip(chain, chain[1:]):
-            joined.append(def_routing.Item("seg", item.layer, [start, end], taper=item.taper))
-        splits += len(cuts)
-    return joined + branch, splits
+        for point in item.points:
+            for layer in layers:
+                yield layer, point
+
+
+def join(parent, branch, technology):
+    """Join a branch to its net's wire at one point of both
+
+    The branch may touch the wire in several places, but one joint is drawn, since the extraction cuts a loop of
+    path joints open and can then lose the branch. A branch point on a vertex of the net's wire is taken first;
+    otherwise a point inside a segment's wire gets a stub to the segment's centre line, which is split there, or
+    a point inside a via's pad gets a stub to the via's centre. A stub lies inside metal that is there already,
+    so no shape changes.
+    """
+    vertices = set(end_points(parent, technology))
+    points = sorted(set(end_points(branch, technology)))
+    for layer, point in points:
+        if (layer, point) in vertices:
+            return parent + branch, 0, 1
+    for layer, point in points:
+        for index, item in enumerate(parent):
+            if item.kind != "seg" or item.layer != layer:
+                continue
+            target = projection(point, item, technology)
+            if target is None:
+                continue
+            joined = list(parent[:index])
+            if target not in item.points:
+                joined += [def_routing.Item("seg", layer, [item.points[0], target], taper=item.taper),
+                           def_routing.Item("seg", layer, [target, item.points[1]], taper=item.taper)]
+            else:
+                joined.append(item)
+            joined += parent[index + 1:]
+            stubs = [def_routing.Item("seg", layer, [point, target])] if target != point else []
+            return joined + branch + stubs, 1 if target not in item.points else 0, 1
+    for layer, point in points:
+        for via in parent:
+            if via.kind != "via" or layer not in technology.via_layers(via.via):
+                continue
+            centre = via.points[0]
+            for box_layer, x0, y0, x1, y1 in via.shapes(technology):
+                if box_layer == layer and x0 <= point[0] <= x1 and y0 <= point[1] <= y1 \
+                        and (point[0] == centre[0] or point[1] == centre[1]):
+                    return parent + branch + [def_routing.Item("seg", layer, [point, centre])], 0, 1
+    return parent + branch, 0, 0
 
 
 def main():
@@ -78,10 +115,12 @@ def main():
                 own = changed.items(parent, technology)
                 if parent in changes:
                     own = changes[parent][2]
-                combined, splits = join(own, items, technology)
+                combined, splits, joints = join(own, items, technology)
+                if not joints:
+                    sys.exit("splice: FAIL %s meets no point of %s's wire" % (name, parent))
                 changes[parent] = (changed.nets[parent]["pins"], changed.nets[parent]["options"], combined)
-                print("splice: %s keeps %d items and takes %d from %s, %d segments split at the joint"
-                      % (parent, len(own), len(items), name, splits))
+                print("splice: %s keeps %d items and takes %d from %s, %d joints, %d segments split"
+                      % (parent, len(own), len(items), name, joints, splits))
             else:
                 changes[name] = (changed.nets[name]["pins"], changed.nets[name]["options"], items)
                 print("splice: %s takes %d items" % (name, len(items)))
