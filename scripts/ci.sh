@@ -27,7 +27,7 @@ step() {
     fi
 }
 
-# Write the patched copies of releases 1.1 to 1.3 once, ahead of the steps that read them side by side
+# Write the patched copies of releases 1.1 to 1.4 once, ahead of the steps that read them side by side
 begin=$SECONDS
 step source
 
@@ -48,6 +48,12 @@ step r13-design &
 r13_design=$!
 step apb-case &
 apb_case=$!
+step r14-design &
+r14_design=$!
+step idle-case &
+idle_case=$!
+step idle-check &
+idle_check=$!
 
 step lane
 step equiv-lane
@@ -63,15 +69,17 @@ step r13-early-top
 step early-sky130-13
 
 # Collect the verdicts of the background steps from their own lines of the times
-wait $design $coverage_top $coverage_lane $eco1 $grade_design $stall $r13_design $apb_case
-for name in design coverage-top coverage-lane eco1 grade-design stall r13-design apb-case; do
+wait $design $coverage_top $coverage_lane $eco1 $grade_design $stall $r13_design $apb_case $r14_design $idle_case \
+    $idle_check
+for name in design coverage-top coverage-lane eco1 grade-design stall r13-design apb-case r14-design idle-case \
+        idle-check; do
     if grep -q "^$name .*FAILED" "$times"; then
         failed+=("$name")
     fi
 done
 printf '%-12s %-7s %5d s\n' all "" $((SECONDS - begin)) | tee -a "$times"
 
-steps=20
+steps=23
 if [ ${#failed[@]} -gt 0 ]; then
     echo "ci: FAILED: ${failed[*]}"
     echo "ci: $((steps - ${#failed[@]})) passed, ${#failed[@]} failed"
