@@ -139,3 +139,81 @@ their ``+test=`` plusarg in the top-level testbench.
      - An odd preset puts its first sample in the upper half of its word, the tail starts at that sample, and the
        first eviction sends that one sample.
      - ``wrap`` (odd preset with a burst, exact residual count)
+
+Release 1.4, revision 1.2 in metal
+----------------------------------
+
+The change order on release 1.3's routed top was reviewed for the hazards of a change in metal alone, each worked
+through on the layout that it produced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A released net that gains a pin, routed again whole, loses its shapes above the router's top layer, and
+       a router left free moves other nets and the revision bits' wires, so masks above Metal4 and the
+       revision switches would change.
+     - blocks a requirement
+     - Every released wire is held as special wiring in a scratch session, the router works on Metal1 to Metal4
+       alone, each gaining net keeps its wire and takes a branch, and release 1.3's blockages over the revision
+       pairs stand again; the bits' nets change by the table's cut and fill alone.
+     - sign-off's ``frozen`` (base layers, Metal5 to TopMetal2 and their vias); the comparison of the GDS with
+       release 1.3's (``make r14-gds-compare``, seen to fail on a base layer changed); the revision check on the
+       database and the GDS
+   * - M2
+     - ``IRQ_ENABLE`` sits behind the clock gate ``u_irq_enable_gate``, but a spare flop runs on its own ``clk``
+       leaf, and no sink of the tree may move, so the new bit could not take the gate's clock.
+     - blocks a requirement
+     - The gate's enable becomes a hold: a spare mux takes the write data while the enable is high and the flop's
+       own output otherwise.
+     - sign-off's ``equiv`` (the gate proved as that enable); the IDLE case's enable steps
+   * - M3
+     - A plain spare flop has no scan input, and the chain walkers knew only scan flops, so a new register would
+       break its chain or leave it, and the walkers would stop at the mux.
+     - blocks a requirement
+     - Each new register takes a spare mux as its scan mux (select on a scan-enable leaf, chain on A1); both walkers
+       take such a mux and plain flop as one element, judging the select back to ``scan_en`` through buffers and
+       even inverter pairs, with the released levels' results unchanged.
+     - the floorplan check and the scan shift on the 1.4 layout (chain 17 three elements longer); their bad
+       inputs (select on a functional net, inverted, the mux driving a second load)
+   * - M4
+     - A change that needs more of one gate kind than the clusters near the register file hold cannot be made
+       there; release 1.1's cone would have needed 70 gates with four-input and and-or-invert gates the pool
+       lacks.
+     - blocks a requirement
+     - The table is written on released nets with the pool's kinds, 13 gates, 4 muxes and 3 flops, and counted by
+       kind against the clusters before any routing (5 nor2 of 6 the tightest).
+     - the spare picker's count (``make r14-mapping``); the floorplan check's list of used spares
+   * - M5
+     - The set edge of ``IDLE`` and the rule that a drain at the edge of a clear leaves it set cannot be seen at the
+       ports, since the drain follows ``lane_busy`` through its register and the request synchronizer moves an APB
+       write by an edge.
+     - blocks a requirement
+     - An assertion bound into the patched register file checks the bit's next state at every edge in every run
+       of the 1.4 bench on the RTL.
+     - ``make r14-idle-check`` (every run), seen to fail on a copy with the clear winning (``make r14-idle-bad``)
+   * - M6
+     - What is left of a cluster's tie net after its used inputs are cut runs over those inputs, since it was
+       drawn to reach them, and shut one in (no access point for ``spare_20_aoi21/A1``).
+     - blocks the change
+     - The used clusters' tie nets are routed again whole; none holds a shape above Metal3.
+     - the router's log of the change order; sign-off's ``routing``
+   * - M7
+     - A branch joined to a net's Metal2 reached one of the net's gates through Metal2 alone and broke its
+       antenna ratio (``_05005_`` at ``_32750_/A``, 229 against 200).
+     - blocks a requirement
+     - Branches join a net's Metal3 or Metal4 where it has them, and bridges on a higher layer mend the new
+       wires' own antennas.
+     - sign-off's ``antenna``; the change order's antenna check
+   * - M8
+     - A branch that touched its net in two places was joined at both, and the extraction, which cuts a loop
+       of path joints open, lost the branch (``_05117_``, partial parasitics).
+     - blocks a requirement
+     - The splice draws one joint a branch, on a vertex of the net's wire where it can.
+     - sign-off's ``parasitics``

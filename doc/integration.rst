@@ -232,16 +232,38 @@ A metal-only change is made as follows:
    a new register onto a spare flop, and a buffer onto the 4x buffer or a pair of spare inverters. A spare flop's
    reset pin is tied low, so a register that must leave reset takes ``rst_n``'s wire or a tie-high.
 3. On the final routed database (the top's ``6_eco``, the lane's ``6_final``), cut the spares' inputs from their
-   ties, connect them and their outputs to the change's nets, remove the wiring of every net whose pins changed,
-   and route those nets again incrementally, with every cell left in place. Only the metal and via layers from
-   Metal1 and Via1 up to the level's top signal layer (TopMetal1 at the top, Metal5 in the lane) may change; the
-   base layers, the contacts and the power grid stay as released.
+   ties and connect them and their outputs to the change's nets, with every cell left in place. Keep the wire of
+   every released net and route only the new branches, with every other wire held, so that the masks above the
+   layers you route keep their shapes; release 1.4 routed on Metal1 to Metal4 alone this way (Revision 1.2,
+   below). The base layers, the contacts and the power grid stay as released.
 4. Check the change with sign-off on a configuration of its own whose ``[frozen]`` table starts from release
    1.3's routed database and keeps ports, pins, pin order, outline, every cell's placement and the clock tree
    (``keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]``), so that sign-off fails on a
    moved, added or removed cell; its ``equiv`` and ``rtl`` checks hold the patched netlist to the
    changed RTL, and the bench of the changed copy runs on it. Compare the new GDS with release 1.3's on every
    layer below Metal1 and expect no difference.
+
+Revision 1.2 (release 1.4)
+--------------------------
+
+Release 1.4 is revision 1.2, made in metal alone on release 1.3's routed top: ``IRQ_STATUS`` and ``IRQ_ENABLE``
+gain bit 4 ``IDLE``, set when the block's work drains (interface, Registers), and ``ID`` reads 0xBA5C0102. Every
+cell, the clock tree, the pins and every layer below Metal1 are release 1.3's, and so are Metal5, TopMetal1,
+TopMetal2 and their vias; only Metal1 to Metal4 and Via1 to Via3 differ. The lanes are release 1.3's, with its
+views. Build the views with ``make handoff HANDOFF_RELEASE=1.4``: ``baraboo_spares.csv`` marks the 20 spares that
+the change uses as ``spare used``, and ``baraboo_revision.csv`` is release 1.3's table with each bit's state and
+the cell that it now reads.
+
+Software tells the revisions apart by ``ID``. On revision 1.1, bit 4 of both registers reads 0 and ignores
+writes; on revision 1.2 it is ``IDLE``. The minor revision 0x02 is drawn by the revision cells of bits 0 and 1,
+each changed in Metal2 by release 1.3's cut and fill, so ``baraboo_revision.csv`` reads ``changed`` for them and
+``as drawn`` for bits 2 to 7. A further revision on this layout can change any other bit the same way, or bits 0
+and 1 back.
+
+The three new registers (the copy of busy, ``IDLE`` and its enable) are spare flops, each behind a spare mux as
+its scan mux, in chain 17 between ``reject_count_q[29]`` and ``reject_count_q[30]``. Chain 17 then holds 1,067
+elements, and a shift through the top takes 1,323 cycles; the chain's ports and order are otherwise unchanged.
+Clock latency and skew are release 1.3's, since no sink of the tree moved.
 
 What was not checked
 --------------------
@@ -250,5 +272,6 @@ What was not checked
 - Timing of the shift mode through the lane's views, which model the functional mode only.
 - Capture in scan mode, and scan shift with cell delays (the shift simulation has none).
 - Crosstalk beyond what the sign-off extraction's coupling gives.
-- A changed revision's layout was checked near the pairs only (Metal2 alone differs, the wires trace to the other
-  cells, Metal2 width, spacing and area), not by a full design-rule, layout-versus-schematic or sign-off run.
+- A change of revision bits other than 0 and 1 was checked near the pairs only (Metal2 alone differs, the wires
+  trace to the other cells, Metal2 width, spacing and area); bits 0 and 1, changed in release 1.4, went through
+  its full sign-off.

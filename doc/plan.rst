@@ -548,6 +548,80 @@ track between the selected cell's stub and the junction and fills the gap; with 
 (flow/baraboo_13/revision.tcl), and ``make r13-revision-change`` makes the change of every bit on the GDS and
 checks it there (integration notes, Release 1.3 and metal-only changes).
 
+Revision 1.2 in metal
+---------------------
+
+Release 1.4 makes revision 1.2 (``IDLE`` and ``ID`` 0xBA5C0102) on release 1.3's routed top with the spare and
+revision cells, and changes no layer below Metal1 and none above Metal4. The lanes stay release 1.3's.
+
+Revision 1.2 adds three registers to the register file: the copy of busy (``busy_last_q``), ``IDLE`` itself and
+its enable. Busy is dispatch busy or a lane busy as ``STATUS`` reads them, a drain is busy set in one cycle and
+clear in the next, and ``IDLE`` is set on a drain and cleared by a write of 1, set winning:
+
+.. math::
+
+   busy = dispatch\_busy \lor \bigvee_i lane\_busy\_q_i, \qquad
+   idle' = (busy\_last \land \lnot busy) \lor (idle \land \lnot (write_{7} \land wdata_4))
+
+where *write*\ :sub:`7` is the register file's strobe for a write to ``IRQ_STATUS``. The enable takes
+*wdata*\ :sub:`4` on a write to ``IRQ_ENABLE``, which the RTL puts behind the clock gate ``u_irq_enable_gate``. A
+spare flop runs on its own ``clk`` leaf, so the gate's enable becomes a hold: a spare mux selects *wdata*\ :sub:`4`
+while the gate's enable is high and the flop's own output otherwise. Bit 4 of the read data and the interrupt
+level gain one term each.
+
+The change is written on nets that release 1.3's netlist already holds, which the table names
+(flow/baraboo_14/logic.csv). Synthesis left no net for dispatch busy, but the dispatch's count has its inverse
+(``_05005_``, no count in flight), and ``_04932_`` is no busy in lanes 0 and 1. The strobe's inverse is
+``_16091_``, which the clear of bits 0 to 3 reads, and the write data's inverse is ``_12508_``. ``_15801_`` and
+``_05117_`` decode the offsets of ``IRQ_STATUS`` and ``IRQ_ENABLE``, and ``_15854_`` is bit 4 of the read value
+before the gating that clears it on an error or a write; ``_18233_`` is the old interrupt level. Both of those
+lose their load, which moves to the new term. With only the pool's gates, the cones come to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cells
+   * - busy and drain
+     - nor2 (lanes 2 and 3 idle), nand3 (busy), nor2 (drain from the copy's Q_N and busy)
+   * - ``IDLE``'s next state
+     - nor2 (clear: strobe and data), nor2 (kept), nor2 and inverter (kept or drain)
+   * - enable's hold
+     - inverter (*wdata*\ :sub:`4`), mux (hold)
+   * - read data bit 4
+     - a21oi (``IDLE`` term with the old value), nand2 (enable term), nand2 (sum)
+   * - interrupt level
+     - a21oi and inverter
+   * - registers and scan
+     - 3 flops, each behind a mux as its scan mux
+
+That is 13 gates, 4 muxes and 3 flops: 5 nor2, 2 nand2, 1 nand3, 2 a21oi, 3 inverters. The six clusters within
+300 um of the register file hold 6 of each gate kind (12 inverters), 6 muxes and 6 flops, so the table fits them
+by kind; the nor2 count (5 of 6) is the tightest. A mux and a plain flop stand in for each scan flop: the mux's
+select is on a scan-enable leaf, its A1 takes the chain, and the flop's Q goes on to the next element. The three
+new registers go into chain 17 between ``reject_count_q[29]`` and ``reject_count_q[30]``, which the chain reaches
+next to the clusters. Each flop's reset and each scan mux's select go on a leaf of its tree with room under the
+fanout limit of 8 (at most 6 loads after the change), so no buffer is needed.
+
+``scripts/r14_spares.py`` maps the table onto spare cells: it starts each gate at the nearest free spare of its kind
+and moves one gate at a time while the wire that the change adds falls, counting each new net's half perimeter and,
+for a released net, the distance from each new pin to the nearest pin the net has. Of the eight clusters within its reach of
+700 um (1 to 4 and 19 to 22), it takes 20 spares in six: five of the six near the register file and cluster 4,
+which stands by the lanes' busy flags, for the first nor2. The new wire comes to 3,476 um by that measure; the
+committed mapping (flow/baraboo_14/mapping.csv) is its output. The chain link and the leaves are chosen the same way.
+
+The wires are drawn so that nothing else moves. The change order edits release 1.3's DEF: it reconnects the pins,
+prunes each released net that loses a pin from the lost pin inwards, wherever every kept pin stays joined, and
+makes the revision bits' cuts and fills of release 1.3's table (bits 0 and 1, for 0x02). The router then works in
+a scratch session in which every released wire is held as special wiring, on Metal1 to Metal4 alone, with release
+1.3's blockages over the revision pairs back in place. A released net that gains pins keeps its wire: a branch net
+takes the new pins, and the net's wire on Metal3 and Metal4 (Metal2 where it has no higher layer) stands as the
+branch's pin, so the branch is routed to its nearest point; joining on the higher layers keeps the branch from
+adding to the antenna of the net's own gates. The splice joins each branch to its net at a point of both and
+takes the new nets whole. The tie nets of the clusters used are the exception: what is left of each runs over
+the inputs that the change frees, since it was drawn to reach them, so they are routed again whole. None of them
+has a shape above Metal3. No released net that the change touches has a shape on Metal5 or above.
+
 Estimates against sign-off
 --------------------------
 

@@ -50,6 +50,23 @@ baraboo_13,setup_slack_ns,0.065704
 baraboo_13,synth_cells,22095
 baraboo_13,timed_endpoints,30427
 baraboo_13,wire_length_um,4.5719e+06
+baraboo_14,bench_burst_cycles,4225
+baraboo_14,bench_bursts_per_s,119526
+baraboo_14,bench_workload_from_ns,208028
+baraboo_14,bench_workload_to_ns,604036
+baraboo_14,cell_area_um2,628345
+baraboo_14,core_area_um2,7.50188e+06
+baraboo_14,die_area_um2,7.5872e+06
+baraboo_14,excepted_endpoints,3048
+baraboo_14,exceptions,15
+baraboo_14,hold_slack_ns,0.072678
+baraboo_14,max_delays_ns,48
+baraboo_14,period_ns,8
+baraboo_14,power_mw,103.059
+baraboo_14,setup_slack_ns,0.065704
+baraboo_14,synth_cells,22084
+baraboo_14,timed_endpoints,30440
+baraboo_14,wire_length_um,4.57601e+06
 baraboo_eco1,bench_burst_cycles,4225
 baraboo_eco1,bench_bursts_per_s,112495
 baraboo_eco1,bench_workload_from_ns,4578

@@ -2,7 +2,8 @@
 
 Baraboo-SIC is the burst canceller of a satellite return-link demodulator, on IHP SG13G2 in two speed grades:
 8.5 ns (117.6 MHz), releases 1.0 and 1.1, and 8.0 ns (125 MHz), release 1.2, which is revision 1.1 laid out anew in
-the same die and pins, and release 1.3, the same again with spare cells as the base for metal-only changes. It holds a window of 8,192 received samples in eight 512x64 banks, and four copies of one
+the same die and pins, release 1.3, the same again with spare cells as the base for metal-only changes, and release 1.4, revision 1.2
+(the `IDLE` interrupt) made in metal alone on release 1.3's routed top. It holds a window of 8,192 received samples in eight 512x64 banks, and four copies of one
 hardened lane regenerate, fit and subtract each decoded Enhanced Spread Spectrum Aloha burst from it in place,
 segment by segment, so that weaker bursts surface when the decoder looks again. A crossbar shares the single-port
 banks among the lanes by time slots, a dispatch feeds the lanes, and an APB port holds the registers. The same RTL
@@ -24,6 +25,7 @@ sign-off command `signoff` is a tool that the project needs.
 | 1.1 | 8.5 ns | signed off: **SIGNOFF PASS baraboo_eco1**, a functional ECO on 1.0's routed top (figures of `070ee09`) |
 | 1.2 | 8.0 ns | signed off: **SIGNOFF PASS lane_125, SIGNOFF PASS baraboo_125** at the release bars in a clean `make signoff` of `c5bb3da` (record runs' figures of `c5bb3da`) |
 | 1.3 | 8.0 ns | signed off: **SIGNOFF PASS lane_13, SIGNOFF PASS baraboo_13** at the release bars in a clean `make signoff` of `6e978ef`, with releases 1.0 to 1.2 signing off unchanged beside them; the revision cells are drawn for changes of Metal2 alone (record runs' figures of `280f539` for the lane, `6e978ef` for the top, bench of `8dd27c4`) |
+| 1.4 | 8.0 ns | record run **SIGNOFF PASS baraboo_14** (revision 1.2 made in Metal1 to Metal4 on release 1.3's routed top, lanes of release 1.3; figures of the change order of `bb75c1f`, bench of `080e99b`); the clean `make signoff` of releases 1.0 to 1.4 at the release bars is open (see Release 1.4) |
 
 ## Release 1.0
 
@@ -154,6 +156,8 @@ clean `make signoff` of `6e978ef` (build/signoff/r13 of that run), which rebuilt
 | flat timing across the lanes | setup and hold in both modes | setup +0.064 ns (slow, the crossbar's `subtract_lane_q[7]` into bank 3), hold +0.072 ns (fast, `apb_wdata[4]` into the bridge) | flat timing |
 | spare pool | clusters of a change's mix on a grid through every standard-cell region, denser where changes are likeliest | lane 18 clusters, 252 cells, 3,135 um2 (0.97% of its cells), greatest distance 196 um; top 28 clusters, 392 cells, 4,877 um2 (1.3% of its cells), greatest distance 379 um; every input tied by its own cluster's ties, no output loaded, held from repair (the flops once the tree is built) | floorplan check |
 | revision cells | `ID` 0xBA5C0101, the minor byte from cells each drawn so that a change of one metal layer selects the other value | 8 abutted tie-high and tie-low pairs, held, drawing 0x01; `ID` reads 0xBA5C0101 in every run; each bit switches by a change of Metal2 alone: made for all 8 bits on the GDS, only Metal2 differs (by the cuts and fills, 0.816 um2), the wires then read 0xFE, no Metal2 width, spacing or area fault near the pairs | floorplan check, bench, change order's switch check, `make r13-revision-change` |
+| lane size | ceiling 36,000 kit cells | 22,713 kit cells (22,149 logic cells), as release 1.2's: the pool is placed after synthesis | sign-off's `synth_cells` (record run of lane_13) |
+| top size | ceiling 28,000 kit cells | 22,095 kit cells outside the lanes (20,577 logic cells), the 16 revision cells among them | sign-off's `synth_cells` (record run of baraboo_13) |
 | utilization | 54% in the lane, 52% outside the lanes, at placement, spares counted | 54.5% and 52.4% | floorplan check |
 | die | release 1.2's top; lane within 1,035,000 um2 | top 3,373.44 x 2,249.10 um, outline, ports, pins and pin order as release 1.2 (`frozen` 4 of 4); lane 731.52 x 1,413.72 um (1,034,166 um2), two rows taller than release 1.2's | floorplans, `frozen`, `goals` |
 | single-lane and four-lane throughput | at most 4,300 cycles a burst; at least 116,000 bursts a second | 4,225 cycles; 119,526 bursts a second | sign-off bench at 8.0 ns |
@@ -176,6 +180,52 @@ clean `make signoff` of `6e978ef` (build/signoff/r13 of that run), which rebuilt
 | `make ci` | on a clean clone of `3fea040` (`.ci/run`, empty HOME), alone: 20 of 20 steps in 698 s; the design step (bench and mutants of release 1.0) the longest, 695 s |
 | open | the clock skew on the flat top is 0.567 ns against the 0.6 ns budget (top13-3: 0.462 ns): the router laid one two-pin net of bank 2's gated capture clock 1,325 um long where top13-3 had 610 um (runs/, clean make signoff of releases 1.0 to 1.3), which was not rerouted, since that would change the signed-off layout; a changed revision's layout was checked near the pairs only (Metal2 alone differs, the wires trace to the other cells, Metal2 width, spacing and area), not by a full design-rule or layout check; the lane places at 54.46%, inside the check's half point but near it; the APB bridge's pending flag, if never set, is covered by its take-up of a missed setup, so no test at the pins can see it; the bench's note for two starts closer than a pass stays a note, with its wording reversed (released bench); sign-off's `rtl` check on the lane rests 276 of 11,885 points on random cycles, as in release 1.2; release 1.3's scripts repeat released ones where they change them (the lane's floorplan and placement, the top's placement, global route, route and change order) |
 
+
+## Release 1.4, revision 1.2 in metal
+
+Release 1.4 is revision 1.2 of the function, the `IDLE` interrupt (`IRQ_STATUS` and `IRQ_ENABLE` bit 4, set when
+the block's work drains) and `ID` 0xBA5C0102 (interface, Registers), made in metal alone on release 1.3's final
+routed top. Every cell, the clock tree, the pins and every layer below Metal1 are release 1.3's, and so are Metal5,
+TopMetal1, TopMetal2 and their vias; the lanes and their views are release 1.3's. The copy that `make r14-source`
+writes takes release 1.3's copy with eco/r14_rtl.patch (the register file, and the minor revision 0x02 that both
+kits' wrappers draw) and eco/r14_tb.patch (`IDLE` predicted from the ports in every run, and a directed case). The
+change order (flow/baraboo_14, `make gds-baraboo_14`) writes the new logic on released nets with 20 spare cells
+(13 gates, 4 muxes, 3 flops), changes revision bits 0 and 1 by release 1.3's cuts and fills, and routes the new
+wires on Metal1 to Metal4 with every released wire held. The plan derives the table and the method (Revision 1.2
+in metal), the integration notes say how to read the revision, and runs/ records the four runs of the change.
+
+![Release 1.4's change: changed metal, spares used, revision bits](doc/eco14_change.png)
+
+The picture shows the register file's corner of the top over the cells' active area: the metal that differs from
+release 1.3 in blue (Metal1 to Metal4), the 20 spares used in red frames and the pairs of revision bits 0 and 1 in
+yellow (`make doc/eco14_change.png`).
+
+Figures come from the record run of the change order of `bb75c1f` with the bench of `080e99b` (build/signoff/baraboo_14) and the own
+checks on it (build/signoff/r14).
+
+| target | specification | measured | from |
+|---|---|---|---|
+| change in metal alone | no cell added, removed, resized or moved; base layers, Metal5 to TopMetal2 and their vias unchanged | 0 cells added, removed, resized or moved; `frozen` 13 of 13 (ports, pins, pin order, outline, placement, clock tree, base layers, Metal5, Via4, TopVia1, TopMetal1, TopVia2, TopMetal2); the GDS equal to release 1.3's in the cell library, the placed instances and every layer but Metal1 to Metal4 and Via1 to Via3 | sign-off `frozen` and `goals`; `make r14-gds-compare` |
+| masks that changed | Metal1 to Metal4, Via1 to Via3 at most | Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 | `make r14-gds-compare` |
+| nets rerouted | the figure the change needs, with its reason | 58: 22 new, 17 released nets with a branch, 15 spare tie nets, 4 revision nets | sign-off `goals` |
+| spares | the table counted against the clusters | 5 nor2, 2 nand2, 1 nand3, 2 a21oi, 3 inverters, 4 muxes, 3 flops in six clusters; the other 372 spares still tied and unloaded | spare picker, floorplan check |
+| revision | `ID` 0xBA5C0102 from the revision cells, changed in Metal2 | bits 0 and 1 changed by the table's cut and fill, the database and the GDS read 0x02; `ID` reads 0xBA5C0102 in every run | `make check-revision-baraboo_14`, `r14-revision-gds`, bench |
+| core clock | 8.0 ns at slow, 5% OCV; hold at fast | setup +0.066 ns, hold +0.073 ns (release 1.3's paths) | sign-off record run |
+| flat timing | setup and hold in both modes | setup +0.064 ns, hold +0.072 ns | flat timing |
+| insertion delay, skew | 5.1 ns, 0.6 ns | 3.476 ns, 0.566 ns (release 1.3: 3.476 ns, 0.567 ns) | clock report |
+| clock-path slew | 0.30 ns on `clk`, 0.20 ns on `pclk` | worst 0.265 ns; 194,766 readings within limits | clock-slew check |
+| static IR drop | 3% a rail | VDD 0.154%, VSS 0.178% summed; every segment and via within its current limit | power check |
+| DRC, LVS, antennas | clean | clean (drc with the kit's extra rules, lvs, antenna, routing) | sign-off record run |
+| scan | every chain shifts, each new register in a chain | 20 chains, 1,323 shifts; chain 17 1,067 elements with 3 spare flops behind spare muxes | scan shift, floorplan check |
+| four-state | no control output unknown after reset | 0 unknown | four-state run |
+| `IDLE` rule | set edge and set-wins checked where the ports cannot show them | the assertion passes in 12 of 12 runs (6 coincident drains and clears) and fails on a copy with the clear winning; a k-induction proof of the same rule on the register file passes and fails on that copy | `make r14-idle-check`, `r14-idle-bad`, `r14-idle-proof`, `r14-idle-proof-bad` |
+| bench | 1.4 bench with the `IDLE` case | 12 of 12 runs on the RTL; the case fails on a copy that sets `IDLE` when work starts | sign-off bench, `make r14-idle-case`, `r14-idle-case-bad` |
+| sky130 reference | 12.5 ns, every instance mapped, bench on its netlist | 86,761 instances (86,733 kit cells), all mapped, the 8 revision `conb_1` kept; 12 of 12 gate-level runs | `make synth-sky130-14`, `gates-sky130-14`, signoff/baraboo_sky130_14.toml |
+
+| item | state |
+|---|---|
+| sign-off | **SIGNOFF PASS baraboo_14**, all 31 checks in one record run (build/signoff/baraboo_14, `--record`, 2,103 s; excerpt in runs/signoff/baraboo_14.txt): frozen 13 of 13, goals 8 of 8, equiv, rtl and levels (lane_13's run); coverage 100% and 100% (1,227 of 1,227 lines, 481 of 481 branches); mutants 29 of 30 and 19 of 20 (release 1.3's survivors); gate simulation 24 of 24; 4,225 cycles a burst and 119,526 bursts a second; power 103.06 mW with the lanes, over a later window of the workload run than release 1.3's 115.33 mW (208 to 604 us, since the `IDLE` case runs first), so the two are not compared |
+| open | the clean `make signoff` of releases 1.0 to 1.4 from a clean checkout has not been run on this release; the bench cannot see `IDLE`'s exact edge at the ports, so it allows a late set up to about 30 edges and extra drains in a tail, and a clear-wins fault passes it (the assertion and the proof catch it); the scratch router's markers on the branches' pins and on the held revision arms are artefacts of the held wires, judged by sign-off's routing, drc and lvs on the final layout, not by the router |
 
 ## Targets and results of the 117.6 MHz grade
 
@@ -239,7 +289,7 @@ kits under `$PDK_ROOT`, Python 3.11 and GNU make. Make `build/` a link to a fold
 |---|---|
 | `make ci` | the test command: sign-off of the sources and bench of every release (the 125 MHz grade's and release 1.3's at 8.0 ns), coverage, the lanes of both grades and of release 1.3 through global placement, equivalence, early sign-off of every level, the floorplan checks (release 1.3's with its pool), the `STALLED` assertion and the APB drain case on the RTL and on faulty copies |
 | `make signoff` | every level built to its GDS, the sign-off command on each, and the project's own checks |
-| `make handoff` | every hand-off view from the final layouts (release 1.1's top; `HANDOFF_RELEASE=1.0` for release 1.0's, `HANDOFF_RELEASE=1.2` for both levels of the 125 MHz grade, `HANDOFF_RELEASE=1.3` for release 1.3's with each level's spare-cell list) into build/handoff/, read back, the top's Liberty timed against flat timing, and a manifest |
+| `make handoff` | every hand-off view from the final layouts (release 1.1's top; `HANDOFF_RELEASE=1.0` for release 1.0's, `HANDOFF_RELEASE=1.2` for both levels of the 125 MHz grade, `HANDOFF_RELEASE=1.3` for release 1.3's with each level's spare-cell list, `HANDOFF_RELEASE=1.4` for release 1.4's top with the spares used marked) into build/handoff/, read back, the top's Liberty timed against flat timing, and a manifest |
 | `make eco1` | release 1.1: the patched copy (`make eco1-source`), its synthesis, the change order on the released top and its GDS |
 | `make eco1-bad` | the change order on a patch that leaves one cone out, which sign-off's equivalence must fail |
 | `make clock-report-baraboo`, `make clock-slew` | flat clock insertion and skew, and clock-path slew at every corner and mode |
@@ -250,6 +300,10 @@ kits under `$PDK_ROOT`, Python 3.11 and GNU make. Make `build/` a link to a fold
 | `make r13-own-checks` | the project's own checks on release 1.3's layouts at 8.0 ns, the floorplan check with the spare pool and the revision cells, and the revision change below |
 | `make check-revision-baraboo_13`, `make r13-revision-change`, `make r13-revision-bad` | the revision cells' Metal2 switches as drawn on the routed top, with their table of cuts and fills; the change of every bit made on the GDS and checked there (Metal2 alone differs, each wire reads the other cell, no Metal2 rule broken); the checks on three bad inputs |
 | `make doc/revision_switches_13.png` | the picture of the revision cells as drawn and as changed |
+| `make gds-baraboo_14`, `make r14-own-checks` | release 1.4: the change in metal on release 1.3's routed top to its GDS, and the project's own checks on it (floorplan with the spares used, revision switches on the database and the GDS, GDS comparison with release 1.3 and its bad copies, clock, slew, flat timing, IR, scan, four-state) |
+| `make r14-mapping`, `make doc/eco14_change.png` | the spare picker's mapping of the logic table, compared with the committed one; the picture of the change |
+| `make r14-idle-check`, `make r14-idle-bad`, `make r14-idle-case`, `make r14-idle-case-bad`, `make r14-idle-proof` | the `IDLE` assertion in every run of the 1.4 bench, the directed `IDLE` case, the proof on the register file, each also on its faulty copy |
+| `make synth-sky130-14`, `make gates-sky130-14` | the sky130 reference of release 1.4's copy and its gate-level bench |
 | `make correlation CORRELATION_LEVEL=baraboo_13` | each of the flow's wire models timed on a level's final layout against sign-off's parasitics on its 500 worst setup and hold endpoints |
 | `make r13-apb-check`, `make r13-apb-bad` | the APB drain case on release 1.3's copy, and on a copy whose bridge answers such a setup at once |
 | `make synth-sky130-13`, `make gates-sky130-13` | the sky130 reference of release 1.3's copy and its gate-level bench |
