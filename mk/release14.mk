@@ -79,9 +79,14 @@ $(r14_DIR)/6_eco14_spliced.def: $(r14_DIR)/route/routed.def scripts/r14_splice.p
 		--nets $(r14_DIR)/route/routed_nets.txt --lef $(r14_TECH_LEF) --out $@ 2>&1 | tee $(r14_DIR)/splice.log; \
 		test $${PIPESTATUS[0]} -eq 0
 
-$(r14_DIR)/6_eco14.odb: $(r14_DIR)/6_eco14_spliced.def $(r14_FLOW)/finish.tcl
+# The released flow's chain check is locked and knows no scan mux, so the change order walks its chains with the
+# floorplan check's walker, which takes a spare mux and flop as one element
+$(r14_DIR)/6_eco14.odb: $(r14_DIR)/6_eco14_spliced.def $(r14_FLOW)/finish.tcl scripts/check_floorplan.tcl
 	$(r14_ENV) ECO_SPLICED_DEF=$< ECO_OUT=$(r14_DIR) $(LAYOUT) -exit $(r14_FLOW)/finish.tcl 2>&1 \
 		| tee $(r14_DIR)/6_eco14.log; test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
+	CHECK_DB=$@ CHECK_FLOW=$(baraboo_13_FLOW) $(check_spares_baraboo_13) CHECK_REVISION_VALUE=0x02 \
+		$(LAYOUT) -exit scripts/check_floorplan.tcl 2>&1 | tee $(r14_DIR)/6_eco14.chains.log; \
+		test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
 
 $(r14_DIR)/6_eco14.gds: $(r14_DIR)/6_eco14.odb $(lane_13_DIR)/6_final.gds scripts/merge_gds.py flow/kit.tcl
 	klayout -zz -r scripts/merge_gds.py -rd def=$(r14_DIR)/6_eco14.def -rd gds=$@ -rd tech=$(KIT_LAYOUT_TECH) \

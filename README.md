@@ -220,6 +220,7 @@ checks on it (build/signoff/r14).
 | four-state | no control output unknown after reset | 0 unknown | four-state run |
 | `IDLE` rule | set edge and set-wins checked where the ports cannot show them | the assertion passes in 12 of 12 runs (6 coincident drains and clears) and fails on a copy with the clear winning; a k-induction proof of the same rule on the register file passes and fails on that copy | `make r14-idle-check`, `r14-idle-bad`, `r14-idle-proof`, `r14-idle-proof-bad` |
 | bench | 1.4 bench with the `IDLE` case | 12 of 12 runs on the RTL; the case fails on a copy that sets `IDLE` when work starts | sign-off bench, `make r14-idle-case`, `r14-idle-case-bad` |
+| hand-off views | the top's from the change's database, the lane's of release 1.3 (`HANDOFF_RELEASE=1.4`) | 33 views built and read back (build/handoff_1.4), the spare list marking the 20 spares used, the revision table with each bit's state read back as 0x02 on the handed-off GDS, manifest stamped `1ade367` with a clean tree, all 3,414 port arcs within 5% or 10 ps of flat timing (largest +0.022 ns) | `make handoff` |
 | sky130 reference | 12.5 ns, every instance mapped, bench on its netlist | 86,761 instances (86,733 kit cells), all mapped, the 8 revision `conb_1` kept; 12 of 12 gate-level runs | `make synth-sky130-14`, `gates-sky130-14`, signoff/baraboo_sky130_14.toml |
 
 | item | state |
