@@ -131,6 +131,7 @@ r14-own-checks:
 	$(MAKE) --no-print-directory clock-slew $(r14_flat) CLOCK_SDC_LEVEL=baraboo_125 slew_DIR=$(r14_CHECKS)/clock_slew
 	$(MAKE) --no-print-directory flat-timing $(r14_flat) FLAT_CONSTRAINTS=$(CURDIR)/constraints/baraboo_125 \
 		flat_DIR=$(r14_CHECKS)/flat_timing
+	$(MAKE) --no-print-directory r14-new-paths r14-new-paths-bad
 	$(MAKE) --no-print-directory power-check POWER_TOP_RUN=$(r14_SIGNOFF_TOP) POWER_LANE_RUN=$(r13_SIGNOFF_LANE) \
 		lane_DIR=$(lane_13_DIR) power_DIR=$(r14_CHECKS)/power
 	$(MAKE) --no-print-directory scan-baraboo SCAN_TOP_NETLIST=$(r14_DIR)/6_eco14.v \
@@ -158,3 +159,27 @@ ci-r14-design:
 	$(MAKE) --no-print-directory r14-source
 	signoff run signoff/baraboo_14.toml -j 4 --only lock,design,bench --out $(ci_DIR)/signoff_r14
 .PHONY: ci-r14-design
+
+# Setup and hold at the registers that the change feeds, in both modes, on the flat top
+r14_NEW_PATH_PINS := spare_19_flop/D spare_20_flop/D spare_21_flop/D u_registers.read_data_q\[4\]$$_DFF_P_/D \
+	u_registers.irq_q$$_DFF_PN0_/D
+r14-new-paths:
+	mkdir -p $(r14_CHECKS)/new_paths
+	for mode in func shift; do for corner in slow fast; do \
+		$(r14_flat) NEW_PATHS_MODE=$$mode NEW_PATHS_CORNER=$$corner NEW_PATHS_PINS='$(r14_NEW_PATH_PINS)' \
+			$(LAYOUT) -exit scripts/new_path_slack.tcl 2>&1 | tee $(r14_CHECKS)/new_paths/$$mode.$$corner.log \
+			| grep '^new paths: '; test $${PIPESTATUS[0]} -eq 0 || exit 1; done; done
+.PHONY: r14-new-paths
+
+# The slack report fails on a bad input: the functional constraints with clk at 5.5 ns, under which the new paths
+# into the spare flops miss setup
+r14-new-paths-bad:
+	mkdir -p $(r14_CHECKS)/new_paths
+	sed -e 's/-name clk -period 8.0/-name clk -period 5.5/' constraints/baraboo_125_func.sdc \
+		> $(r14_CHECKS)/new_paths/fast_clock.sdc
+	! $(r14_flat) NEW_PATHS_MODE=func NEW_PATHS_CORNER=slow NEW_PATHS_SDC=$(CURDIR)/$(r14_CHECKS)/new_paths/fast_clock.sdc \
+		NEW_PATHS_PINS='$(r14_NEW_PATH_PINS)' $(LAYOUT) -exit scripts/new_path_slack.tcl 2>&1 \
+		| tee $(r14_CHECKS)/new_paths/bad.log | grep '^new paths: '
+	grep -q '^new paths: FAIL' $(r14_CHECKS)/new_paths/bad.log
+	@echo "r14-new-paths-bad: the report fails under a 5.5 ns clock, as it must"
+.PHONY: r14-new-paths-bad

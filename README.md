@@ -211,7 +211,7 @@ checks on it (build/signoff/r14).
 | spares | the table counted against the clusters | 5 nor2, 2 nand2, 1 nand3, 2 a21oi, 3 inverters, 4 muxes, 3 flops in six clusters; the other 372 spares still tied and unloaded | spare picker, floorplan check |
 | revision | `ID` 0xBA5C0102 from the revision cells, changed in Metal2 | bits 0 and 1 changed by the table's cut and fill, the database and the GDS read 0x02; `ID` reads 0xBA5C0102 in every run | `make check-revision-baraboo_14`, `r14-revision-gds`, bench |
 | core clock | 8.0 ns at slow, 5% OCV; hold at fast | setup +0.066 ns, hold +0.073 ns (release 1.3's paths) | sign-off record run |
-| flat timing | setup and hold in both modes | setup +0.064 ns, hold +0.072 ns | flat timing |
+| flat timing | setup and hold in both modes | setup +0.064 ns, hold +0.072 ns; at the registers that the change feeds, setup +2.159 ns and hold +0.159 ns at worst | flat timing, `make r14-new-paths` |
 | insertion delay, skew | 5.1 ns, 0.6 ns | 3.476 ns, 0.566 ns (release 1.3: 3.476 ns, 0.567 ns) | clock report |
 | clock-path slew | 0.30 ns on `clk`, 0.20 ns on `pclk` | worst 0.265 ns; 194,766 readings within limits | clock-slew check |
 | static IR drop | 3% a rail | VDD 0.154%, VSS 0.178% summed; every segment and via within its current limit | power check |
