@@ -226,6 +226,7 @@ checks on it (build/signoff/r14).
 | item | state |
 |---|---|
 | sign-off | **SIGNOFF PASS baraboo_14**, all 31 checks in one record run (build/signoff/baraboo_14, `--record`, 2,103 s; excerpt in runs/signoff/baraboo_14.txt): frozen 13 of 13, goals 8 of 8, equiv, rtl and levels (lane_13's run); coverage 100% and 100% (1,227 of 1,227 lines, 481 of 481 branches); mutants 29 of 30 and 19 of 20 (release 1.3's survivors); gate simulation 24 of 24; 4,225 cycles a burst and 119,526 bursts a second; power 103.06 mW with the lanes, over a later window of the workload run than release 1.3's 115.33 mW (208 to 604 us, since the `IDLE` case runs first), so the two are not compared |
+| `make ci` | on a clean clone of `1ade367` (`.ci/run`, empty HOME), beside the clean `make signoff`: 23 of 23 steps in 980 s; release 1.4's lock, design and bench 534 s, the `IDLE` case 19 s and the `IDLE` assertion 79 s, each with its faulty copy; the design step of release 1.0 the longest, 978 s |
 | open | the clean `make signoff` of releases 1.0 to 1.4 from a clean checkout has not been run on this release; the bench cannot see `IDLE`'s exact edge at the ports, so it allows a late set up to about 30 edges and extra drains in a tail, and a clear-wins fault passes it (the assertion and the proof catch it); the scratch router's markers on the branches' pins and on the held revision arms are artefacts of the held wires, judged by sign-off's routing, drc and lvs on the final layout, not by the router |
 
 ## Targets and results of the 117.6 MHz grade
@@ -288,7 +289,7 @@ kits under `$PDK_ROOT`, Python 3.11 and GNU make. Make `build/` a link to a fold
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources and bench of every release (the 125 MHz grade's and release 1.3's at 8.0 ns), coverage, the lanes of both grades and of release 1.3 through global placement, equivalence, early sign-off of every level, the floorplan checks (release 1.3's with its pool), the `STALLED` assertion and the APB drain case on the RTL and on faulty copies |
+| `make ci` | the test command: sign-off of the sources and bench of every release (the 125 MHz grade's, release 1.3's and release 1.4's at 8.0 ns), coverage, the lanes of both grades and of release 1.3 through global placement, equivalence, early sign-off of every level, the floorplan checks (release 1.3's with its pool), the `STALLED` and `IDLE` assertions, the `IDLE` case and the APB drain case on the RTL and on faulty copies |
 | `make signoff` | every level built to its GDS, the sign-off command on each, and the project's own checks |
 | `make handoff` | every hand-off view from the final layouts (release 1.1's top; `HANDOFF_RELEASE=1.0` for release 1.0's, `HANDOFF_RELEASE=1.2` for both levels of the 125 MHz grade, `HANDOFF_RELEASE=1.3` for release 1.3's with each level's spare-cell list, `HANDOFF_RELEASE=1.4` for release 1.4's top with the spares used marked) into build/handoff/, read back, the top's Liberty timed against flat timing, and a manifest |
 | `make eco1` | release 1.1: the patched copy (`make eco1-source`), its synthesis, the change order on the released top and its GDS |
