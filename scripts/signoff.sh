@@ -73,7 +73,7 @@ top125_layout=$!
 wait $lane13_layout
 (while kill -0 $top125_layout 2>/dev/null; do sleep 10; done
     step top13-layout make --no-print-directory gds-baraboo_13
-    step top14-layout make --no-print-directory gds-baraboo_14) &
+    step top14-layout make --no-print-directory gds-baraboo_14 synth-baraboo_14) &
 top13_layout=$!
 
 # Run the sign-off command on every level at the release bars (figures compared with runs/signoff.csv, nothing
