@@ -25,7 +25,7 @@ sign-off command `signoff` is a tool that the project needs.
 | 1.1 | 8.5 ns | signed off: **SIGNOFF PASS baraboo_eco1**, a functional ECO on 1.0's routed top (figures of `070ee09`) |
 | 1.2 | 8.0 ns | signed off: **SIGNOFF PASS lane_125, SIGNOFF PASS baraboo_125** at the release bars in a clean `make signoff` of `c5bb3da` (record runs' figures of `c5bb3da`) |
 | 1.3 | 8.0 ns | signed off: **SIGNOFF PASS lane_13, SIGNOFF PASS baraboo_13** at the release bars in a clean `make signoff` of `6e978ef`, with releases 1.0 to 1.2 signing off unchanged beside them; the revision cells are drawn for changes of Metal2 alone (record runs' figures of `280f539` for the lane, `6e978ef` for the top, bench of `8dd27c4`) |
-| 1.4 | 8.0 ns | record run **SIGNOFF PASS baraboo_14** (revision 1.2 made in Metal1 to Metal4 on release 1.3's routed top, lanes of release 1.3; figures of the change order of `bb75c1f`, bench of `080e99b`); the clean `make signoff` of releases 1.0 to 1.4 at the release bars is open (see Release 1.4) |
+| 1.4 | 8.0 ns | signed off: **SIGNOFF PASS baraboo_14** in its record run and at the release bars (revision 1.2 made in Metal1 to Metal4 on release 1.3's routed top, lanes of release 1.3; figures of the change order of `bb75c1f`, bench of `080e99b`); the clean `make signoff` of `efe28c1` passed 42 of 43 steps, releases 1.0 to 1.3 unchanged, and baraboo_14's step passed once run again after `c5f2923` made the run synthesize its netlist (see Release 1.4) |
 
 ## Release 1.0
 
@@ -227,7 +227,8 @@ checks on it (build/signoff/r14).
 |---|---|
 | sign-off | **SIGNOFF PASS baraboo_14**, all 31 checks in one record run (build/signoff/baraboo_14, `--record`, 2,103 s; excerpt in runs/signoff/baraboo_14.txt): frozen 13 of 13, goals 8 of 8, equiv, rtl and levels (lane_13's run); coverage 100% and 100% (1,227 of 1,227 lines, 481 of 481 branches); mutants 29 of 30 and 19 of 20 (release 1.3's survivors); gate simulation 24 of 24; 4,225 cycles a burst and 119,526 bursts a second; power 103.06 mW with the lanes, over a later window of the workload run than release 1.3's 115.33 mW (208 to 604 us, since the `IDLE` case runs first), so the two are not compared |
 | `make ci` | on a clean clone of `1ade367` (`.ci/run`, empty HOME), beside the clean `make signoff`: 23 of 23 steps in 980 s; release 1.4's lock, design and bench 534 s, the `IDLE` case 19 s and the `IDLE` assertion 79 s, each with its faulty copy; the design step of release 1.0 the longest, 978 s |
-| open | the clean `make signoff` of releases 1.0 to 1.4 from a clean checkout has not been run on this release; the bench cannot see `IDLE`'s exact edge at the ports, so it allows a late set up to about 30 edges and extra drains in a tail, and a clear-wins fault passes it (the assertion and the proof catch it); the scratch router's markers on the branches' pins and on the held revision arms are artefacts of the held wires, judged by sign-off's routing, drc and lvs on the final layout, not by the router |
+| clean `make signoff` | on a clean clone of `efe28c1` with an empty build folder: 43 steps in 10,949 s (3 h 2 min), 42 passed; every layout of releases 1.0 to 1.4 rebuilt bit for bit; **SIGNOFF PASS lane, baraboo, baraboo_eco1, lane_125, baraboo_125, lane_13, baraboo_13** at `--release` with their records unchanged; every own script on every release's layouts, release 1.4's included; the sky130 references' checks without layout for releases 1.0, 1.1, 1.3 and 1.4; baraboo_14 failed size, equiv, gatesim and record because the run did not synthesize `build/baraboo_14/1_synth.v`, and in the same clone at `c5f2923`, which adds that synthesis, the step gave **SIGNOFF PASS baraboo_14** at `--release` (31 checks, record 19 of 19, 1,378 s); runs/, clean make signoff of releases 1.0 to 1.4, and runs/signoff/clean_signoff_14.txt |
+| open | no single clean `make signoff` of the final commit has passed all its steps: the fixed step was run again by itself, and a whole run (three hours) did not fit the session; the bench cannot see `IDLE`'s exact edge at the ports, so it allows a late set up to about 30 edges and extra drains in a tail, and a clear-wins fault passes it (the assertion and the proof catch it); the scratch router's markers on the branches' pins and on the held revision arms are artefacts of the held wires, judged by sign-off's routing, drc and lvs on the final layout, not by the router |
 
 ## Targets and results of the 117.6 MHz grade
 
