@@ -331,8 +331,7 @@ HANDOFF_THREADS ?= 4
 # The top's views are release 1.1's, from the change order's database; HANDOFF_RELEASE=1.0 gives the released
 # top's. The lane is the same in both. HANDOFF_RELEASE=1.2 gives the 125 MHz grade's top and lane, each with
 # its own layout, flow and constraints, and HANDOFF_RELEASE=1.3 release 1.3's, with each level's spare-cell list.
-# HANDOFF_RELEASE=1.4 gives the top of the change in metal with release 1.3's lane, the spares used marked in the
-# list and the revision table as changed.
+# HANDOFF_RELEASE=1.5 gives release 1.5's top with release 1.3's lane and release 1.5's sky130 reference.
 # Flows and constraints stand in prerequisites, which make expands while it reads them and so before the grade's
 # settings are included. The grade's flows and constraints are therefore named here, its folders by its settings.
 HANDOFF_RELEASE ?= 1.1
@@ -361,25 +360,28 @@ HANDOFF_SIGNOFF_LANE ?= $(r13_SIGNOFF_LANE)/parasitics
 HANDOFF_LANE_FLOW ?= flow/lane_13
 HANDOFF_LANE_SDC ?= constraints/lane_125
 HANDOFF_SPARES := 1
-else ifeq ($(HANDOFF_RELEASE),1.4)
-HANDOFF_TOP_DIR ?= build/baraboo_14
-HANDOFF_TOP_STAGE ?= 6_eco14
-HANDOFF_SIGNOFF_TOP ?= build/signoff/baraboo_14/parasitics
+else ifeq ($(HANDOFF_RELEASE),1.5)
+HANDOFF_TOP_DIR ?= build/baraboo_15
+HANDOFF_TOP_STAGE ?= 6_eco
+HANDOFF_SIGNOFF_TOP ?= build/signoff/baraboo_15/parasitics
 HANDOFF_TOP_FLOW ?= flow/baraboo_13
 HANDOFF_TOP_SDC ?= constraints/baraboo_125
 HANDOFF_LANE_DIR ?= build/lane_13
 HANDOFF_SIGNOFF_LANE ?= build/signoff/lane_13/parasitics
 HANDOFF_LANE_FLOW ?= flow/lane_13
 HANDOFF_LANE_SDC ?= constraints/lane_125
+HANDOFF_SKY130_DIR ?= build/baraboo_sky130_15
 HANDOFF_SPARES := 1
-HANDOFF_REVISION_CHANGED := 0 1
+HANDOFF_REVISION := 2
 else
 HANDOFF_TOP_DIR ?= build/baraboo_eco1
 HANDOFF_TOP_STAGE ?= 6_eco1
 HANDOFF_SIGNOFF_TOP ?= build/signoff/baraboo_eco1/parasitics
 endif
 
-# Flows and constraints of releases 1.0 and 1.1, and their lane
+# Flows and constraints of releases 1.0 and 1.1, their lane and the released sky130 reference
+HANDOFF_SKY130_DIR ?= $(baraboo_sky130_DIR)
+HANDOFF_REVISION ?= 1
 HANDOFF_TOP_FLOW ?= flow/baraboo
 HANDOFF_TOP_SDC ?= constraints/baraboo
 HANDOFF_LANE_DIR ?= $(lane_DIR)
@@ -392,7 +394,7 @@ handoff_stamp = $(handoff_checks)/inputs.sha256
 handoff_inputs = $(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE).odb $(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE).gds \
 	$(HANDOFF_LANE_DIR)/6_final.odb $(HANDOFF_LANE_DIR)/6_final.gds $(HANDOFF_LANE_DIR)/lane.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_DIR)/lane_$(corner).lib $(HANDOFF_LANE_DIR)/views_$(corner).log) \
-	$(baraboo_sky130_DIR)/1_synth.v $(baraboo_sky130_DIR)/1_synth.timing.rpt $(baraboo_sky130_DIR)/1_synth.cells.rpt \
+	$(HANDOFF_SKY130_DIR)/1_synth.v $(HANDOFF_SKY130_DIR)/1_synth.timing.rpt $(HANDOFF_SKY130_DIR)/1_synth.cells.rpt \
 	$(wildcard $(HANDOFF_SIGNOFF_TOP)/*.spef $(HANDOFF_SIGNOFF_LANE)/*.spef)
 
 # Views by level, kind, corner and mode: LEVEL:KIND:CORNER:MODE:FILE
@@ -497,29 +499,20 @@ $(HANDOFF_DIR)/baraboo_sky130_func.sdc: $(baraboo_sky130_SDC) $(HANDOFF_DIR)/bar
 # Spare-cell lists of each level, from its final DEF, with instance, type, cluster and place
 $(HANDOFF_DIR)/baraboo_spares.csv: $(handoff_stamp) scripts/handoff_spares.py
 	python3 scripts/handoff_spares.py --def $(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE).def --out $@
-# Table of the revision cells' Metal2 switches, from the check of the top's routed database; after a change,
-# release 1.3's table with each bit's state, from the check of the changed database
-ifeq ($(HANDOFF_REVISION_CHANGED),)
+# Table of the revision cells' Metal2 switches, from the check of the top's routed database
 $(HANDOFF_DIR)/baraboo_revision.csv: $(handoff_stamp) scripts/check_revision.tcl flow/baraboo_13/revision.tcl
-	CHECK_DB=$(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE).odb CHECK_REVISION=1 CHECK_TABLE=$@ \
+	CHECK_DB=$(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE).odb CHECK_REVISION=$(HANDOFF_REVISION) CHECK_TABLE=$@ \
 		$(LAYOUT) -exit scripts/check_revision.tcl
-else
-$(HANDOFF_DIR)/baraboo_revision.csv: $(handoff_stamp) scripts/revision_table.py scripts/check_revision_change.tcl
-	CHECK_DB=$(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE).odb CHECK_VALUE=0x02 CHECK_FLIPPED="$(HANDOFF_REVISION_CHANGED)" \
-		CHECK_TABLE=$(baraboo_13_DIR)/6_eco.revision.csv $(LAYOUT) -exit scripts/check_revision_change.tcl
-	python3 scripts/revision_table.py --table $(baraboo_13_DIR)/6_eco.revision.csv \
-		--flip "$(HANDOFF_REVISION_CHANGED)" --out $@
-endif
 $(HANDOFF_DIR)/lane_spares.csv: $(handoff_stamp) scripts/handoff_spares.py
 	python3 scripts/handoff_spares.py --def $(HANDOFF_LANE_DIR)/6_final.def --out $@
 
 # Reference on sky130: its netlist and the synthesis reports of timing and area
 $(HANDOFF_DIR)/baraboo_sky130.v: $(handoff_stamp)
-	cp $(baraboo_sky130_DIR)/1_synth.v $@
+	cp $(HANDOFF_SKY130_DIR)/1_synth.v $@
 $(HANDOFF_DIR)/baraboo_sky130_timing.rpt: $(handoff_stamp)
-	cp $(baraboo_sky130_DIR)/1_synth.timing.rpt $@
+	cp $(HANDOFF_SKY130_DIR)/1_synth.timing.rpt $@
 $(HANDOFF_DIR)/baraboo_sky130_area.rpt: $(handoff_stamp)
-	cp $(baraboo_sky130_DIR)/1_synth.cells.rpt $@
+	cp $(HANDOFF_SKY130_DIR)/1_synth.cells.rpt $@
 
 # Port arcs of the top's timing views against flat timing on the sign-off and on the hand-off parasitics
 $(handoff_checks)/baraboo_wrapper.v: $(HANDOFF_DIR)/baraboo.v scripts/handoff_wrapper.py
@@ -576,24 +569,13 @@ handoff_readbacks += $(handoff_checks)/spares.baraboo.readback $(handoff_checks)
 	$(handoff_checks)/revision.baraboo.readback
 endif
 
-# Read the revision table back by making its change of every bit on the handed-off GDS and checking it there;
-# after a change, by reading on the handed-off GDS the value that the table's bits give
-ifeq ($(HANDOFF_REVISION_CHANGED),)
+# Read the revision table back by making its change of every bit on the handed-off GDS and checking it there
 $(handoff_checks)/revision.baraboo.readback: $(HANDOFF_DIR)/baraboo_revision.csv $(HANDOFF_DIR)/baraboo.gds \
 		scripts/revision_change.py
 	klayout -zz -r scripts/revision_change.py -rd gds=$(HANDOFF_DIR)/baraboo.gds -rd table=$< \
 		-rd out=$(handoff_checks)/baraboo_revision_changed.gds -rd flip="0 1 2 3 4 5 6 7" | tee $@.part
 	grep -q "^revision change: PASS" $@.part
 	mv $@.part $@
-else
-$(handoff_checks)/revision.baraboo.readback: $(HANDOFF_DIR)/baraboo_revision.csv $(HANDOFF_DIR)/baraboo.gds \
-		scripts/revision_change.py
-	value=$$(awk -F, '!/^#/ && $$1 ~ /^[0-7]$$/ && $$20 == "high" { v += 2 ^ $$1 } END { printf "0x%02X", v }' $<); \
-		klayout -zz -r scripts/revision_change.py -rd gds=$(HANDOFF_DIR)/baraboo.gds \
-		-rd table=$(baraboo_13_DIR)/6_eco.revision.csv -rd flip="" -rd expect=$$value | tee $@.part
-	grep -q "^revision read: PASS" $@.part
-	mv $@.part $@
-endif
 
 # Read each spare list back against its level's final DEF and hand-off netlist
 $(handoff_checks)/spares.baraboo.readback: $(HANDOFF_DIR)/baraboo_spares.csv $(HANDOFF_DIR)/baraboo.v scripts/handoff_spares.py
@@ -674,6 +656,9 @@ include mk/stall_check.mk
 # Release 1.3, spare cells and revision cells in the 125 MHz grade
 include mk/release13.mk
 include mk/release14.mk
+
+# Release 1.5, three faults of the RTL mended and laid out anew in release 1.3's flow
+include mk/release15.mk
 
 # Patch of the released layout: the changed registers' cones of the new netlist, the new flops and the sweep
 eco1_START := $(baraboo_DIR)/6_eco

@@ -27,7 +27,7 @@ step() {
     fi
 }
 
-# Write the patched copies of releases 1.1 to 1.4 once, ahead of the steps that read them side by side
+# Write the patched copies of releases 1.1 to 1.5 once, ahead of the steps that read them side by side
 begin=$SECONDS
 step source
 
@@ -48,8 +48,10 @@ step r13-design &
 r13_design=$!
 step apb-case &
 apb_case=$!
-step r14-design &
-r14_design=$!
+step r15-design &
+r15_design=$!
+step r15-cases &
+r15_cases=$!
 step idle-case &
 idle_case=$!
 step idle-check &
@@ -67,19 +69,21 @@ step grade-early-top
 step r13-lane
 step r13-early-top
 step early-sky130-13
+step r15-early-top
+step early-sky130-15
 
 # Collect the verdicts of the background steps from their own lines of the times
-wait $design $coverage_top $coverage_lane $eco1 $grade_design $stall $r13_design $apb_case $r14_design $idle_case \
-    $idle_check
-for name in design coverage-top coverage-lane eco1 grade-design stall r13-design apb-case r14-design idle-case \
-        idle-check; do
+wait $design $coverage_top $coverage_lane $eco1 $grade_design $stall $r13_design $apb_case $r15_design $r15_cases \
+    $idle_case $idle_check
+for name in design coverage-top coverage-lane eco1 grade-design stall r13-design apb-case r15-design r15-cases \
+        idle-case idle-check; do
     if grep -q "^$name .*FAILED" "$times"; then
         failed+=("$name")
     fi
 done
 printf '%-12s %-7s %5d s\n' all "" $((SECONDS - begin)) | tee -a "$times"
 
-steps=23
+steps=26
 if [ ${#failed[@]} -gt 0 ]; then
     echo "ci: FAILED: ${failed[*]}"
     echo "ci: $((steps - ${#failed[@]})) passed, ${#failed[@]} failed"

@@ -47,6 +47,9 @@ sky130() {
     step sky130-14-netlist make --no-print-directory synth-sky130-14 gates-sky130-14 database-sky130-14
     step signoff-sky130-14 signoff run signoff/baraboo_sky130_14.toml -j 4 \
         --only lock,design,bench,size,structure,crossings,equiv,rtl,gatesim --out "$folder/baraboo_sky130_14"
+    step sky130-15-netlist make --no-print-directory synth-sky130-15 gates-sky130-15 database-sky130-15
+    step signoff-sky130-15 signoff run signoff/baraboo_sky130_15.toml -j 4 \
+        --only lock,design,bench,size,structure,crossings,equiv,rtl,gatesim --out "$folder/baraboo_sky130_15"
 }
 sky130 &
 sky130_group=$!
@@ -68,16 +71,18 @@ wait $lane125_layout
 step top125-layout make --no-print-directory gds-baraboo_125 &
 top125_layout=$!
 
-# Lay out release 1.3's top, which keeps release 1.2's routed die and pins, once the grade's top is done, and
-# release 1.4 by the change in metal on it
+# Lay out the tops of releases 1.3 and 1.5, which keep release 1.2's routed die and pins, side by side once the
+# grade's top is done
 wait $lane13_layout
 (while kill -0 $top125_layout 2>/dev/null; do sleep 10; done
-    step top13-layout make --no-print-directory gds-baraboo_13
-    step top14-layout make --no-print-directory gds-baraboo_14 synth-baraboo_14) &
+    step top13-layout make --no-print-directory gds-baraboo_13) &
 top13_layout=$!
+(while kill -0 $top125_layout 2>/dev/null; do sleep 10; done
+    step top15-layout make --no-print-directory gds-baraboo_15) &
+top15_layout=$!
 
 # Run the sign-off command on every level at the release bars (figures compared with runs/signoff.csv, nothing
-# open): the three lanes side by side, then the six tops one at a time, each after its lane
+# open): the three lanes side by side, then the five tops one at a time, each after its lane
 # A top's run took over 20 GB at its peak, in the design-rule and layout checks, so two of them beside the sky130
 # group would not fit the machine's 47 GB.
 step signoff-lane signoff run signoff/lane.toml -j "$lane_jobs" --release --out "$folder/lane" &
@@ -92,7 +97,8 @@ wait $top125_layout
 step signoff-top125 signoff run signoff/baraboo_125.toml -j "$jobs" --release --out "$folder/baraboo_125"
 wait $top13_layout
 step signoff-top13 signoff run signoff/baraboo_13.toml -j "$jobs" --release --out "$folder/baraboo_13"
-step signoff-top14 signoff run signoff/baraboo_14.toml -j "$jobs" --release --out "$folder/baraboo_14"
+wait $top15_layout
+step signoff-top15 signoff run signoff/baraboo_15.toml -j "$jobs" --release --out "$folder/baraboo_15"
 
 # Run the project's own checks on the final layouts and the sign-off runs' parasitics and drops
 step floorplan-lane make --no-print-directory check-floorplan-lane
@@ -132,9 +138,9 @@ step own-checks-125 make --no-print-directory grade-own-checks grade_CHECKS=$fol
 step own-checks-13 make --no-print-directory r13-own-checks r13_CHECKS=$folder/r13 \
     r13_SIGNOFF_TOP=$folder/baraboo_13 r13_SIGNOFF_LANE=$folder/lane_13
 
-# Run them on release 1.4, the change in metal on release 1.3's top, with release 1.3's lane
-step own-checks-14 make --no-print-directory r14-own-checks r14_CHECKS=$folder/r14 \
-    r14_SIGNOFF_TOP=$folder/baraboo_14 r13_SIGNOFF_LANE=$folder/lane_13
+# Run them on release 1.5, with release 1.3's lane
+step own-checks-15 make --no-print-directory r15-own-checks r15_CHECKS=$folder/r15 \
+    r15_SIGNOFF_TOP=$folder/baraboo_15 r13_SIGNOFF_LANE=$folder/lane_13
 
 wait $sky130_group
 steps=$(wc -l < "$summary")

@@ -1,5 +1,5 @@
 # Baraboo-SIC top level, release 1.0
-include = ["signoff/baraboo.limits.toml", "signoff/baraboo_top.toml", "signoff/baraboo_grade_117.toml"]
+include = ["signoff/baraboo.limits.toml", "signoff/baraboo_top.toml", "signoff/baraboo_hold.toml", "signoff/baraboo_grade_117.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,7 +1,7 @@
 # Baraboo-SIC top level, 125 MHz grade (release 1.2): revision 1.1 synthesized and laid out anew at 8.0 ns
 # The netlist is the patched RTL's synthesis (make eco1-source), the bench the patched copy, and the lane the
 # grade's own. The layout keeps release 1.1's die, ports and pins, so that the chip floorplan sees no change.
-include = ["signoff/baraboo_125.limits.toml", "signoff/baraboo_top.toml"]
+include = ["signoff/baraboo_125.limits.toml", "signoff/baraboo_top.toml", "signoff/baraboo_hold.toml"]
 design = "designs/baraboo_125.json"
 patience = 4
 

@@ -1,6 +1,6 @@
 # Baraboo-SIC top level, release 1.3: revision 1.1 in the 125 MHz grade with a pool of spare cells and the minor
 # revision from revision cells, laid out anew in release 1.2's die as the base for metal-only changes
-include = ["signoff/baraboo_125.limits.toml", "signoff/baraboo_top.toml"]
+include = ["signoff/baraboo_125.limits.toml", "signoff/baraboo_top.toml", "signoff/baraboo_hold.toml"]
 design = "designs/baraboo_13.json"
 patience = 4
 

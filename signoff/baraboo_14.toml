@@ -1,7 +1,7 @@
 # Baraboo-SIC top level, release 1.4: revision 1.2 made in metal alone on release 1.3's routed top
 # The netlist is the synthesis of release 1.4's copy (make r14-source), the layout the change order's output on
 # release 1.3's final routed top, and the lanes release 1.3's, with its lane run.
-include = ["signoff/baraboo_125.limits.toml", "signoff/baraboo_top.toml"]
+include = ["signoff/baraboo_125.limits.toml", "signoff/baraboo_top.toml", "signoff/baraboo_hold.toml"]
 design = "designs/baraboo_14.json"
 patience = 4
 

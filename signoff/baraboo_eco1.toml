@@ -2,7 +2,7 @@
 # The locked top limits and the shared part of the top's configuration stand unchanged; the netlist is the
 # patched RTL's synthesis, the design and bench are the patched copy (make eco1-source), and the layout the
 # ECO stage's output.
-include = ["signoff/baraboo.limits.toml", "signoff/baraboo_top.toml", "signoff/baraboo_grade_117.toml"]
+include = ["signoff/baraboo.limits.toml", "signoff/baraboo_top.toml", "signoff/baraboo_hold.toml", "signoff/baraboo_grade_117.toml"]
 design = "designs/baraboo_eco1.json"
 patience = 4
 

@@ -2,7 +2,7 @@
 # The release 1.3 copy (make r13-source) with the sky130 revision cells, synthesized by the reference's script and
 # constraints. Like the earlier references it has no layout, and its database is the netlist linked with the kit's
 # views (make database-sky130-13).
-include = ["signoff/baraboo_sky130.limits.toml", "signoff/baraboo_sky130_reference.toml"]
+include = ["signoff/baraboo_sky130.limits.toml", "signoff/baraboo_sky130_reference.toml", "signoff/baraboo_hold.toml"]
 design = "designs/baraboo_sky130_13.json"
 patience = 4
 

@@ -76,10 +76,5 @@ reason = "core-alive level, cleared by the core reset and set after it, through 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.addr_q", "u_apb.wdata_q", "u_apb.write_q"]
-reason = "the bridge holds the access while its request is high, and the register file uses it only on the rise of the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
 from = ["u_registers.read_data_q", "u_registers.read_error_q"]
 reason = "the register file holds the answer while its acknowledge is high, and the bridge takes it only on the synchronized acknowledge"
