@@ -217,3 +217,69 @@ through on the layout that it produced.
      - blocks a requirement
      - The splice draws one joint a branch, on a vertex of the net's wire where it can.
      - sign-off's ``parasitics``
+
+Release 1.5, three mends of the RTL
+-----------------------------------
+
+The three mends of release 1.5 were worked through against the interface's rules that releases 1.0 to 1.4 broke,
+and against the hazards that each mend brings. The directed cases run first in the named runs, and
+``make r15-cases-bad`` runs each on a copy of release 1.5 with that mend alone undone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - With no enabled lane free, an accepted burst waits in the dispatch after its start word. A write to
+       ``HEAD`` with ``ENABLE`` clear was taken, emptied the window under the judged burst and left the sample
+       unit's fence entry for it, and a write to ``CODE`` or ``GAIN_SHIFT`` changed what the burst would run with.
+     - blocks a requirement
+     - The register file's lock refuses the three writes while the dispatch is busy, as while ``ENABLE`` is set
+       or a lane is busy.
+     - ``reset_core`` (the preset held case: the three writes end with ``apb_slverr``, the burst runs once on the
+       model's residuals); fails with release 1.4's register file
+   * - F2
+     - The decoder port's queue takes up to four words while the dispatch takes a burst's body. With ``ENABLE``
+       cleared then, the next burst's header, already transferred, was never taken, and ``dec_sym_ready`` stayed
+       low in mid-burst with ``STATUS`` reading idle.
+     - blocks a requirement
+     - The dispatch takes every transferred word whatever ``ENABLE`` holds, and ``ENABLE`` closes the port where a
+       header may come next, as the dispatch counts the port's words by their place in the burst.
+     - ``overlap`` (the enable clear case, 130 points of the clear over four kinds of the next burst); fails with
+       release 1.4's dispatch
+   * - F3
+     - The port's ready for an edge is set at the edge before, when the word transferred there is not yet known,
+       so a gate on the word's place could shut the port on a body word or let a header through.
+     - costs a margin
+     - While ``ENABLE`` is clear the port stays closed when the next word may come at place 0: the place is 0,
+       or it is 6 and the port is ready now. A last word that is not offered at once waits one more edge, and
+       the port never stays shut on a body word. A header can still be taken at the first edge after ``ENABLE``
+       falls, as the sample port takes a sample there.
+     - ``overlap``: every word within 100 cycles of the one before (34 at most), the next header refused for
+       200 cycles; the bench does not judge the first edge after the clear
+   * - F4
+     - An APB reset clears the bridge's request at once, which opened the holding registers, while the core could
+       still perform the access from them: a write was performed on the address and data that the master drives
+       in reset.
+     - blocks a requirement
+     - The holding registers' gate stays closed while the APB reset is asserted. The reset's 100 ns minimum
+       outlasts the core's sample of the request at every grade, so the access is performed as issued or not at
+       all.
+     - ``reset_apb`` (the APB reset case, 49 offsets at every phase of the clocks); fails with release 1.4's
+       bridge at 8.5 ns, and cannot fail at 8.0 ns, where the core performs the access before the next ``pclk``
+       edge
+   * - F5
+     - A header that the port has transferred counts in no ``STATUS`` bit until the dispatch takes it. When a
+       rejected burst ends with the next header waiting and no lane busy, bit 2 reads clear for one cycle: ``IDLE``
+       is set, and a write to ``HEAD``, ``CODE`` or ``GAIN_SHIFT`` performed in that cycle is taken. The waiting
+       burst is then judged in the window that stands when the dispatch takes it, so no judged burst runs on
+       another window.
+     - costs a margin
+     - None in release 1.5, so the case stays open: the lock and ``IDLE`` follow ``STATUS`` bit 2 as the interface defines it, and a
+       change of that bit would change ``IDLE``.
+     - not tested; found by reading the RTL against the interface

@@ -265,6 +265,28 @@ its scan mux, in chain 17 between ``reject_count_q[29]`` and ``reject_count_q[30
 elements, and a shift through the top takes 1,323 cycles; the chain's ports and order are otherwise unchanged.
 Clock latency and skew are release 1.3's, since no sink of the tree moved.
 
+Release 1.5
+-----------
+
+Release 1.5 is revision 1.2 laid out anew at 8.0 ns, in the die, pins, clocks, port budgets and supplies of
+releases 1.2 to 1.4, with release 1.3's lanes and their views. ``ID`` reads 0xBA5C0102, as on release 1.4, so
+software cannot tell the two apart by ``ID``. The top keeps release 1.3's spare pool (28 clusters) and revision
+row, with its switches drawn for 0x02 (bit 1 reads the tie-high, the others the tie-low), so a later change in
+metal starts from release 1.5's routed top as the steps above describe. Build the views with ``make handoff
+HANDOFF_RELEASE=1.5``, which gives the spare lists and the revision table as release 1.3 does, and release 1.5's
+sky130 reference.
+
+Three rules of the interface hold on release 1.5 where the RTL of releases 1.0 to 1.4 broke them:
+
+- A write to ``HEAD``, ``CODE`` or ``GAIN_SHIFT`` ends with ``apb_slverr`` while the dispatch is busy, as while
+  ``CTRL.ENABLE`` is set or a lane is busy (interface, Registers). Software that waits for ``STATUS`` bits 2 and
+  7 to 4 to clear before such a write works on every release.
+- Once ``CTRL.ENABLE`` is cleared, ``dec_sym`` takes the rest of every burst whose header it has transferred and
+  then no further header or malformed word (interface, Window). On earlier releases ``dec_sym_ready`` could stay
+  low in mid-burst until ``ENABLE`` was set again.
+- An APB reset during a write drops it or lets it take effect as issued, never on the address or data that the
+  master drives in reset (interface, Clocks and resets).
+
 What was not checked
 --------------------
 

@@ -30,16 +30,16 @@ running. That is long enough for each side of the APB crossing to see the other 
 domain alone does the following.
 
 ``rst_n`` alone
-   Every core register returns to its reset value. The window is emptied, with head and tail at index 0, every
-   resident burst and every estimate not yet transferred is lost, and ``CTRL.ENABLE`` is cleared. During the reset
-   and afterwards, ``sample_ready`` and ``dec_sym_ready`` stay low and ``residual_valid`` and ``dec_est_valid`` stay
-   low until software presets ``HEAD`` and sets ``CTRL.ENABLE``. An APB access that is in progress when the core
-   reset is asserted ends with ``apb_slverr``, unless the core had already answered it, in which case it ends
-   normally. A write that ends with ``apb_slverr`` this way may have reached the register file before the reset
-   cleared it. An access that the bridge starts while it sees the core in reset, through its synchronized copy of
-   the core's alive flag, ends with ``apb_slverr`` and has no effect. The bridge sees the core's reset within four
-   ``pclk`` cycles of its assertion and its end within four ``pclk`` cycles of its release plus the core's own
-   two-cycle synchronizer. ``irq`` falls within four ``pclk`` cycles.
+   Every core register returns to its reset value. The window is emptied, with head and tail at index 0, every resident
+   burst and every estimate not yet transferred is lost, and ``CTRL.ENABLE`` is cleared. During the reset and
+   afterwards, ``sample_ready`` and ``dec_sym_ready`` stay low and ``residual_valid`` and ``dec_est_valid`` stay low
+   until software sets ``CTRL.ENABLE``. Head and tail are 0 after the reset, so software writes ``HEAD`` first to start
+   at another index. An APB access that is in progress when the core reset is asserted ends with ``apb_slverr``, unless
+   the core had already answered it, in which case it ends normally. A write that ends with ``apb_slverr`` this way may
+   have reached the register file before the reset cleared it. An access that the bridge starts while it sees the core
+   in reset, through its synchronized copy of the core's alive flag, ends with ``apb_slverr`` and has no effect. The
+   bridge sees the core's reset within four ``pclk`` cycles of its assertion and its end within four ``pclk`` cycles of
+   its release plus the core's own two-cycle synchronizer. ``irq`` falls within four ``pclk`` cycles.
 
 ``presetn`` alone
    The APB bridge returns to idle and ``apb_ready`` and ``irq`` are low during the reset. An access in progress is
@@ -319,8 +319,10 @@ Acceptance
    in ``REJECT_COUNT`` and sets ``IRQ_STATUS.REJECTED``. Its remaining words are still taken and dropped. An
    accepted burst is loaded into a lane with a free slot, chosen in turn among the lanes that ``CTRL.LANE_EN``
    enables: the first such lane at or after a pointer that starts at lane 0 after reset and moves past each lane
-   chosen. When no enabled lane has a free slot, the dispatch still takes the next burst's header and start
-   word and judges it, and then holds ``dec_sym_ready`` low until a lane frees a slot and takes that burst.
+   chosen. The lane is chosen at the first edge after the judgment at which an enabled lane has a free slot, with
+   ``LANE_EN`` as it stands then. When no enabled lane has a free slot, the dispatch still takes the next burst's
+   header and start word and judges it, and then holds ``dec_sym_ready`` low until a lane frees a slot and takes
+   that burst.
 
 Estimate format
 ---------------
@@ -352,7 +354,11 @@ order, with no word of another burst between them. A rejected burst returns one 
 
 The order of bursts on ``dec_est`` is free: a burst on a lane with a short queue can finish before an older one. A
 rejection word leaves within 64 cycles of the burst's last word, unless ``dec_est_ready`` is low or eight
-estimate words are being sent.
+estimate words are being sent. The dispatch judges a burst only when no rejection word waits in the dispatch, and a
+rejection word waits there while the output holds three words or a lane's eight estimate words are being sent. So
+while ``dec_est_ready`` is low, ``dec_sym_ready`` can stay low after a burst's start word, once four rejection words
+wait, or one while estimate words fill the output. A decoder must therefore keep taking ``dec_est`` words while it
+sends bursts.
 
 Window
 ------
@@ -378,9 +384,29 @@ low. *tail*, as used for
 acceptance, moves at the edge at which the eviction read is issued, which is before its samples leave on
 ``residual``.
 
+An eviction read takes a read edge of the tail word's bank that the lane owning it in that slot leaves idle
+(`Lane timing`_). With the window full, an eviction whose edge is taken waits a slot, so ``sample_ready`` also falls
+with nothing holding the window, and those refusals set ``IRQ_STATUS.STALLED``. With the window full and
+``residual_ready`` high, the block sustains these sample rates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes at work
+     - samples a cycle
+   * - 0 to 3
+     - 1
+   * - 4
+     - at least 0.970, and 0.985 in some timings of the lanes' segments
+
+With up to three lanes at work, at most eight samples are refused while the evictions settle, after the window
+fills, after a pause of the samples, or when another lane starts work.
+
 An odd preset is allowed. Its first sample enters the upper half of its word, the tail starts at that sample, and
 the first eviction sends only that one sample. Every sample that enters the window after a preset leaves on
-``residual`` exactly once, in index order, unless a later preset or core reset discards it.
+``residual`` exactly once, in index order, unless a later preset or core reset discards it. Samples that were
+evicted into the residual queue before a preset still leave on ``residual`` after the ``HEAD`` write, ahead of the
+new window's first residual.
 
 A sample is in the window, for acceptance, at most 24 cycles after the transfer of the sample that completes its
 word (the upper half), unless the fence or a full residual queue holds the window full, in which case the
@@ -421,8 +447,10 @@ about eight ``pclk`` cycles. Addresses are byte addresses of 32-bit registers.
      - ``STATUS``
      - RO
      - 0x00000000
-     - bit 0 enabled, bit 1 window full, bit 2 dispatch busy (a burst in transit), bits 7:4 ``lane_busy`` of
-       each lane
+     - bit 0 enabled, bit 1 window full, bit 2 dispatch busy, bits 7:4 ``lane_busy`` of each lane. Bit 1 is set
+       while 4,096 words are in the window and the next sample to enter it starts a new word. Bit 2 is set while
+       the dispatch holds a burst, rejected ones included, from its header until its last word is dropped, or until
+       20 cycles after its last word is loaded into a lane.
    * - 0x00C
      - ``HEAD``
      - RW
@@ -473,9 +501,15 @@ about eight ``pclk`` cycles. Addresses are byte addresses of 32-bit registers.
 
 Unused bits read as 0 and ignore writes. An access ends with ``apb_slverr`` and has no effect in these cases:
 ``apb_addr[1:0]`` is not zero, the offset is above 0x02C, a write to a read-only register, a write to ``HEAD``,
-``CODE`` or ``GAIN_SHIFT`` while ``CTRL.ENABLE`` is set or any lane is busy, and any access while the core is in
-reset. A read that ends with ``apb_slverr`` returns 0. Software presets ``HEAD`` and then sets ``ENABLE`` in a
-second write.
+``CODE`` or ``GAIN_SHIFT`` while ``CTRL.ENABLE`` is set, the dispatch is busy or any lane is busy, and any access
+while the core is in reset. A read that ends with ``apb_slverr`` returns 0. Software presets ``HEAD`` and then sets
+``ENABLE`` in a second write.
+
+``REJECT_COUNT`` and ``IRQ_STATUS.REJECTED`` count a rejected burst when it is judged, a few cycles after the
+dispatch takes its start word unless a rejection word still waits in the dispatch (`Estimate format`_), and before
+its own rejection word leaves. ``MALFORMED_COUNT`` and ``IRQ_STATUS.MALFORMED`` count a word when the dispatch drops
+it. In both cases the dispatch reaches a word only after the burst ahead of it, which can wait for a lane.
+``DONE_COUNT`` and ``IRQ_STATUS.DONE`` count at the edge after the transfer of a burst's last estimate word.
 
 ``IRQ_STATUS.STALLED`` tells software that the block refused samples. A refusal is a rising edge of ``clk`` at
 which ``sample_valid`` is high and ``sample_ready`` is low while ``CTRL.ENABLE`` is set (the value that the
@@ -483,7 +517,8 @@ register held in the cycle before that edge). ``STALLED`` is set at the next ris
 read as set from the second edge after the refused cycle. Refusals while ``CTRL.ENABLE`` is clear or while the
 core is in reset never set it. As for the other bits, a refusal that sets ``STALLED`` at the same edge as a write
 of 1 clears it leaves it set. ``sample_ready`` stays low while the fence or a full residual queue holds the
-window, so the upstream sample queue overflows unless software sees ``STALLED`` and throttles it.
+window, and falls for a slot at a time while an eviction waits for a read edge (`Window`_), so the upstream sample
+queue overflows unless software sees ``STALLED`` and throttles it.
 
 ``IRQ_STATUS.IDLE`` (revision 1.2) tells software that the block's work has drained. The block is busy in a cycle
 when ``STATUS`` bit 2 (dispatch busy) or any of bits 7:4 (a lane busy) would read as set, that is, in the value
@@ -491,7 +526,10 @@ that a read takes at the rising edge of ``clk`` that ends the cycle. ``IDLE`` is
 cycle in which the block is not busy after a cycle in which it was, whatever ``CTRL.ENABLE`` holds: at the same edge
 as the first read of ``STATUS`` that sees no busy bit, so a read of ``IRQ_STATUS`` whose value the core takes at
 that edge still sees ``IDLE`` clear, and one taken at the next edge or later sees it set. The lanes' busy flags
-reach ``STATUS`` through a register, so ``IDLE`` follows a lane's own ``lane_busy`` output by two edges. A reset
+reach ``STATUS`` through a register, so ``IDLE`` follows a lane's own ``lane_busy`` output by two edges. Estimate
+words that have left their lane, and rejection words, count in neither ``STATUS`` bit 2 nor bits 7:4 while they wait
+to be transferred on ``dec_est``, so ``IDLE`` can be set before the last estimate or rejection word is transferred.
+``DONE`` marks the transfer of a burst's last estimate word. A reset
 of either domain never sets ``IDLE``, neither while it is asserted nor when it ends: a core reset clears the busy
 flags and ``IDLE`` together, so busy flags that it clears are no drain, and ``presetn`` alone leaves the core as
 it is. As for the other bits, a drain that sets ``IDLE`` at the same edge as a write of 1 clears it leaves it set,
@@ -505,7 +543,9 @@ Registers by revision
 ~~~~~~~~~~~~~~~~~~~~~
 
 Revision 1.1 is revision 1.0 with one more interrupt source, and revision 1.2 is revision 1.1 with another.
-Reset values, ``apb_slverr`` rules and every other register are the same in all three.
+Reset values, ``apb_slverr`` rules and every other register are the same in all three. The RTL of releases 1.0 to
+1.4 also takes a write to ``HEAD``, ``CODE`` or ``GAIN_SHIFT`` while the dispatch alone is busy (integration
+notes, Release 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -527,7 +567,7 @@ Bits 31:8 of ``ID`` are fixed in the logic. From release 1.3, bits 7:0, the mino
 revision cells, one a bit, each drawn so that a change of Metal2 alone sets its bit to the other value; release
 1.3 draws 0x01, so ``ID`` reads 0xBA5C0101 as in revision 1.1 (integration notes, Release 1.3 and metal-only
 changes). Release 1.4 is revision 1.2 made in metal on release 1.3's layout: its revision cells are changed in
-Metal2 for bits 0 and 1, so ``ID`` reads 0xBA5C0102.
+Metal2 for bits 0 and 1, so ``ID`` reads 0xBA5C0102. Release 1.5, revision 1.2 laid out anew, draws 0x02.
 
 Where requests meet
 -------------------
@@ -545,7 +585,11 @@ Two lanes on shared words
    free. Every subtraction is kept, and every read sees every earlier subtraction. The residuals and estimates of
    such bursts then depend on that order, and verification checks them by the shared-word rule and the order-free
    rule in `Verification numbers`_. The same holds for overlapping bursts on one lane, whose passes interleave with the lane's other
-   bursts in an order that depends on when each was loaded.
+   bursts by the lane's run queue. A burst joins the tail of that queue when it is loaded, and again during the
+   last segment of each of its passes that leaves more passes to run. The lane takes its next pass from the head
+   during the last segment of the pass that runs, after that pass's burst has joined the tail, or, if the queue is
+   empty then, as soon as a burst joins it. So with A (three passes) loaded first, B loaded early in A's second
+   pass and C early in B's first, and B and C of two passes each, the passes run A A B A C B C.
 
 Acceptance against eviction
    Both are decided in one place in the same cycle. A burst whose start word is transferred in the cycle in which
@@ -553,7 +597,8 @@ Acceptance against eviction
    fence from that cycle on.
 
 Preset against traffic
-   ``HEAD`` can only be written while the block is disabled and no lane is busy (else ``apb_slverr``).
+   A write to ``HEAD`` ends with ``apb_slverr`` while ``CTRL.ENABLE`` is set, the dispatch is busy or any lane is
+   busy.
 
 APB against a core reset
    See `Clocks and resets`_. An access is never performed twice or on a changed address or data: the address and

@@ -18,12 +18,13 @@ Data flow
 ---------
 
 Samples enter on ``sample`` at up to one a cycle and are packed two to a word into the window, a circular buffer of
-4,096 words in eight banks. When the window is full, each new word first pushes the oldest word out on
-``residual``. Bursts arrive on ``dec_sym`` as seven words. The dispatch accepts a burst if all its samples are in
-the window, and loads it into one of four lanes. A lane keeps up to 32 bursts and runs one pass at a time over them,
-in load order. A pass walks the burst's eight segments of 256 samples. For each segment the lane reads the
-residual, correlates it with the replica, updates the segment's gain and the burst's frequency, and subtracts the
-change of the replica in place. After its last pass a burst's eight estimates leave on ``dec_est``.
+4,096 words in eight banks. When the window is full, each new word first pushes the oldest word out on ``residual``.
+Bursts arrive on ``dec_sym`` as seven words. The dispatch accepts a burst if all its samples are in the window, and
+loads it into one of four lanes. A lane keeps up to 32 bursts and runs one pass at a time over them, in the order of
+its run queue (Baraboo-SIC interface, Where requests meet). A pass walks the burst's eight segments of 256 samples.
+For each segment the lane reads the residual, correlates it with the replica, updates the segment's gain and the
+burst's frequency, and subtracts the change of the replica in place. After its last pass a burst's eight estimates
+leave on ``dec_est``.
 
 Units
 -----
@@ -69,7 +70,7 @@ Units
      - gain update in one stage, CORDIC angle and frequency estimate between segments
    * - sequencer and burst table
      - lane
-     - slot-locked word sequencer, 32 bursts, load-order queue, stores, estimate readout, the oldest start
+     - slot-locked word sequencer, 32 bursts, run queue, stores, estimate readout, the oldest start
 
 Memories
 --------
@@ -106,6 +107,24 @@ read-modify-write owner of slot *s* - 2. The sample unit takes the edges that th
 segment one word a slot, which is one sample a cycle, and is in one kind of pass at a time, so it leaves its other
 bank idle. With all four lanes busy, each bank still has four idle read edges and at least four idle write edges in
 every eight slots, while the sample unit needs one of each every sixteen cycles.
+
+These counts do not give the sample rate with the window full, since the idle read edges fall in a fixed pattern.
+Call (*s* - *b*) mod 8 the phase of a read edge. A lane walks its words one a slot through the banks in turn, so it
+always reads at its correlation phase or at its read-modify-write phase, as listed above. With the window full and
+a sample every cycle, the sample unit evicts the next word in every slot, so its eviction reads keep one phase too.
+An eviction whose edge the owner uses waits one slot. That moves the evictions on to the next phase and costs one
+word period, two refused samples. The evictions therefore move on only past phases in use and stay at the first
+idle phase that they reach.
+
+Each lane at work uses two phases. With one, two or three lanes at work, 6, 4 or 2 phases are never used and the
+longest run of used phases is 1, 2 or 4, so the evictions settle after at most four lost slots, or eight refused
+samples, and then take one sample a cycle. With four lanes every phase is used, each by one stream of its lane for
+128 or 129 of the 264 slots of a segment, and the evictions keep moving. To pass a phase twice, they must go round
+all eight phases in between, including the other phase of the same lane, which is idle for as long as the first is
+in use. The two passes therefore fall in two streams of that phase, which start at least 264 slots apart. Each
+phase costs at most one slot in 264, so the eight cost at most 8 slots in 264, and four lanes sustain at least
+1 - 8/264 = 0.970 samples a cycle. In nearly every timing of the lanes' segments against each other the evictions
+go round once in one segment or once in two, which loses 8 or 4 slots in 264, or 0.970 or 0.985 samples a cycle.
 
 A read-modify-write reads at edge *e* from the address alone, takes the subtrahend at *e* + 3 and writes at
 *e* + 5. A read two or four edges after it on the same word is forwarded the new value, so every read sees every
