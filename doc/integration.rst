@@ -250,9 +250,10 @@ Release 1.4 is revision 1.2, made in metal alone on release 1.3's routed top: ``
 gain bit 4 ``IDLE``, set when the block's work drains (interface, Registers), and ``ID`` reads 0xBA5C0102. Every
 cell, the clock tree, the pins and every layer below Metal1 are release 1.3's, and so are Metal5, TopMetal1,
 TopMetal2 and their vias; only Metal1 to Metal4 and Via1 to Via3 differ. The lanes are release 1.3's, with its
-views. Build the views with ``make handoff HANDOFF_RELEASE=1.4``: ``baraboo_spares.csv`` marks the 20 spares that
-the change uses as ``spare used``, and ``baraboo_revision.csv`` is release 1.3's table with each bit's state and
-the cell that it now reads.
+views. Build release 1.4's views at commit ``32e96d9`` with ``make handoff HANDOFF_RELEASE=1.4``, since later
+commits build release 1.5 in place of the change. ``baraboo_spares.csv`` then marks the 20 spares that the change
+uses as ``spare used``, and ``baraboo_revision.csv`` is release 1.3's table with each bit's state and the cell that
+it now reads.
 
 Software tells the revisions apart by ``ID``. On revision 1.1, bit 4 of both registers reads 0 and ignores
 writes; on revision 1.2 it is ``IDLE``. The minor revision 0x02 is drawn by the revision cells of bits 0 and 1,

@@ -36,7 +36,8 @@ $(r15_RTL_SRC)/baraboo_sky130.f: flow/baraboo_sky130/sources.f $(r15_RTL_SRC)/pa
 	sed -e 's|^rtl/|$(r15_RTL_SRC)/rtl/|' $< > $@
 	echo '$(r15_RTL_SRC)/rtl/sky130/revision_cells.sv' >> $@
 
-# Top of release 1.5, on release 1.3's lane, in release 1.2's die with its pins; every stage is release 1.3's
+# Top of release 1.5, on release 1.3's lane, in release 1.2's die with its pins; every stage but the detailed route
+# is release 1.3's
 baraboo_15_TOP := baraboo
 baraboo_15_SOURCES := $(r15_RTL_SRC)/baraboo.f
 baraboo_15_SDC := constraints/baraboo_125_func.sdc
@@ -51,7 +52,6 @@ $(eval $(call block_stages,baraboo_15))
 $(baraboo_15_DIR)/2_floorplan.odb: $(baraboo_13_FLOW)/setup.tcl $(wildcard flow/lib13/*.tcl)
 $(baraboo_15_DIR)/3_place.odb: $(baraboo_13_FLOW)/place.tcl
 $(baraboo_15_DIR)/5_1_global.odb: $(baraboo_13_FLOW)/global_route.tcl
-$(baraboo_15_DIR)/5_2_route.odb: $(baraboo_13_FLOW)/route.tcl
 
 # The revision cells' blockages and arms, which global route and the change order take
 $(baraboo_15_DIR)/5_1_global.odb $(baraboo_15_DIR)/6_eco.odb: $(baraboo_13_FLOW)/revision.tcl
