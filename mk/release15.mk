@@ -123,10 +123,11 @@ doc/layout_top_15.png: $(baraboo_15_DIR)/6_eco.gds $(baraboo_15_DIR)/6_eco.def $
 # CI: release 1.5's copies and source lists with the others, ahead of the steps that read them side by side
 ci-source: r15-source $(r15_RTL_SRC)/baraboo.f $(r15_RTL_SRC)/baraboo_sky130.f
 
-# CI: release 1.5's lock, design rules, testbench and mutants on its copy
+# CI: release 1.5's lock, design rules and testbench on its copy; its mutants run in sign-off, since with the longer
+# overlap run the step with mutants took 2,872 s of CI
 ci-r15-design:
 	$(MAKE) --no-print-directory r15-source
-	signoff run signoff/baraboo_15.toml -j 4 --only lock,design,bench,mutants --out $(ci_DIR)/signoff_r15
+	signoff run signoff/baraboo_15.toml -j 4 --only lock,design,bench --out $(ci_DIR)/signoff_r15
 
 # CI: release 1.5's top constraints on its synthesized netlist, and the netlist proved equal to the RTL
 ci-r15-early-top:

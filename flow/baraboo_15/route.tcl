@@ -25,41 +25,12 @@ set routed_setup_margin 0.05
 set routed_hold_margin 0.02
 routed_rounds 3 $routed_setup_margin $routed_hold_margin {-slew_margin 15 -cap_margin 15} $drc_report TopMetal1
 
-# Route the nets at the router's last markers anew, each attempt with another seed, and from the second attempt the
-# nets near them too
-# The router's own rounds left two TopMetal1 spacing markers over bank 3's SRAM, where obstructions take the
-# tracks.
-proc nets_near_markers {report margin} {
-    set design [ord::get_db_block]
-    set units [$design getDefUnits]
-    set grow [expr {round($margin * $units)}]
-    set handle [open $report]
-    set text [read $handle]
-    close $handle
-    set boxes {}
-    foreach {all x0 y0 x1 y1} [regexp -all -inline \
-            {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-        lappend boxes [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $units)} }]
-    }
-    set found {}
-    foreach net [$design getNets] {
-        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
-            continue
-        }
-        set wire_box [[$net getWire] getBBox]
-        foreach box $boxes {
-            lassign $box x0 y0 x1 y1
-            if {[$wire_box xMax] >= $x0 - $grow && [$wire_box xMin] <= $x1 + $grow
-                    && [$wire_box yMax] >= $y0 - $grow && [$wire_box yMin] <= $y1 + $grow} {
-                lappend found [$net getName]
-                break
-            }
-        }
-    }
-    puts "route: [llength $found] nets near [llength $boxes] markers"
-    return $found
-}
+# Route the nets at the router's last markers anew below TopMetal1, each attempt with another seed
+# The router's own rounds left TopMetal1 spacing markers over the banks' SRAMs, where the macros' obstructions take
+# the tracks, so a net once marked keeps to Metal1 to Metal5 by the layout tool's rule for single nets.
 set design [ord::get_db_block]
+set late_nets {}
+set late_layers Metal1-Metal5
 for {set attempt 1} {$attempt <= 4} {incr attempt} {
     set handle [open $drc_report]
     set marked [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $handle]]]
@@ -68,12 +39,14 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
         break
     }
     set nets [lmap source $marked { string range $source 4 end }]
-    if {$attempt > 1} {
-        lappend nets {*}[nets_near_markers $drc_report 3.0]
+    set late_nets [lsort -unique [concat $late_nets $nets]]
+    if {![info exists ::env(NET_LAYERS)] || $::env(NET_LAYERS) eq ""} {
+        error "route: no layer rule for single nets in this tool, so the marked nets cannot be kept off TopMetal1"
     }
+    source $::env(NET_LAYERS)
     remove_fillers
     global_route -start_incremental
-    foreach name [lsort -unique $nets] {
+    foreach name $nets {
         set net [$design findNet $name]
         if {$net ne "NULL" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -84,7 +57,7 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
     global_connect
     detailed_route -output_drc $drc_report -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1 \
         -or_seed $attempt
-    puts "route: [llength [lsort -unique $nets]] nets at markers routed anew, attempt $attempt"
+    puts "route: [llength $nets] nets at markers routed anew on $late_layers, attempt $attempt"
 }
 
 # Save the stage and report it on sign-off's parasitics

@@ -2,8 +2,9 @@
 
 Baraboo-SIC is the burst canceller of a satellite return-link demodulator, on IHP SG13G2 in two speed grades:
 8.5 ns (117.6 MHz), releases 1.0 and 1.1, and 8.0 ns (125 MHz), release 1.2, which is revision 1.1 laid out anew in
-the same die and pins, release 1.3, the same again with spare cells as the base for metal-only changes, and release 1.4, revision 1.2
-(the `IDLE` interrupt) made in metal alone on release 1.3's routed top. It holds a window of 8,192 received samples in eight 512x64 banks, and four copies of one
+the same die and pins, release 1.3, the same again with spare cells as the base for metal-only changes, release 1.4, revision 1.2
+(the `IDLE` interrupt) made in metal alone on release 1.3's routed top, and release 1.5, revision 1.2 with three faults of the RTL
+mended, laid out anew. It holds a window of 8,192 received samples in eight 512x64 banks, and four copies of one
 hardened lane regenerate, fit and subtract each decoded Enhanced Spread Spectrum Aloha burst from it in place,
 segment by segment, so that weaker bursts surface when the decoder looks again. A crossbar shares the single-port
 banks among the lanes by time slots, a dispatch feeds the lanes, and an APB port holds the registers. The same RTL
@@ -194,6 +195,13 @@ change order (flow/baraboo_14, `make gds-baraboo_14`) writes the new logic on re
 wires on Metal1 to Metal4 with every released wire held. The plan derives the table and the method (Revision 1.2
 in metal), the integration notes say how to read the revision, and runs/ records the four runs of the change.
 
+Release 1.5 lays the top out anew, so release 1.4's change in metal is no longer part of the build or CI. Its
+rules stand in mk/release14_change.mk, which the Makefile does not include, beside its scripts (flow/baraboo_14,
+scripts/r14_spares.py, r14_change.py, r14_splice.py, def_routing.py, check_revision_change.tcl, revision_table.py,
+gds_compare.py, gds_bad_copy.py, new_path_slack.tcl, r14_picture.py and mk/gds_compare.mk), and they run at commit
+`32e96d9`, where `make gds-baraboo_14`, `make r14-own-checks`, `make handoff HANDOFF_RELEASE=1.4` and `make signoff`
+build and check release 1.4. The figures below are of that commit.
+
 ![Release 1.4's change: changed metal, spares used, revision bits](doc/eco14_change.png)
 
 The picture shows the register file's corner of the top over the cells' active area: the metal that differs from
@@ -290,9 +298,9 @@ kits under `$PDK_ROOT`, Python 3.11 and GNU make. Make `build/` a link to a fold
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources and bench of every release (the 125 MHz grade's, release 1.3's and release 1.4's at 8.0 ns), coverage, the lanes of both grades and of release 1.3 through global placement, equivalence, early sign-off of every level, the floorplan checks (release 1.3's with its pool), the `STALLED` and `IDLE` assertions, the `IDLE` case and the APB drain case on the RTL and on faulty copies |
+| `make ci` | the test command: sign-off of the sources and bench of releases 1.0 to 1.3 and 1.5 (the 125 MHz grade's, release 1.3's and release 1.5's at 8.0 ns), coverage, the lanes of both grades and of release 1.3 through global placement, equivalence, early sign-off of every level that `make signoff` builds, the floorplan checks (release 1.3's with its pool), the `STALLED` and `IDLE` assertions, the `IDLE` case, the APB drain case and release 1.5's three cases on the RTL and on faulty copies |
 | `make signoff` | every level built to its GDS, the sign-off command on each, and the project's own checks |
-| `make handoff` | every hand-off view from the final layouts (release 1.1's top; `HANDOFF_RELEASE=1.0` for release 1.0's, `HANDOFF_RELEASE=1.2` for both levels of the 125 MHz grade, `HANDOFF_RELEASE=1.3` for release 1.3's with each level's spare-cell list, `HANDOFF_RELEASE=1.4` for release 1.4's top with the spares used marked) into build/handoff/, read back, the top's Liberty timed against flat timing, and a manifest |
+| `make handoff` | every hand-off view from the final layouts (release 1.1's top; `HANDOFF_RELEASE=1.0` for release 1.0's, `HANDOFF_RELEASE=1.2` for both levels of the 125 MHz grade, `HANDOFF_RELEASE=1.3` for release 1.3's with each level's spare-cell list, `HANDOFF_RELEASE=1.5` for release 1.5's with the spare-cell lists and its sky130 reference) into build/handoff/, read back, the top's Liberty timed against flat timing, and a manifest |
 | `make eco1` | release 1.1: the patched copy (`make eco1-source`), its synthesis, the change order on the released top and its GDS |
 | `make eco1-bad` | the change order on a patch that leaves one cone out, which sign-off's equivalence must fail |
 | `make clock-report-baraboo`, `make clock-slew` | flat clock insertion and skew, and clock-path slew at every corner and mode |
@@ -303,8 +311,9 @@ kits under `$PDK_ROOT`, Python 3.11 and GNU make. Make `build/` a link to a fold
 | `make r13-own-checks` | the project's own checks on release 1.3's layouts at 8.0 ns, the floorplan check with the spare pool and the revision cells, and the revision change below |
 | `make check-revision-baraboo_13`, `make r13-revision-change`, `make r13-revision-bad` | the revision cells' Metal2 switches as drawn on the routed top, with their table of cuts and fills; the change of every bit made on the GDS and checked there (Metal2 alone differs, each wire reads the other cell, no Metal2 rule broken); the checks on three bad inputs |
 | `make doc/revision_switches_13.png` | the picture of the revision cells as drawn and as changed |
-| `make gds-baraboo_14`, `make r14-own-checks` | release 1.4: the change in metal on release 1.3's routed top to its GDS, and the project's own checks on it (floorplan with the spares used, revision switches on the database and the GDS, GDS comparison with release 1.3 and its bad copies, clock, slew, flat timing, IR, scan, four-state) |
-| `make r14-mapping`, `make doc/eco14_change.png` | the spare picker's mapping of the logic table, compared with the committed one; the picture of the change |
+| `make gds-baraboo_15`, `make r15-own-checks` | release 1.5's top to its GDS, and the project's own checks on it (floorplan with the pool and the revision cells, revision switches and the change of every bit on the GDS, clock, slew, flat timing, IR, scan, four-state) |
+| `make r15-cases`, `make r15-cases-bad` | release 1.5's three directed cases alone in their host runs, and each on a copy with its mend undone |
+| `make synth-sky130-15`, `make gates-sky130-15` | the sky130 reference of release 1.5's copy and its gate-level bench |
 | `make r14-idle-check`, `make r14-idle-bad`, `make r14-idle-case`, `make r14-idle-case-bad`, `make r14-idle-proof` | the `IDLE` assertion in every run of the 1.4 bench, the directed `IDLE` case, the proof on the register file, each also on its faulty copy |
 | `make synth-sky130-14`, `make gates-sky130-14` | the sky130 reference of release 1.4's copy and its gate-level bench |
 | `make correlation CORRELATION_LEVEL=baraboo_13` | each of the flow's wire models timed on a level's final layout against sign-off's parasitics on its 500 worst setup and hold endpoints |
