@@ -641,6 +641,38 @@ takes the new nets whole. The tie nets of the clusters used are the exception: w
 the inputs that the change frees, since it was drawn to reach them, so they are routed again whole. None of them
 has a shape above Metal3. No released net that the change touches has a shape on Metal5 or above.
 
+Release 1.5
+-----------
+
+Release 1.5 is revision 1.2 with three of the interface's rules kept in the RTL: the lock of ``HEAD``, ``CODE``
+and ``GAIN_SHIFT`` while the dispatch is busy (Registers), ``CTRL.ENABLE`` acting where a header is transferred
+(Window), and an APB reset that never lets the core perform an access on changed address or data (Clocks and
+resets). It is laid out anew by release 1.3's flow, stage for stage, in release 1.2's die and pins on release
+1.3's lanes, with release 1.3's spare pool and revision row.
+
+The lock adds dispatch busy to the register file's term, one more input to its OR. The APB bridge's holding
+registers take the bus through ``u_hold_gate`` while no request is pending; the gate's enable also takes the APB
+reset, since the reset clears the request at once while the core's synchronizer may already hold it. The core
+performs an access two ``clk`` edges after its synchronizer's first stage takes the request, which is within
+25 ns at 12.5 ns and less at the faster grades, and the reset lasts at least 100 ns, so the registers stay closed
+until the access is performed or dropped.
+
+The dispatch takes every word that the decoder port has transferred, and ``ENABLE`` gates the port instead. The
+port's ready is a register, set at one edge for the next, so the gate must decide before it knows the word that is
+transferred at the edge. The dispatch follows the port's words as they arrive: their place in the burst counts
+0 to 6, a word at place 0 moves it to 1 if it carries the marker and leaves it at 0 if it does not, and the word
+at place 6 brings it back to 0. While ``ENABLE`` is clear the port is closed when the next word but one may come
+at place 0, that is when the place after the last word known is 0, or 6 with the port ready for a word now. The
+cost is one refused edge at the last word of a burst when the decoder does not offer it at once, and none while
+``ENABLE`` is set. The dispatch's own count of the burst's words is unchanged, so both counts read the same words
+in the same order.
+
+The change needs three registers, an 8-bit compare and about a dozen gates in the dispatch, beside one gate in
+each of the other two units. The top's spare clusters near the dispatch would hold it, but a change in metal of
+that size needs a logic table, a mapping and a held route of its own (Revision 1.2 in metal), while a run of
+release 1.3's flow places and times the new logic with the rest and is signed off whole, so release 1.5 is a new
+layout.
+
 Estimates against sign-off
 --------------------------
 
