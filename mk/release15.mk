@@ -37,7 +37,7 @@ $(r15_RTL_SRC)/baraboo_sky130.f: flow/baraboo_sky130/sources.f $(r15_RTL_SRC)/pa
 	echo '$(r15_RTL_SRC)/rtl/sky130/revision_cells.sv' >> $@
 
 # Top of release 1.5, on release 1.3's lane, in release 1.2's die with its pins; every stage but the detailed route
-# is release 1.3's
+# and the change order is release 1.3's
 baraboo_15_TOP := baraboo
 baraboo_15_SOURCES := $(r15_RTL_SRC)/baraboo.f
 baraboo_15_SDC := constraints/baraboo_125_func.sdc
@@ -61,7 +61,7 @@ eco-baraboo_15: $(baraboo_15_DIR)/6_eco.odb
 gds-baraboo_15: $(baraboo_15_DIR)/6_eco.gds
 .PHONY: eco-baraboo_15 gds-baraboo_15
 
-$(baraboo_15_DIR)/6_eco.odb: $(baraboo_15_DIR)/6_final.odb $(baraboo_15_FLOW)/eco.tcl $(baraboo_13_FLOW)/eco.tcl
+$(baraboo_15_DIR)/6_eco.odb: $(baraboo_15_DIR)/6_final.odb $(baraboo_15_FLOW)/eco.tcl
 	$(baraboo_15_ENV) $(call layout,$(baraboo_15_FLOW)/eco.tcl,$(baraboo_15_DIR),$(baraboo_15_DIR)/6_eco.log) \
 		|| { rm -f $@; exit 1; }
 
