@@ -416,7 +416,10 @@ the sample less every subtraction that accepted bursts made into it, with each s
 range (`Signal processing`_).
 
 Clearing ``CTRL.ENABLE`` stops new headers and new samples, after any burst whose header was already taken. Lanes
-finish their resident bursts, and evictions do not happen while disabled.
+finish their resident bursts, and evictions do not happen while disabled. The ``dec_sym`` port takes the rest of
+every burst whose header it has transferred, and then no header or malformed word until ``ENABLE`` is set again.
+Both ports' ready outputs are registers, so a sample or a header can still be transferred at the edge after the one
+at which ``ENABLE`` is cleared.
 
 Registers
 ---------
