@@ -65,8 +65,8 @@ routed_rounds 3 $routed_setup_margin $routed_hold_margin {-slew_margin 15 -cap_m
 mend_signoff_antennas $drc_report TopMetal1
 
 # Repair once more on sign-off's reading, and mend the antennas that the repair leaves
-# The diodes' placement moves cells and their nets are routed anew after the rounds, which left release 1.5's first
-# change order 5 ps short of setup at u_lane3/scan_en and one driver over its load limit.
+# The antenna diodes' legalization moves cells and routes their nets anew after the rounds, which can cost setup
+# and load limits that the rounds had met.
 routed_rounds 3 $routed_setup_margin $routed_hold_margin {-slew_margin 15 -cap_margin 15} $drc_report TopMetal1
 mend_signoff_antennas $drc_report TopMetal1
 signoff_reading

@@ -26,8 +26,8 @@ set routed_hold_margin 0.02
 routed_rounds 3 $routed_setup_margin $routed_hold_margin {-slew_margin 15 -cap_margin 15} $drc_report TopMetal1
 
 # Route the nets at the router's last markers anew below TopMetal1, each attempt with another seed
-# The router's own rounds left TopMetal1 spacing markers over the banks' SRAMs, where the macros' obstructions take
-# the tracks, so a net once marked keeps to Metal1 to Metal5 by the layout tool's rule for single nets.
+# The router's last markers lie on TopMetal1 over the banks' SRAMs, where the macros' obstructions take the tracks,
+# so a net once marked keeps to Metal1 to Metal5 by the layout tool's rule for single nets.
 set design [ord::get_db_block]
 set late_nets {}
 set late_layers Metal1-Metal5
