@@ -52,6 +52,10 @@ step r15-design &
 r15_design=$!
 step r15-cases &
 r15_cases=$!
+step r15-early-top &
+r15_early_top=$!
+step early-sky130-15 &
+early_sky130_15=$!
 step idle-case &
 idle_case=$!
 step idle-check &
@@ -69,14 +73,12 @@ step grade-early-top
 step r13-lane
 step r13-early-top
 step early-sky130-13
-step r15-early-top
-step early-sky130-15
 
 # Collect the verdicts of the background steps from their own lines of the times
 wait $design $coverage_top $coverage_lane $eco1 $grade_design $stall $r13_design $apb_case $r15_design $r15_cases \
-    $idle_case $idle_check
+    $r15_early_top $early_sky130_15 $idle_case $idle_check
 for name in design coverage-top coverage-lane eco1 grade-design stall r13-design apb-case r15-design r15-cases \
-        idle-case idle-check; do
+        r15-early-top early-sky130-15 idle-case idle-check; do
     if grep -q "^$name .*FAILED" "$times"; then
         failed+=("$name")
     fi
