@@ -272,8 +272,9 @@ Release 1.5
 Release 1.5 is revision 1.2 laid out anew at 8.0 ns, in the die, pins, clocks, port budgets and supplies of
 releases 1.2 to 1.4, with release 1.3's lanes and their views. ``ID`` reads 0xBA5C0102, as on release 1.4, so
 software cannot tell the two apart by ``ID``. The top keeps release 1.3's spare pool (28 clusters) and revision
-row, with its switches drawn for 0x02 (bit 1 reads the tie-high, the others the tie-low), so a later change in
-metal starts from release 1.5's routed top as the steps above describe. Build the views with ``make handoff
+row, placed anew: the pairs stand at x 221.76 to 252.48 um, y 1,205.82 um, with their switches drawn for 0x02
+(bit 1 reads the tie-high, the others the tie-low), so a later change in metal starts from release 1.5's routed top
+as the steps above describe. Build the views with ``make handoff
 HANDOFF_RELEASE=1.5``, which gives the spare lists and the revision table as release 1.3 does, and release 1.5's
 sky130 reference.
 

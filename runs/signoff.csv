@@ -67,6 +67,23 @@ baraboo_14,setup_slack_ns,0.065704
 baraboo_14,synth_cells,22084
 baraboo_14,timed_endpoints,30440
 baraboo_14,wire_length_um,4.57601e+06
+baraboo_15,bench_burst_cycles,4225
+baraboo_15,bench_bursts_per_s,119526
+baraboo_15,bench_workload_from_ns,208028
+baraboo_15,bench_workload_to_ns,604036
+baraboo_15,cell_area_um2,660917
+baraboo_15,core_area_um2,7.50188e+06
+baraboo_15,die_area_um2,7.5872e+06
+baraboo_15,excepted_endpoints,3058
+baraboo_15,exceptions,15
+baraboo_15,hold_slack_ns,0.099445
+baraboo_15,max_delays_ns,48
+baraboo_15,period_ns,8
+baraboo_15,power_mw,104.242
+baraboo_15,setup_slack_ns,0.140973
+baraboo_15,synth_cells,22005
+baraboo_15,timed_endpoints,30469
+baraboo_15,wire_length_um,4.72961e+06
 baraboo_eco1,bench_burst_cycles,4225
 baraboo_eco1,bench_bursts_per_s,112495
 baraboo_eco1,bench_workload_from_ns,4578

@@ -26,7 +26,8 @@ sign-off command `signoff` is a tool that the project needs.
 | 1.1 | 8.5 ns | signed off: **SIGNOFF PASS baraboo_eco1**, a functional ECO on 1.0's routed top (figures of `070ee09`) |
 | 1.2 | 8.0 ns | signed off: **SIGNOFF PASS lane_125, SIGNOFF PASS baraboo_125** at the release bars in a clean `make signoff` of `c5bb3da` (record runs' figures of `c5bb3da`) |
 | 1.3 | 8.0 ns | signed off: **SIGNOFF PASS lane_13, SIGNOFF PASS baraboo_13** at the release bars in a clean `make signoff` of `6e978ef`, with releases 1.0 to 1.2 signing off unchanged beside them; the revision cells are drawn for changes of Metal2 alone (record runs' figures of `280f539` for the lane, `6e978ef` for the top, bench of `8dd27c4`) |
-| 1.4 | 8.0 ns | signed off: **SIGNOFF PASS baraboo_14** in its record run and at the release bars (revision 1.2 made in Metal1 to Metal4 on release 1.3's routed top, lanes of release 1.3; figures of the change order of `bb75c1f`, bench of `080e99b`); the clean `make signoff` of `efe28c1` passed 42 of 43 steps, releases 1.0 to 1.3 unchanged, and baraboo_14's step passed once run again after `c5f2923` made the run synthesize its netlist (see Release 1.4) |
+| 1.4 | 8.0 ns | signed off: **SIGNOFF PASS baraboo_14** in its record run and at the release bars (revision 1.2 made in Metal1 to Metal4 on release 1.3's routed top, lanes of release 1.3; figures of the change order of `bb75c1f`, bench of `080e99b`); the clean `make signoff` of `efe28c1` passed 42 of 43 steps, releases 1.0 to 1.3 unchanged, and baraboo_14's step passed once run again after `c5f2923` made the run synthesize its netlist (see Release 1.4); since release 1.5 its change order is outside the build and runs at `32e96d9` |
+| 1.5 | 8.0 ns | signed off: **SIGNOFF PASS baraboo_15** in its record run (revision 1.2 with three faults of the RTL mended, laid out anew on release 1.3's lanes, whose run beside it gave **SIGNOFF PASS lane_13** at the release bars again; figures of top15-4, flow of `0632278`, patches of `47967b1`); not yet run at the release bars or in a clean `make signoff` (see Release 1.5) |
 
 ## Release 1.0
 
@@ -237,6 +238,51 @@ checks on it (build/signoff/r14).
 | `make ci` | on a clean clone of `1ade367` (`.ci/run`, empty HOME), beside the clean `make signoff`: 23 of 23 steps in 980 s; release 1.4's lock, design and bench 534 s, the `IDLE` case 19 s and the `IDLE` assertion 79 s, each with its faulty copy; the design step of release 1.0 the longest, 978 s |
 | clean `make signoff` | on a clean clone of `efe28c1` with an empty build folder: 43 steps in 10,949 s (3 h 2 min), 42 passed; every layout of releases 1.0 to 1.4 rebuilt bit for bit; **SIGNOFF PASS lane, baraboo, baraboo_eco1, lane_125, baraboo_125, lane_13, baraboo_13** at `--release` with their records unchanged; every own script on every release's layouts, release 1.4's included; the sky130 references' checks without layout for releases 1.0, 1.1, 1.3 and 1.4; baraboo_14 failed size, equiv, gatesim and record because the run did not synthesize `build/baraboo_14/1_synth.v`, and in the same clone at `c5f2923`, which adds that synthesis, the step gave **SIGNOFF PASS baraboo_14** at `--release` (31 checks, record 19 of 19, 1,378 s); runs/, clean make signoff of releases 1.0 to 1.4, and runs/signoff/clean_signoff_14.txt |
 | open | no single clean `make signoff` of the final commit has passed all its steps: the fixed step was run again by itself, and a whole run (three hours) did not fit the session; the bench cannot see `IDLE`'s exact edge at the ports, so it allows a late set up to about 30 edges and extra drains in a tail, and a clear-wins fault passes it (the assertion and the proof catch it); the scratch router's markers on the branches' pins and on the held revision arms are artefacts of the held wires, judged by sign-off's routing, drc and lvs on the final layout, not by the router |
+
+## Release 1.5, three mends of the RTL
+
+Release 1.5 is revision 1.2 with three faults of the RTL of releases 1.0 to 1.4 mended, laid out anew by release
+1.3's flow in release 1.2's die and pins, on release 1.3's lanes (the plan, Release 1.5; the integration notes,
+Release 1.5). `ID` reads 0xBA5C0102 as on release 1.4. The copy that `make r15-source` writes takes release 1.4's
+copy with eco/r15_rtl.patch and eco/r15_tb.patch. Release 1.1's change order stays in the build, since release
+1.2's floorplan takes its pins from release 1.1's routed top and release 1.5 keeps them:
+
+| fault | rule | mend | test (host run) |
+|---|---|---|---|
+| a write to `HEAD` under an accepted burst held in the dispatch emptied the window under it, and a `CODE` or `GAIN_SHIFT` write changed what it would run with | interface, Registers: the three writes end with `apb_slverr` while `ENABLE` is set, the dispatch is busy or a lane is busy | the register file's lock takes dispatch busy | preset held case (`reset_core`) |
+| with `ENABLE` cleared, a burst whose header the decoder port had transferred was never taken whole, and `dec_sym_ready` stayed low in mid-burst | interface, Window: clearing `ENABLE` stops new headers after any burst whose header was taken | the dispatch takes every transferred word, and `ENABLE` closes the port where a header may come next | enable clear case (`overlap`) |
+| an APB reset in a write's first cycles let the core perform it on the address and data that the master drives in reset | interface, Clocks and resets: a dropped write may or may not take effect, never on a changed address or data | the bridge's holding registers stay closed in the APB reset | APB reset case (`reset_apb`), also at 8.5 ns |
+
+![Release 1.5's routed top with the spare clusters and revision cells](doc/layout_top_15.png)
+
+The picture is release 1.5's routed top from its merged GDS, the spare clusters of both levels in red and the
+revision cells in cyan (`make doc/layout_top_15.png`). Figures come from the layout of top15-4 (flow of `0632278`, whose
+later commits change comments only, RTL and bench patches of `47967b1`), its record run (build/signoff/baraboo_15) and the own checks on it
+(build/signoff/r15).
+
+| target | specification | measured | from |
+|---|---|---|---|
+| drop-in | release 1.2's die, ports, pins and pin order | `frozen` 4 of 4 (ports, pins, pin order, outline) against release 1.2's routed top | sign-off `frozen` |
+| core clock | 8.0 ns at slow, 5% OCV; hold at fast | setup +0.141 ns, hold +0.099 ns (release 1.3: +0.066 ns, +0.073 ns) | sign-off record run |
+| flat timing | setup and hold in both modes | setup +0.151 ns (lane 3's `sub_data[18]` into bank 0's `result_q[21]`, slow), hold +0.097 ns (fast, inside lane 2) | flat timing |
+| insertion delay, skew | 5.1 ns, 0.6 ns | 3.403 ns, 0.450 ns (release 1.3: 3.476 ns, 0.567 ns) | clock report |
+| clock-path slew | 0.30 ns on `clk`, 0.20 ns on `pclk` | worst 0.240 ns (`clk`) and 0.165 ns (`pclk`), slow; 202,830 readings within limits | clock-slew check |
+| static IR drop | 3% a rail | VDD 0.166%, VSS 0.180% summed; every segment and via within its current limit | power check |
+| DRC, LVS, antennas | clean | clean (drc with the kit's extra rules, lvs, antenna, routing) | sign-off record run |
+| scan | every chain shifts | 20 chains, 1,320 shifts | scan shift |
+| four-state | no control output unknown after reset | 0 unknown | four-state run |
+| pool and revision | release 1.3's pool; `ID` from the revision cells | 28 clusters, 392 cells, greatest distance 376 um, 52.4% outside the lanes; revision cells drawn 0x02, and the change of every bit on the GDS reads 0xFD with Metal2 alone changed | floorplan check, `make r15-revision-change` |
+| mends | each case fails with its mend undone | the three cases pass; undone, they fail with 7, 144 and 16 errors (the APB case at 8.5 ns, since at 8.0 ns the core performs the write before the next `pclk` edge) | `make r15-cases`, `r15-cases-bad` |
+| bench | 12 runs, the cases inside them | 12 of 12 runs on the RTL, the three cases in them; 24 of 24 gate-level runs; coverage 100% and 100% (1,241 of 1,241 lines, 490 of 490 branches); mutants 29 of 30 and 19 of 20 (release 1.3's two survivors, both in the lane); 4,225 cycles a burst, 119,526 bursts a second | sign-off record run |
+| hand-off views | release 1.5's top, release 1.3's lane, release 1.5's sky130 reference (`HANDOFF_RELEASE=1.5`) | 33 views built and read back (build/handoff_1.5, 1,045 s), both spare lists read back against the final DEFs and the hand-off netlists, the revision table read back by making the change of every bit on the handed-off GDS, all 3,414 port arcs of the top's Liberty within 5% or 10 ps of flat timing (largest +0.027 ns, `scan_out[10]` clock to output, slow) | `make handoff` |
+| sky130 reference | 12.5 ns, every instance mapped, bench on its netlist | 87,348 instances (87,320 kit cells), all mapped, the 8 revision `conb_1` kept; 12 of 12 gate-level runs; lock, design, bench, size, structure, crossings, equiv, rtl and gatesim pass (build/signoff/baraboo_sky130_15) | `make synth-sky130-15`, `gates-sky130-15`, signoff/baraboo_sky130_15.toml |
+
+| item | state |
+|---|---|
+| sign-off | **SIGNOFF PASS baraboo_15**, all 31 checks in one record run (build/signoff/baraboo_15, `--record`, 4,835 s; excerpt in runs/signoff/baraboo_15.txt): frozen 4 of 4, goals 3 of 3, equiv, rtl, crossings (with the holding registers' reason of signoff/baraboo_hold_15.toml) and levels on lane_13's own run beside it (build/signoff/lane_13), which gave **SIGNOFF PASS lane_13** at `--release` again; power 104.24 mW over the same window of the workload run as release 1.4's 103.06 mW; cell area 660,917 um2 against release 1.3's 628,345 um2, with 1,930 more buffers and inverters, most of them the timing repair's (2,865 rebuffering cells against 1,293) |
+| `make ci` | on a clean clone of `2e7fb26` (`.ci/run`, empty HOME), alone on this machine: 26 of 26 steps in 1,376 s, the design step of release 1.0 (bench and mutants) the longest at 1,369 s, over the 20 minutes that CI aims at on this machine (the last landing's CI took 673 s where this machine took 980 s); release 1.5's lock, design and bench 737 s and its three cases with their faulty copies 144 s |
+| open | baraboo_15 was not run again at `--release`, and no clean `make signoff` of this commit was made (the last took three hours without release 1.5's slower mutants); the APB reset case cannot see its fault at 8.0 ns, where the core performs the write before the next `pclk` edge, and at 8.5 ns it fails at one of 17 phases of the clocks by 0.03 ns in a simulation without delays; the enable clear case aims its sweep at this RTL's timing, covers each point with two of its four kinds and does not judge the first edge after the clear; a header that the port has transferred counts in no `STATUS` bit until the dispatch takes it, so for one cycle between a rejected burst and such a header `IDLE` can be set and a locked write taken (design review, F5); the `IDLE` assertion and proof run on release 1.4's copy, not release 1.5's; `ID` does not tell release 1.5 from release 1.4; release 1.5's route and change order repeat release 1.3's scripts where they change them; carried from release 1.3: lane utilization 54.46%, the APB bridge's pending flag invisible at the pins, the bench's reversed note, the lane's `rtl` check on random points |
+
 
 ## Targets and results of the 117.6 MHz grade
 
