@@ -399,8 +399,8 @@ with nothing holding the window, and those refusals set ``IRQ_STATUS.STALLED``. 
    * - 4
      - at least 0.970, and 0.985 in some timings of the lanes' segments
 
-With up to three lanes at work, at most eight samples are refused while the evictions settle, after the window
-fills, after a pause of the samples, or when another lane starts work.
+With up to three lanes at work, at most nine samples are refused while the evictions settle after the window fills
+or after a pause of the samples, and at most eight when another lane starts work (the plan, Slot schedule).
 
 An odd preset is allowed. Its first sample enters the upper half of its word, the tail starts at that sample, and
 the first eviction sends only that one sample. Every sample that enters the window after a preset leaves on

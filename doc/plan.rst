@@ -118,7 +118,17 @@ idle phase that they reach.
 
 Each lane at work uses two phases. With one, two or three lanes at work, 6, 4 or 2 phases are never used and the
 longest run of used phases is 1, 2 or 4, so the evictions settle after at most four lost slots, or eight refused
-samples, and then take one sample a cycle. With four lanes every phase is used, each by one stream of its lane for
+samples, and then take one sample a cycle.
+
+The first eviction after a pause of the samples, or after the window fills, can cost one more sample. The sample
+unit asks for it in the cycle after the transfer of the first sample that waits for it, a request is registered
+only at an even edge, and the eviction is taken at the read edge two edges later. With its phase idle, it therefore
+lets the first sample in during the third or fourth cycle after that sample's transfer, by the parity of the
+transfer. The input queue takes four samples before it refuses one, because its ready keeps room for the sample on
+its way and one more, so a wait of four cycles refuses the fifth sample. Each slot that the first eviction waits at
+a used phase refuses two more, as above, and after it the evictions keep step with the slots. With up to three lanes
+at work, at most nine samples are therefore refused while the evictions settle after the window fills or after a
+pause, and at most eight when another lane starts work. With no lane at work, at most one is refused. With four lanes every phase is used, each by one stream of its lane for
 128 or 129 of the 264 slots of a segment, and the evictions keep moving. To pass a phase twice, they must go round
 all eight phases in between, including the other phase of the same lane, which is idle for as long as the first is
 in use. The two passes therefore fall in two streams of that phase, which start at least 264 slots apart. Each
