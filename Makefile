@@ -331,7 +331,7 @@ HANDOFF_THREADS ?= 4
 # The top's views are release 1.1's, from the change order's database; HANDOFF_RELEASE=1.0 gives the released
 # top's. The lane is the same in both. HANDOFF_RELEASE=1.2 gives the 125 MHz grade's top and lane, each with
 # its own layout, flow and constraints, and HANDOFF_RELEASE=1.3 release 1.3's, with each level's spare-cell list.
-# HANDOFF_RELEASE=1.5 gives release 1.5's top with release 1.3's lane and release 1.5's sky130 reference.
+# HANDOFF_RELEASE=1.5 and 1.6 give that release's top with release 1.3's lane and its own sky130 reference.
 # Flows and constraints stand in prerequisites, which make expands while it reads them and so before the grade's
 # settings are included. The grade's flows and constraints are therefore named here, its folders by its settings.
 HANDOFF_RELEASE ?= 1.1
@@ -371,6 +371,19 @@ HANDOFF_SIGNOFF_LANE ?= build/signoff/lane_13/parasitics
 HANDOFF_LANE_FLOW ?= flow/lane_13
 HANDOFF_LANE_SDC ?= constraints/lane_125
 HANDOFF_SKY130_DIR ?= build/baraboo_sky130_15
+HANDOFF_SPARES := 1
+HANDOFF_REVISION := 2
+else ifeq ($(HANDOFF_RELEASE),1.6)
+HANDOFF_TOP_DIR ?= build/baraboo_16
+HANDOFF_TOP_STAGE ?= 6_eco
+HANDOFF_SIGNOFF_TOP ?= build/signoff/baraboo_16/parasitics
+HANDOFF_TOP_FLOW ?= flow/baraboo_13
+HANDOFF_TOP_SDC ?= constraints/baraboo_125
+HANDOFF_LANE_DIR ?= build/lane_13
+HANDOFF_SIGNOFF_LANE ?= build/signoff/lane_13/parasitics
+HANDOFF_LANE_FLOW ?= flow/lane_13
+HANDOFF_LANE_SDC ?= constraints/lane_125
+HANDOFF_SKY130_DIR ?= build/baraboo_sky130_16
 HANDOFF_SPARES := 1
 HANDOFF_REVISION := 2
 else
@@ -659,6 +672,9 @@ include mk/release14.mk
 
 # Release 1.5, three faults of the RTL mended and laid out anew in release 1.3's flow
 include mk/release15.mk
+
+# Release 1.6, STATUS bit 2 from the transfer of a burst's header, laid out anew in release 1.5's flow
+include mk/release16.mk
 
 # Patch of the released layout: the changed registers' cones of the new netlist, the new flops and the sweep
 eco1_START := $(baraboo_DIR)/6_eco

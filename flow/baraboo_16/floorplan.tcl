@@ -1,0 +1,1 @@
+../baraboo_125/floorplan.tcl

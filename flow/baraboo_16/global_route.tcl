@@ -1,0 +1,1 @@
+../baraboo_13/global_route.tcl

@@ -1,0 +1,1 @@
+../baraboo/pdn.tcl

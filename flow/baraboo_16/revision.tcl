@@ -1,0 +1,1 @@
+../baraboo_13/revision.tcl

@@ -1,0 +1,1 @@
+../baraboo_15/route.tcl

@@ -1,0 +1,1 @@
+../baraboo_13/setup.tcl
