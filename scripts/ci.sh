@@ -27,7 +27,7 @@ step() {
     fi
 }
 
-# Write the patched copies of releases 1.1 to 1.5 once, ahead of the steps that read them side by side
+# Write the patched copies of releases 1.1 to 1.6 once, ahead of the steps that read them side by side
 begin=$SECONDS
 step source
 
@@ -48,14 +48,16 @@ step r13-design &
 r13_design=$!
 step apb-case &
 apb_case=$!
-step r15-design &
-r15_design=$!
+step r16-design &
+r16_design=$!
 step r15-cases &
 r15_cases=$!
-step r15-early-top &
-r15_early_top=$!
-step early-sky130-15 &
-early_sky130_15=$!
+step r16-case &
+r16_case=$!
+step r16-early-top &
+r16_early_top=$!
+step early-sky130-16 &
+early_sky130_16=$!
 step idle-case &
 idle_case=$!
 step idle-check &
@@ -75,17 +77,17 @@ step r13-early-top
 step early-sky130-13
 
 # Collect the verdicts of the background steps from their own lines of the times
-wait $design $coverage_top $coverage_lane $eco1 $grade_design $stall $r13_design $apb_case $r15_design $r15_cases \
-    $r15_early_top $early_sky130_15 $idle_case $idle_check
-for name in design coverage-top coverage-lane eco1 grade-design stall r13-design apb-case r15-design r15-cases \
-        r15-early-top early-sky130-15 idle-case idle-check; do
+wait $design $coverage_top $coverage_lane $eco1 $grade_design $stall $r13_design $apb_case $r16_design $r15_cases \
+    $r16_case $r16_early_top $early_sky130_16 $idle_case $idle_check
+for name in design coverage-top coverage-lane eco1 grade-design stall r13-design apb-case r16-design r15-cases \
+        r16-case r16-early-top early-sky130-16 idle-case idle-check; do
     if grep -q "^$name .*FAILED" "$times"; then
         failed+=("$name")
     fi
 done
 printf '%-12s %-7s %5d s\n' all "" $((SECONDS - begin)) | tee -a "$times"
 
-steps=26
+steps=27
 if [ ${#failed[@]} -gt 0 ]; then
     echo "ci: FAILED: ${failed[*]}"
     echo "ci: $((steps - ${#failed[@]})) passed, ${#failed[@]} failed"

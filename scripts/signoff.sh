@@ -3,9 +3,11 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Cores of a top's sign-off run and of each lane's, beside the sky130 group's four
+# Cores of a top's sign-off run and of each lane's, beside the sky130 groups' four each, and of the last top's
+# run, which has only the sky130 groups beside it
 jobs=${SIGNOFF_JOBS:-8}
 lane_jobs=${SIGNOFF_LANE_JOBS:-4}
+last_jobs=${SIGNOFF_LAST_JOBS:-12}
 folder=build/signoff
 mkdir -p "$folder"
 summary=$folder/summary.txt
@@ -31,9 +33,10 @@ step() {
     fi
 }
 
-# Build and check the sky130 reference of both releases beside the IHP runs
+# Build and check the sky130 references beside the IHP runs, in two groups of four cores each
 # The specification gives the reference no layout, so its sign-off runs the checks that read the synthesized
-# netlist, linked into a database of its own; its group has its own share of the cores.
+# netlist, linked into a database of its own. One group would take longer than the IHP runs, since each release's
+# reference runs the bench and its gate simulation once more.
 sky130() {
     step sky130-netlist make --no-print-directory synth-sky130 gates-sky130 database-sky130
     step sky130-eco1-netlist make --no-print-directory synth-sky130-eco1 gates-sky130-eco1 database-sky130-eco1
@@ -44,15 +47,22 @@ sky130() {
     step sky130-13-netlist make --no-print-directory synth-sky130-13 gates-sky130-13 database-sky130-13
     step signoff-sky130-13 signoff run signoff/baraboo_sky130_13.toml -j 4 \
         --only lock,design,bench,size,structure,crossings,equiv,rtl,gatesim --out "$folder/baraboo_sky130_13"
+}
+sky130_later() {
     step sky130-14-netlist make --no-print-directory synth-sky130-14 gates-sky130-14 database-sky130-14
     step signoff-sky130-14 signoff run signoff/baraboo_sky130_14.toml -j 4 \
         --only lock,design,bench,size,structure,crossings,equiv,rtl,gatesim --out "$folder/baraboo_sky130_14"
     step sky130-15-netlist make --no-print-directory synth-sky130-15 gates-sky130-15 database-sky130-15
     step signoff-sky130-15 signoff run signoff/baraboo_sky130_15.toml -j 4 \
         --only lock,design,bench,size,structure,crossings,equiv,rtl,gatesim --out "$folder/baraboo_sky130_15"
+    step sky130-16-netlist make --no-print-directory synth-sky130-16 gates-sky130-16 database-sky130-16
+    step signoff-sky130-16 signoff run signoff/baraboo_sky130_16.toml -j 4 \
+        --only lock,design,bench,size,structure,crossings,equiv,rtl,gatesim --out "$folder/baraboo_sky130_16"
 }
 sky130 &
 sky130_group=$!
+sky130_later &
+sky130_later_group=$!
 
 # Lay out the 125 MHz grade's lane and release 1.3's lane beside release 1.0's lane and top
 step lane125-layout make --no-print-directory gds-lane_125 views-lane_125 &
@@ -71,20 +81,20 @@ wait $lane125_layout
 step top125-layout make --no-print-directory gds-baraboo_125 &
 top125_layout=$!
 
-# Lay out the tops of releases 1.3 and 1.5, which keep release 1.2's routed die and pins, side by side once the
+# Lay out the tops of releases 1.3 and 1.6, which keep release 1.2's routed die and pins, side by side once the
 # grade's top is done
 wait $lane13_layout
 (while kill -0 $top125_layout 2>/dev/null; do sleep 10; done
     step top13-layout make --no-print-directory gds-baraboo_13) &
 top13_layout=$!
 (while kill -0 $top125_layout 2>/dev/null; do sleep 10; done
-    step top15-layout make --no-print-directory gds-baraboo_15) &
-top15_layout=$!
+    step top16-layout make --no-print-directory gds-baraboo_16) &
+top16_layout=$!
 
 # Run the sign-off command on every level at the release bars (figures compared with runs/signoff.csv, nothing
 # open): the three lanes side by side, then the five tops one at a time, each after its lane
 # A top's run took over 20 GB at its peak, in the design-rule and layout checks, so two of them beside the sky130
-# group would not fit the machine's 47 GB.
+# groups would not fit the machine's 47 GB.
 step signoff-lane signoff run signoff/lane.toml -j "$lane_jobs" --release --out "$folder/lane" &
 lane_signoff=$!
 step signoff-lane13 signoff run signoff/lane_13.toml -j "$lane_jobs" --release --out "$folder/lane_13" &
@@ -97,8 +107,8 @@ wait $top125_layout
 step signoff-top125 signoff run signoff/baraboo_125.toml -j "$jobs" --release --out "$folder/baraboo_125"
 wait $top13_layout
 step signoff-top13 signoff run signoff/baraboo_13.toml -j "$jobs" --release --out "$folder/baraboo_13"
-wait $top15_layout
-step signoff-top15 signoff run signoff/baraboo_15.toml -j "$jobs" --release --out "$folder/baraboo_15"
+wait $top16_layout
+step signoff-top16 signoff run signoff/baraboo_16.toml -j "$last_jobs" --release --out "$folder/baraboo_16"
 
 # Run the project's own checks on the final layouts and the sign-off runs' parasitics and drops
 step floorplan-lane make --no-print-directory check-floorplan-lane
@@ -138,11 +148,11 @@ step own-checks-125 make --no-print-directory grade-own-checks grade_CHECKS=$fol
 step own-checks-13 make --no-print-directory r13-own-checks r13_CHECKS=$folder/r13 \
     r13_SIGNOFF_TOP=$folder/baraboo_13 r13_SIGNOFF_LANE=$folder/lane_13
 
-# Run them on release 1.5, with release 1.3's lane
-step own-checks-15 make --no-print-directory r15-own-checks r15_CHECKS=$folder/r15 \
-    r15_SIGNOFF_TOP=$folder/baraboo_15 r13_SIGNOFF_LANE=$folder/lane_13
+# Run them on release 1.6, with release 1.3's lane
+step own-checks-16 make --no-print-directory r16-own-checks r16_CHECKS=$folder/r16 \
+    r16_SIGNOFF_TOP=$folder/baraboo_16 r13_SIGNOFF_LANE=$folder/lane_13
 
-wait $sky130_group
+wait $sky130_group $sky130_later_group
 steps=$(wc -l < "$summary")
 failed=($(awk '$2 == "FAILED" { print $1 }' "$summary"))
 if [ ${#failed[@]} -gt 0 ]; then
