@@ -35,8 +35,8 @@ $(r16_RTL_SRC)/baraboo_sky130.f: flow/baraboo_sky130/sources.f $(r16_RTL_SRC)/pa
 	sed -e 's|^rtl/|$(r16_RTL_SRC)/rtl/|' $< > $@
 	echo '$(r16_RTL_SRC)/rtl/sky130/revision_cells.sv' >> $@
 
-# Top of release 1.6, on release 1.3's lane, in release 1.2's die with its pins. The placement is its own, the
-# detailed route and the change order are release 1.5's, and every other stage is release 1.3's.
+# Top of release 1.6, on release 1.3's lane, in release 1.2's die with its pins. The placement and the change
+# order are its own, the detailed route is release 1.5's, and every other stage is release 1.3's.
 baraboo_16_TOP := baraboo
 baraboo_16_SOURCES := $(r16_RTL_SRC)/baraboo.f
 baraboo_16_SDC := constraints/baraboo_125_func.sdc
@@ -51,7 +51,6 @@ $(eval $(call block_stages,baraboo_16))
 $(baraboo_16_DIR)/2_floorplan.odb: $(baraboo_13_FLOW)/setup.tcl $(wildcard flow/lib13/*.tcl)
 $(baraboo_16_DIR)/5_1_global.odb: $(baraboo_13_FLOW)/global_route.tcl
 $(baraboo_16_DIR)/5_2_route.odb: $(baraboo_15_FLOW)/route.tcl
-$(baraboo_16_DIR)/6_eco.odb: $(baraboo_15_FLOW)/eco.tcl
 
 # The revision cells' blockages and arms, which global route and the change order take
 $(baraboo_16_DIR)/5_1_global.odb $(baraboo_16_DIR)/6_eco.odb: $(baraboo_13_FLOW)/revision.tcl
