@@ -9,11 +9,12 @@ open_stage 2_floorplan
 # before repair read -3.85 ns against -7.26 by plain placement, and the repairs below then took 8,000 um2 less.
 set density 0.70
 
-# Pad every cell by a site on each side
+# Pad every cell by a site on each side in the first placement
 # Every wire from lanes 0 and 1 to the central cells crosses the channel between the lanes and bank row A, and
 # with this netlist the global route's repairs left it one track over on 12 gcell edges beside a power strap,
-# which the router's own reroutes did not clear. The padding spreads the central cells' pins, and the global route
-# then has no overflow.
+# which the router's own reroutes did not clear. The padding spreads the central cells' pins. The incremental
+# placement after the scan stitch goes unpadded, since padding it too left the cells 52.5% of the area outside
+# the lanes, above the plan's 52 +- 0.5%.
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $density -pad_left 1 -pad_right 1
 
 # Stitch the scan chains by place, then fit them in
@@ -33,7 +34,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
 lappend routes 18 19
 stitch_through_partitions [scan_flops clk] $routes $lane_chain_length scan_en 20.0 sg13g2_buf_1
 check_scan_chains $chains
-global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $density -pad_left 1 -pad_right 1
+global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $density
 
 # Place the spare pool and the revision cells, and hold them from repair
 place_spare_pool {*}$spare_grid $spare_snap $spare_dense $spare_halo
