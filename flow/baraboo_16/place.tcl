@@ -40,6 +40,39 @@ global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -dens
 place_spare_pool {*}$spare_grid $spare_snap $spare_dense $spare_halo
 place_revision_cells $spare_halo
 
+# Hold fill cells in the rows above and below the revision cells
+# Each selected cell's Metal2 channel leaves the pair's row at one end, and a cell placed across that end took the
+# only way out, so the router dropped a via into the blockage over the pair. Fill cells hold no Metal2.
+set block [ord::get_db_block]
+set fill_master [[ord::get_db] findMaster sg13g2_fill_1]
+set site_width [$fill_master getWidth]
+set left ""
+foreach inst [concat {*}[dict values [dict map {bit pair} [revision_cells] {dict values $pair}]]] {
+    set box [$inst getBBox]
+    if {$left eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
+    }
+    set left [expr {min($left, [$box xMin])}]
+    set right [expr {max($right, [$box xMax])}]
+}
+set fills 0
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {([$row_box yMax] != $bottom && [$row_box yMin] != $top) || [$row_box xMin] > $left
+            || [$row_box xMax] < $right} {
+        continue
+    }
+    for {set x $left} {$x < $right} {incr x $site_width} {
+        set fill [odb::dbInst_create $block $fill_master revision_fill_$fills]
+        $fill setOrient [$row getOrient]
+        $fill setLocation $x [$row_box yMin]
+        $fill setPlacementStatus FIRM
+        incr fills
+    }
+}
+global_connect
+puts "place: $fills fill cells held beside the revision cells"
+
 # Buffer the ports and repair slews, loads and fanout, scan_en's tree among them
 estimate_parasitics -placement
 buffer_ports
