@@ -38,40 +38,35 @@ global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -dens
 
 # Place the spare pool and the revision cells, and hold them from repair
 place_spare_pool {*}$spare_grid $spare_snap $spare_dense $spare_halo
-place_revision_cells $spare_halo
 
-# Hold fill cells in the rows above and below the revision cells
-# Each selected cell's Metal2 channel leaves the pair's row at one end, and a cell placed across that end took the
-# only way out, so the router dropped a via into the blockage over the pair. Fill cells hold no Metal2.
+# Keep the revision cells clear of the supply straps
+# A strap's via stack at each rail closes the Metal2 channel of a pair under it at the row's edge, and the router
+# then left the pair by a via into the blockage over it. Blockages over the straps, which the row's search
+# avoids, stand while the row is placed.
 set block [ord::get_db_block]
-set fill_master [[ord::get_db] findMaster sg13g2_fill_1]
-set site_width [$fill_master getWidth]
-set left ""
-foreach inst [concat {*}[dict values [dict map {bit pair} [revision_cells] {dict values $pair}]]] {
-    set box [$inst getBBox]
-    if {$left eq ""} {
-        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
-    }
-    set left [expr {min($left, [$box xMin])}]
-    set right [expr {max($right, [$box xMax])}]
-}
-set fills 0
-foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    if {([$row_box yMax] != $bottom && [$row_box yMin] != $top) || [$row_box xMin] > $left
-            || [$row_box xMax] < $right} {
+set core [$block getCoreArea]
+set clearance [expr {round(1.0 * [$block getDefUnits])}]
+set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
+set strap_blockages {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
         continue
     }
-    for {set x $left} {$x < $right} {incr x $site_width} {
-        set fill [odb::dbInst_create $block $fill_master revision_fill_$fills]
-        $fill setOrient [$row getOrient]
-        $fill setLocation $x [$row_box yMin]
-        $fill setPlacementStatus FIRM
-        incr fills
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $top_metal1 || [$box getDY] < [$box getDX]} {
+                continue
+            }
+            lappend strap_blockages [odb::dbBlockage_create $block [expr {[$box xMin] - $clearance}] [$core yMin] \
+                [expr {[$box xMax] + $clearance}] [$core yMax]]
+        }
     }
 }
-global_connect
-puts "place: $fills fill cells held beside the revision cells"
+place_revision_cells $spare_halo
+foreach blockage $strap_blockages {
+    odb::dbBlockage_destroy $blockage
+}
+puts "place: revision cells placed clear of [llength $strap_blockages] straps"
 
 # Buffer the ports and repair slews, loads and fanout, scan_en's tree among them
 estimate_parasitics -placement
