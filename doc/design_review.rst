@@ -218,12 +218,13 @@ through on the layout that it produced.
      - The splice draws one joint a branch, on a vertex of the net's wire where it can.
      - sign-off's ``parasitics``
 
-Release 1.5, three mends of the RTL
------------------------------------
+Releases 1.5 and 1.6, mends of the RTL
+--------------------------------------
 
-The three mends of release 1.5 were worked through against the interface's rules that releases 1.0 to 1.4 broke,
-and against the hazards that each mend brings. The directed cases run first in the named runs, and
-``make r15-cases-bad`` runs each on a copy of release 1.5 with that mend alone undone.
+The three mends of release 1.5 and the one of release 1.6 were worked through against the interface's rules that
+earlier releases broke, and against the hazards that each mend brings. The directed cases run first in the named
+runs. ``make r15-cases-bad`` runs each of release 1.5's on a copy of release 1.5 with that mend alone undone, and
+``make r16-case-bad`` runs release 1.6's on a copy of release 1.6 with release 1.5's dispatch.
 
 .. list-table::
    :header-rows: 1
@@ -274,12 +275,16 @@ and against the hazards that each mend brings. The directed cases run first in t
        bridge at 8.5 ns, and cannot fail at 8.0 ns, where the core performs the access before the next ``pclk``
        edge
    * - F5
-     - A header that the port has transferred counts in no ``STATUS`` bit until the dispatch takes it. When a
-       rejected burst ends with the next header waiting and no lane busy, bit 2 reads clear for one cycle: ``IDLE``
-       is set, and a write to ``HEAD``, ``CODE`` or ``GAIN_SHIFT`` performed in that cycle is taken. The waiting
-       burst is then judged in the window that stands when the dispatch takes it, so no judged burst runs on
-       another window.
-     - costs a margin
-     - None in release 1.5, so the case stays open: the lock and ``IDLE`` follow ``STATUS`` bit 2 as the interface defines it, and a
-       change of that bit would change ``IDLE``.
-     - not tested; found by reading the RTL against the interface
+     - A header that the port has transferred counted in no ``STATUS`` bit until the dispatch took it. When a
+       rejected burst ended with the next header waiting and no lane busy, bit 2 read clear for one cycle: ``IDLE``
+       was set, and a write to ``HEAD``, ``CODE`` or ``GAIN_SHIFT`` performed in that cycle was taken. With
+       ``ENABLE`` cleared right after the rejected burst, the waiting burst was loaded and ran after ``IDLE`` had
+       told software that the work had drained.
+     - blocks a requirement
+     - Release 1.6: the dispatch's busy flag also counts a header in the port's register and every place of the
+       port's count other than 0, so ``STATUS`` bit 2, ``IDLE`` and the lock take a burst from the transfer of
+       its header. The port holds four words at most, so the dispatch's own count takes over before the count
+       of the port's words returns to 0.
+     - ``reject`` (the busy header case: B held behind a rejected A of each kind, and the clear of ``ENABLE`` at
+       40 offsets after A's header); fails with release 1.5's dispatch at 8.0, 8.5 and 12.5 ns. ``IDLE``'s exact
+       edge at the drain and bit 2 cycle by cycle are not judged

@@ -289,6 +289,23 @@ Three rules of the interface hold on release 1.5 where the RTL of releases 1.0 t
 - An APB reset during a write drops it or lets it take effect as issued, never on the address or data that the
   master drives in reset (interface, Clocks and resets).
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 laid out anew by release 1.5's flow, in the same die, pins, clocks, port budgets and
+supplies, with release 1.3's lanes and their views. ``ID`` reads 0xBA5C0102, as on releases 1.4 and 1.5. The top
+keeps release 1.3's spare pool and revision row, placed anew: the pairs stand at x 264.96 to 295.68 um, y 1,134.00
+um, between two of the supply straps, with their switches drawn for 0x02 as in release 1.5. Build the views with
+``make handoff HANDOFF_RELEASE=1.6``.
+
+One rule of the interface holds on release 1.6 where the RTL of releases 1.0 to 1.5 broke it: ``STATUS`` bit 2 is
+set from the transfer of a burst's header on ``dec_sym`` (interface, Registers). On earlier releases the bit was
+set only once the dispatch had taken the header from the port's queue, two cycles or more after its transfer. When
+a rejected burst ended with the next header waiting in the queue and no lane busy, ``STATUS`` read idle for one
+cycle, ``IDLE`` was set, and a write to ``HEAD``, ``CODE`` or ``GAIN_SHIFT`` in that cycle was taken. Software that
+clears ``ENABLE`` and waits for ``IDLE`` before such a write could so be told that the work had drained while a
+burst that the block had taken was still to run. On release 1.6, ``IDLE`` stays clear until that burst has run.
+
 What was not checked
 --------------------
 

@@ -452,8 +452,8 @@ about eight ``pclk`` cycles. Addresses are byte addresses of 32-bit registers.
      - 0x00000000
      - bit 0 enabled, bit 1 window full, bit 2 dispatch busy, bits 7:4 ``lane_busy`` of each lane. Bit 1 is set
        while 4,096 words are in the window and the next sample to enter it starts a new word. Bit 2 is set while
-       the dispatch holds a burst, rejected ones included, from its header until its last word is dropped, or until
-       20 cycles after its last word is loaded into a lane.
+       the block holds a burst, rejected ones included, from the transfer of its header on ``dec_sym`` until its
+       last word is dropped, or until 20 cycles after its last word is loaded into a lane.
    * - 0x00C
      - ``HEAD``
      - RW
@@ -548,7 +548,9 @@ Registers by revision
 Revision 1.1 is revision 1.0 with one more interrupt source, and revision 1.2 is revision 1.1 with another.
 Reset values, ``apb_slverr`` rules and every other register are the same in all three. The RTL of releases 1.0 to
 1.4 also takes a write to ``HEAD``, ``CODE`` or ``GAIN_SHIFT`` while the dispatch alone is busy (integration
-notes, Release 1.5).
+notes, Release 1.5). The RTL of releases 1.0 to 1.5 sets ``STATUS`` bit 2 only once the dispatch has taken a
+burst's header from the port's queue, so between a rejected burst and a header that waits there it can read idle,
+set ``IDLE`` and take such a write (integration notes, Release 1.6).
 
 .. list-table::
    :header-rows: 1
@@ -570,7 +572,8 @@ Bits 31:8 of ``ID`` are fixed in the logic. From release 1.3, bits 7:0, the mino
 revision cells, one a bit, each drawn so that a change of Metal2 alone sets its bit to the other value; release
 1.3 draws 0x01, so ``ID`` reads 0xBA5C0101 as in revision 1.1 (integration notes, Release 1.3 and metal-only
 changes). Release 1.4 is revision 1.2 made in metal on release 1.3's layout: its revision cells are changed in
-Metal2 for bits 0 and 1, so ``ID`` reads 0xBA5C0102. Release 1.5, revision 1.2 laid out anew, draws 0x02.
+Metal2 for bits 0 and 1, so ``ID`` reads 0xBA5C0102. Releases 1.5 and 1.6, revision 1.2 laid out anew, draw
+0x02.
 
 Where requests meet
 -------------------

@@ -683,6 +683,31 @@ that size needs a logic table, a mapping and a held route of its own (Revision 1
 release 1.3's flow places and times the new logic with the rest and is signed off whole, so release 1.5 is a new
 layout.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with ``STATUS`` bit 2 set from the transfer of a burst's header on ``dec_sym``
+(Registers), so that ``IDLE`` and the lock of ``HEAD``, ``CODE`` and ``GAIN_SHIFT`` count a burst that the port has
+taken and the dispatch has not yet reached. It is laid out anew by release 1.5's flow in release 1.2's die and pins
+on release 1.3's lanes.
+
+A header waits in the port's register for one cycle and then in its queue until the dispatch's count of the last
+burst returns to 0, so the dispatch's own count misses it for at least two cycles, and for the cycle between a
+rejected burst's last word and the next header it misses every burst. The dispatch's busy flag therefore also takes
+the port's count of the words it has transferred, which release 1.5 keeps for ``ENABLE``: a word with the marker in
+the port's register at place 0, or any place other than 0. The port holds four words at most, its register included,
+fewer than a burst, so the dispatch has taken a burst's header before the port transfers the burst's last word, and
+its own count holds the flag from there. The flag then spans the burst with no gap, and falls only where no burst is
+in the port or the dispatch. The change adds a few gates and shares the marker compare that the port's count already
+has.
+
+The layout differs from release 1.5's flow in two steps of the placement. The cells are padded by a site on each
+side in the first global placement, since without the padding every wire from lanes 0 and 1 to the central cells
+left the channel between the lanes and bank row A over capacity beside a supply strap after the global route's
+repairs. The revision cells' row is placed clear of the TopMetal1 supply straps, since a strap's via stack at the
+rail closes a pair's Metal2 channel at the row's edge (Spare cells and revision cells). The change order routes
+the nets at the router's last markers anew on Metal1 to Metal5 alone, as release 1.5's route stage does.
+
 Estimates against sign-off
 --------------------------
 
