@@ -84,6 +84,23 @@ baraboo_15,setup_slack_ns,0.140973
 baraboo_15,synth_cells,22005
 baraboo_15,timed_endpoints,30469
 baraboo_15,wire_length_um,4.72961e+06
+baraboo_16,bench_burst_cycles,4225
+baraboo_16,bench_bursts_per_s,119526
+baraboo_16,bench_workload_from_ns,208028
+baraboo_16,bench_workload_to_ns,604036
+baraboo_16,cell_area_um2,632376
+baraboo_16,core_area_um2,7.50188e+06
+baraboo_16,die_area_um2,7.5872e+06
+baraboo_16,excepted_endpoints,3058
+baraboo_16,exceptions,15
+baraboo_16,hold_slack_ns,0.089676
+baraboo_16,max_delays_ns,48
+baraboo_16,period_ns,8
+baraboo_16,power_mw,103.05
+baraboo_16,setup_slack_ns,0.061894
+baraboo_16,synth_cells,21940
+baraboo_16,timed_endpoints,30469
+baraboo_16,wire_length_um,4.6508e+06
 baraboo_eco1,bench_burst_cycles,4225
 baraboo_eco1,bench_bursts_per_s,112495
 baraboo_eco1,bench_workload_from_ns,4578

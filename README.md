@@ -3,8 +3,8 @@
 Baraboo-SIC is the burst canceller of a satellite return-link demodulator, on IHP SG13G2 in two speed grades:
 8.5 ns (117.6 MHz), releases 1.0 and 1.1, and 8.0 ns (125 MHz), release 1.2, which is revision 1.1 laid out anew in
 the same die and pins, release 1.3, the same again with spare cells as the base for metal-only changes, release 1.4, revision 1.2
-(the `IDLE` interrupt) made in metal alone on release 1.3's routed top, and release 1.5, revision 1.2 with three faults of the RTL
-mended, laid out anew. It holds a window of 8,192 received samples in eight 512x64 banks, and four copies of one
+(the `IDLE` interrupt) made in metal alone on release 1.3's routed top, release 1.5, revision 1.2 with three faults of the RTL
+mended, laid out anew, and release 1.6, release 1.5 with `STATUS` counting a burst from its header's transfer, laid out anew. It holds a window of 8,192 received samples in eight 512x64 banks, and four copies of one
 hardened lane regenerate, fit and subtract each decoded Enhanced Spread Spectrum Aloha burst from it in place,
 segment by segment, so that weaker bursts surface when the decoder looks again. A crossbar shares the single-port
 banks among the lanes by time slots, a dispatch feeds the lanes, and an APB port holds the registers. The same RTL
@@ -28,6 +28,7 @@ sign-off command `signoff` is a tool that the project needs.
 | 1.3 | 8.0 ns | signed off: **SIGNOFF PASS lane_13, SIGNOFF PASS baraboo_13** at the release bars in a clean `make signoff` of `6e978ef`, with releases 1.0 to 1.2 signing off unchanged beside them; the revision cells are drawn for changes of Metal2 alone (record runs' figures of `280f539` for the lane, `6e978ef` for the top, bench of `8dd27c4`) |
 | 1.4 | 8.0 ns | signed off: **SIGNOFF PASS baraboo_14** in its record run and at the release bars (revision 1.2 made in Metal1 to Metal4 on release 1.3's routed top, lanes of release 1.3; figures of the change order of `bb75c1f`, bench of `080e99b`); the clean `make signoff` of `efe28c1` passed 42 of 43 steps, releases 1.0 to 1.3 unchanged, and baraboo_14's step passed once run again after `c5f2923` made the run synthesize its netlist (see Release 1.4); since release 1.5 its change order is outside the build and runs at `32e96d9` |
 | 1.5 | 8.0 ns | signed off: **SIGNOFF PASS baraboo_15** in its record run (revision 1.2 with three faults of the RTL mended, laid out anew on release 1.3's lanes, whose run beside it gave **SIGNOFF PASS lane_13** at the release bars again; figures of top15-4, flow of `0632278`, patches of `47967b1`); not yet run at the release bars or in a clean `make signoff` (see Release 1.5) |
+| 1.6 | 8.0 ns | signed off: **SIGNOFF PASS baraboo_16** in its record run (release 1.5 with `STATUS` bit 2 set from a header's transfer, laid out anew on release 1.3's lanes; figures of top16-6, flow of `ff2f3d3`, patches of `7c108ec`); not run at the release bars, and no clean `make signoff` of it (see Release 1.6) |
 
 ## Release 1.0
 
@@ -281,7 +282,57 @@ later commits change comments only, RTL and bench patches of `47967b1`), its rec
 |---|---|
 | sign-off | **SIGNOFF PASS baraboo_15**, all 31 checks in one record run (build/signoff/baraboo_15, `--record`, 4,835 s; excerpt in runs/signoff/baraboo_15.txt): frozen 4 of 4, goals 3 of 3, equiv, rtl, crossings (with the holding registers' reason of signoff/baraboo_hold_15.toml) and levels on lane_13's own run beside it (build/signoff/lane_13), which gave **SIGNOFF PASS lane_13** at `--release` again; power 104.24 mW over the same window of the workload run as release 1.4's 103.06 mW; cell area 660,917 um2 against release 1.3's 628,345 um2, with 1,930 more buffers and inverters, most of them the timing repair's (2,865 rebuffering cells against 1,293) |
 | `make ci` | on a clean clone of `2e7fb26` (`.ci/run`, empty HOME), alone on this machine: 26 of 26 steps in 1,376 s, the design step of release 1.0 (bench and mutants) the longest at 1,369 s, over the 20 minutes that CI aims at on this machine (the last landing's CI took 673 s where this machine took 980 s); release 1.5's lock, design and bench 737 s and its three cases with their faulty copies 144 s |
-| open | baraboo_15 was not run again at `--release`, and no clean `make signoff` of this commit was made (the last took three hours without release 1.5's slower mutants); the APB reset case cannot see its fault at 8.0 ns, where the core performs the write before the next `pclk` edge, and at 8.5 ns it fails at one of 17 phases of the clocks by 0.03 ns in a simulation without delays; the enable clear case aims its sweep at this RTL's timing, covers each point with two of its four kinds and does not judge the first edge after the clear; a header that the port has transferred counts in no `STATUS` bit until the dispatch takes it, so for one cycle between a rejected burst and such a header `IDLE` can be set and a locked write taken (design review, F5); the `IDLE` assertion and proof run on release 1.4's copy, not release 1.5's; `ID` does not tell release 1.5 from release 1.4; release 1.5's route and change order repeat release 1.3's scripts where they change them; carried from release 1.3: lane utilization 54.46%, the APB bridge's pending flag invisible at the pins, the bench's reversed note, the lane's `rtl` check on random points |
+| open | baraboo_15 was not run again at `--release`, and no clean `make signoff` of this commit was made (the last took three hours without release 1.5's slower mutants); the APB reset case cannot see its fault at 8.0 ns, where the core performs the write before the next `pclk` edge, and at 8.5 ns it fails at one of 17 phases of the clocks by 0.03 ns in a simulation without delays; the enable clear case aims its sweep at this RTL's timing, covers each point with two of its four kinds and does not judge the first edge after the clear; a header that the port has transferred counts in no `STATUS` bit until the dispatch takes it, so for one cycle between a rejected burst and such a header `IDLE` can be set and a locked write taken (design review, F5; mended in release 1.6); the `IDLE` assertion and proof run on release 1.4's copy, not release 1.5's; `ID` does not tell release 1.5 from release 1.4; release 1.5's route and change order repeat release 1.3's scripts where they change them; carried from release 1.3: lane utilization 54.46%, the APB bridge's pending flag invisible at the pins, the bench's reversed note, the lane's `rtl` check on random points |
+
+
+## Release 1.6, STATUS from the header's transfer
+
+Release 1.6 is release 1.5 with `STATUS` bit 2 set from the transfer of a burst's header on `dec_sym`, so that
+`IDLE` and the lock of `HEAD`, `CODE` and `GAIN_SHIFT` count a burst that the port has taken and the dispatch has
+not yet reached (interface, Registers; the plan, Release 1.6; the integration notes, Release 1.6; design review,
+F5). `ID` reads 0xBA5C0102 as on releases 1.4 and 1.5. The copy that `make r16-source` writes takes release 1.5's
+copy with eco/r16_rtl.patch (the dispatch's busy flag) and eco/r16_tb.patch (the busy header case, first in
+`reject`). The top is laid out anew by release 1.5's flow in release 1.2's die and pins, on release 1.3's lanes,
+with a placement of its own (the cells padded by a site on each side in the first global placement, and the
+revision cells' row kept clear of the supply straps) and a change order of its own (the nets at the router's last
+markers routed anew on Metal1 to Metal5), since release 1.5's flow left the global route over capacity above lane
+1, the route a short where a strap's vias closed a revision channel, and the change order a marker (runs/, release
+1.6).
+`make signoff` lays out and signs off release 1.6 in place of release 1.5. Release 1.5's layout, configuration and
+own checks stay in the build (`make gds-baraboo_15`, `make r15-own-checks`, signoff/baraboo_15.toml), outside
+`make signoff` and CI, and release 1.6 takes its copy and route stage from them.
+
+![Release 1.6's routed top with the spare clusters and revision cells](doc/layout_top_16.png)
+
+The picture is release 1.6's routed top from its merged GDS, the spare clusters of both levels in red and the
+revision cells in cyan (`make doc/layout_top_16.png`). Figures come from the layout of top16-6 (flow of `ff2f3d3`,
+RTL and bench patches of `7c108ec`), its record run (build/signoff/baraboo_16) and the own checks on it
+(build/signoff/r16).
+
+| target | specification | measured | from |
+|---|---|---|---|
+| drop-in | release 1.2's die, ports, pins and pin order | `frozen` 4 of 4 (ports, pins, pin order, outline) against release 1.2's routed top | sign-off `frozen` |
+| core clock | 8.0 ns at slow, 5% OCV; hold at fast | setup +0.062 ns, hold +0.090 ns (release 1.5: +0.141 ns, +0.099 ns) | sign-off record run |
+| flat timing | setup and hold in both modes | setup +0.060 ns (bank 3's `evict_taken` into bank 7's `a_evict_q`, slow), hold +0.090 ns (fast, bank 1's write data into its SRAM) | flat timing |
+| insertion delay, skew | 5.1 ns, 0.6 ns | 3.458 ns, 0.540 ns (release 1.5: 3.403 ns, 0.450 ns) | clock report |
+| clock-path slew | 0.30 ns on `clk`, 0.20 ns on `pclk` | worst 0.216 ns (`clk`, in lane 1) and 0.165 ns (`pclk`), slow; 194,298 readings within limits | clock-slew check |
+| static IR drop | 3% a rail | VDD 0.158%, VSS 0.176% summed; every segment and via within its current limit | power check |
+| DRC, LVS, antennas | clean | clean (drc with the kit's extra rules, lvs, antenna, routing) | sign-off record run |
+| scan | every chain shifts | 20 chains, 1,320 shifts | scan shift |
+| four-state | no control output unknown after reset | 0 unknown | four-state run |
+| pool and revision | release 1.3's pool; `ID` from the revision cells | 28 clusters, 392 cells, greatest distance 379 um, 52.4% outside the lanes; revision cells at x 264.96 to 295.68 um drawn 0x02, and the change of every bit on the GDS reads 0xFD with Metal2 alone changed | floorplan check, `make r16-revision-change` |
+| mend | the case fails with release 1.5's dispatch | the busy header case passes in 42 steps (2 with B held behind A, 40 offsets of the clear of `ENABLE`); with release 1.5's dispatch it fails with 78 errors, at 8.0, 8.5 and 12.5 ns | `make r16-case`, `r16-case-bad` |
+| bench | 12 runs, the case inside them | 12 of 12 runs on the RTL, the case in `reject`; 24 of 24 gate-level runs; coverage 100% and 100%; mutants 29 of 30 and 19 of 20 (release 1.3's two survivors, both in the lane); 4,225 cycles a burst, 119,526 bursts a second | sign-off record run |
+| sky130 reference | 12.5 ns, every instance mapped, bench on its netlist | 88,583 instances (88,555 kit cells), all mapped, the 8 revision `conb_1` kept; 12 of 12 gate-level runs; lock, design, bench, size, structure, crossings, equiv, rtl and gatesim pass (build/signoff/baraboo_sky130_16); release 1.5's reference held 87,348 instances, and the difference was not traced | `make synth-sky130-16`, `gates-sky130-16`, signoff/baraboo_sky130_16.toml |
+
+| item | state |
+|---|---|
+| sign-off | **SIGNOFF PASS baraboo_16**, all 31 checks in one record run (build/signoff/baraboo_16, `--record`, 5,551 s at twelve jobs; excerpt in runs/signoff/baraboo_16.txt): frozen 4 of 4, goals 3 of 3, equiv, rtl, crossings and levels on lane_13's run (build/signoff/lane_13); power 103.05 mW; cell area 632,376 um2 (release 1.5: 660,917 um2); 21,940 kit cells synthesized outside the lanes |
+| `make ci` | on a clean clone of `6e48e52` (`.ci/run`, empty HOME), beside the record run's design-rule check: 27 of 27 steps in 1,649 s, release 1.0's design step (bench and mutants) the longest at 1,561 s, over the 20 minutes that CI aims at; release 1.6's lock, design and bench 937 s. An earlier clean clone of `b45e704`, beside top16-3's route, passed 27 of 27 in 1,584 s. The commits after `6e48e52` change documents and records only |
+| clean `make signoff` | not made. A run on a clean clone started at `3bff0d0` was brought to `0b942a8` before any step read the changed files, and stopped at 21:20 once top16-4 had shown that its release 1.6 layout would fail (it had rebuilt the lanes and the tops of releases 1.0 to 1.2, passing, but no sign-off step had ended); the session had no room for a new run of four hours after top16-6 |
+| hand-off | `make handoff HANDOFF_RELEASE=1.6` was not run |
+| open | no clean `make signoff` of the final commit was made, so issue 34's bar of one clean run stays unmet (runs/, release 1.6); baraboo_16 was not run at `--release`, and `make handoff HANDOFF_RELEASE=1.6` was not run; the busy header case judges `IDLE` through `IRQ_STATUS` and `irq` and so not its exact edge at the drain, does not check `STATUS` bit 2 cycle by cycle, writes `HEAD` only at points where release 1.5 also refuses it (the lock's one-cycle gap is not hit) and never writes `CODE` or `GAIN_SHIFT`, and clears `ENABLE` only behind an A outside the window; the case adds about 20 s to `reject`; release 1.6's placement and change order repeat release 1.3's and release 1.5's scripts where they change them; the row of revision cells is kept clear of the TopMetal1 straps only, the straps being the one kind of via stack under the pairs that a run has met; the sky130 reference of release 1.6 holds 1,235 more instances than release 1.5's, not traced; commit `4d7039b`'s message names a routability placement that changed nothing (`b45e704` says so); carried from release 1.5: the APB reset case cannot fail at 8.0 ns, the enable clear case's limits, the slow `overlap` run, the `IDLE` assertion and proof on release 1.4's copy, `ID` not telling releases 1.4 to 1.6 apart, lane utilization 54.46%, the APB bridge's pending flag invisible at the pins, the bench's reversed note, the lane's `rtl` check on random points |
+
 
 
 ## Targets and results of the 117.6 MHz grade
@@ -344,9 +395,9 @@ kits under `$PDK_ROOT`, Python 3.11 and GNU make. Make `build/` a link to a fold
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources and bench of releases 1.0 to 1.3 and 1.5 (the 125 MHz grade's, release 1.3's and release 1.5's at 8.0 ns), coverage, the lanes of both grades and of release 1.3 through global placement, equivalence, early sign-off of every level that `make signoff` builds, the floorplan checks (release 1.3's with its pool), the `STALLED` and `IDLE` assertions, the `IDLE` case, the APB drain case and release 1.5's three cases on the RTL and on faulty copies |
+| `make ci` | the test command: sign-off of the sources and bench of releases 1.0 to 1.3 and 1.6 (the 125 MHz grade's, release 1.3's and release 1.6's at 8.0 ns), coverage, the lanes of both grades and of release 1.3 through global placement, equivalence, early sign-off of every level that `make signoff` builds, the floorplan checks (release 1.3's with its pool), the `STALLED` and `IDLE` assertions, the `IDLE` case, the APB drain case, release 1.5's three cases and release 1.6's case on the RTL and on faulty copies |
 | `make signoff` | every level built to its GDS, the sign-off command on each, and the project's own checks |
-| `make handoff` | every hand-off view from the final layouts (release 1.1's top; `HANDOFF_RELEASE=1.0` for release 1.0's, `HANDOFF_RELEASE=1.2` for both levels of the 125 MHz grade, `HANDOFF_RELEASE=1.3` for release 1.3's with each level's spare-cell list, `HANDOFF_RELEASE=1.5` for release 1.5's with the spare-cell lists and its sky130 reference) into build/handoff/, read back, the top's Liberty timed against flat timing, and a manifest |
+| `make handoff` | every hand-off view from the final layouts (release 1.1's top; `HANDOFF_RELEASE=1.0` for release 1.0's, `HANDOFF_RELEASE=1.2` for both levels of the 125 MHz grade, `HANDOFF_RELEASE=1.3` for release 1.3's with each level's spare-cell list, `HANDOFF_RELEASE=1.5` and `1.6` for those releases' with the spare-cell lists and their sky130 references) into build/handoff/, read back, the top's Liberty timed against flat timing, and a manifest |
 | `make eco1` | release 1.1: the patched copy (`make eco1-source`), its synthesis, the change order on the released top and its GDS |
 | `make eco1-bad` | the change order on a patch that leaves one cone out, which sign-off's equivalence must fail |
 | `make clock-report-baraboo`, `make clock-slew` | flat clock insertion and skew, and clock-path slew at every corner and mode |
@@ -357,6 +408,9 @@ kits under `$PDK_ROOT`, Python 3.11 and GNU make. Make `build/` a link to a fold
 | `make r13-own-checks` | the project's own checks on release 1.3's layouts at 8.0 ns, the floorplan check with the spare pool and the revision cells, and the revision change below |
 | `make check-revision-baraboo_13`, `make r13-revision-change`, `make r13-revision-bad` | the revision cells' Metal2 switches as drawn on the routed top, with their table of cuts and fills; the change of every bit made on the GDS and checked there (Metal2 alone differs, each wire reads the other cell, no Metal2 rule broken); the checks on three bad inputs |
 | `make doc/revision_switches_13.png` | the picture of the revision cells as drawn and as changed |
+| `make gds-baraboo_16`, `make r16-own-checks` | release 1.6's top to its GDS, and the project's own checks on it, as release 1.5's below |
+| `make r16-case`, `make r16-case-bad` | release 1.6's busy header case alone in `reject`, and on a copy with release 1.5's dispatch |
+| `make synth-sky130-16`, `make gates-sky130-16` | the sky130 reference of release 1.6's copy and its gate-level bench |
 | `make gds-baraboo_15`, `make r15-own-checks` | release 1.5's top to its GDS, and the project's own checks on it (floorplan with the pool and the revision cells, revision switches and the change of every bit on the GDS, clock, slew, flat timing, IR, scan, four-state) |
 | `make r15-cases`, `make r15-cases-bad` | release 1.5's three directed cases alone in their host runs, and each on a copy with its mend undone |
 | `make synth-sky130-15`, `make gates-sky130-15` | the sky130 reference of release 1.5's copy and its gate-level bench |
