@@ -736,10 +736,11 @@ eco1-bad:
 	@echo "eco1-bad: equivalence fails on the patch without $(eco1_BAD_CONE), as it must"
 .PHONY: eco1-bad
 
-# CI: the ECO level's lock, design rules and testbench on the patched copy
+# CI: the ECO level's lock and design rules on the patched copy; its testbench runs in sign-off, since the frozen
+# releases' benches kept CI over its 20 minutes
 ci-eco1:
 	$(MAKE) --no-print-directory eco1-source
-	signoff run signoff/baraboo_eco1.toml -j 4 --only lock,design,bench --out $(ci_DIR)/signoff_eco1
+	signoff run signoff/baraboo_eco1.toml -j 4 --only lock,design --out $(ci_DIR)/signoff_eco1
 .PHONY: ci-eco1
 
 # Picture of the change order's area: the added cells marked over the placed cells and the two lowest metals

@@ -58,10 +58,11 @@ check-floorplan-baraboo_125: $(baraboo_125_DIR)/3_place.odb
 	CHECK_DB=$< CHECK_FLOW=$(baraboo_125_FLOW) $(LAYOUT) -exit scripts/check_floorplan.tcl
 .PHONY: check-floorplan-lane_125 check-floorplan-baraboo_125
 
-# CI: the grade's lock, design rules and testbench at 8.0 ns on the patched copy
+# CI: the grade's lock and design rules at 8.0 ns on the patched copy; its testbench runs in sign-off, since the
+# frozen releases' benches kept CI over its 20 minutes
 ci-grade-design:
 	$(MAKE) --no-print-directory eco1-source
-	signoff run signoff/baraboo_125.toml -j 4 --only lock,design,bench --out $(ci_DIR)/signoff_grade
+	signoff run signoff/baraboo_125.toml -j 4 --only lock,design --out $(ci_DIR)/signoff_grade
 
 # CI: the grade's lane from a clean folder through placement, with the equivalence of its netlist to the RTL, its
 # early sign-off and its floorplan check

@@ -122,10 +122,11 @@ include mk/correlation.mk
 # CI: the copy and its source lists, written once ahead of the steps that read them side by side
 ci-source: r13-source $(r13_SRC)/lane.f $(r13_SRC)/baraboo.f $(r13_SRC)/baraboo_sky130.f
 
-# CI: release 1.3's lock, design rules and testbench on its copy
+# CI: release 1.3's lock and design rules on its copy; its testbench runs in sign-off, since the frozen releases'
+# benches kept CI over its 20 minutes
 ci-r13-design:
 	$(MAKE) --no-print-directory r13-source
-	signoff run signoff/baraboo_13.toml -j 4 --only lock,design,bench --out $(ci_DIR)/signoff_r13
+	signoff run signoff/baraboo_13.toml -j 4 --only lock,design --out $(ci_DIR)/signoff_r13
 
 # CI: release 1.3's lane from a clean folder through placement, with its early sign-off and the floorplan and
 # pool check

@@ -63,24 +63,25 @@ idle_case=$!
 step idle-check &
 idle_check=$!
 
+# The layout steps in three chains side by side: release 1.0's lane and top, whose floorplan check reads both; the
+# grade's and release 1.3's lanes and early tops; the sky130 references of releases 1.0 and 1.3
+(step grade-lane; step grade-early-top; step r13-lane; step r13-early-top) &
+grade_r13=$!
+(step early-sky130; step early-sky130-13) &
+sky130=$!
 step lane
 step equiv-lane
 step early-lane
 step top
 step early-top
-step early-sky130
 step floorplan
-step grade-lane
-step grade-early-top
-step r13-lane
-step r13-early-top
-step early-sky130-13
 
 # Collect the verdicts of the background steps from their own lines of the times
 wait $design $coverage_top $coverage_lane $eco1 $grade_design $stall $r13_design $apb_case $r16_design $r15_cases \
-    $r16_case $r16_early_top $early_sky130_16 $idle_case $idle_check
+    $r16_case $r16_early_top $early_sky130_16 $idle_case $idle_check $grade_r13 $sky130
 for name in design coverage-top coverage-lane eco1 grade-design stall r13-design apb-case r16-design r15-cases \
-        r16-case r16-early-top early-sky130-16 idle-case idle-check; do
+        r16-case r16-early-top early-sky130-16 idle-case idle-check grade-lane grade-early-top r13-lane r13-early-top \
+        early-sky130 early-sky130-13; do
     if grep -q "^$name .*FAILED" "$times"; then
         failed+=("$name")
     fi

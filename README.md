@@ -395,7 +395,7 @@ kits under `$PDK_ROOT`, Python 3.11 and GNU make. Make `build/` a link to a fold
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources and bench of releases 1.0 to 1.3 and 1.6 (the 125 MHz grade's, release 1.3's and release 1.6's at 8.0 ns), coverage, the lanes of both grades and of release 1.3 through global placement, equivalence, early sign-off of every level that `make signoff` builds, the floorplan checks (release 1.3's with its pool), the `STALLED` and `IDLE` assertions, the `IDLE` case, the APB drain case, release 1.5's three cases and release 1.6's case on the RTL and on faulty copies |
+| `make ci` | the test command: sign-off of the sources of releases 1.0 to 1.3 and 1.6 and of the bench of releases 1.0 (with its mutants) and 1.6 (the 125 MHz grade's, release 1.3's and release 1.6's at 8.0 ns; the benches of releases 1.1 to 1.3 run in `make signoff`), coverage, the lanes of both grades and of release 1.3 through global placement, equivalence, early sign-off of every level that `make signoff` builds, the floorplan checks (release 1.3's with its pool), the `STALLED` and `IDLE` assertions, the `IDLE` case, the APB drain case, release 1.5's three cases and release 1.6's case on the RTL and on faulty copies |
 | `make signoff` | every level built to its GDS, the sign-off command on each, and the project's own checks |
 | `make handoff` | every hand-off view from the final layouts (release 1.1's top; `HANDOFF_RELEASE=1.0` for release 1.0's, `HANDOFF_RELEASE=1.2` for both levels of the 125 MHz grade, `HANDOFF_RELEASE=1.3` for release 1.3's with each level's spare-cell list, `HANDOFF_RELEASE=1.5` and `1.6` for those releases' with the spare-cell lists and their sky130 references) into build/handoff/, read back, the top's Liberty timed against flat timing, and a manifest |
 | `make eco1` | release 1.1: the patched copy (`make eco1-source`), its synthesis, the change order on the released top and its GDS |
