@@ -209,9 +209,10 @@ check-floorplan-baraboo: $(baraboo_DIR)/3_place.odb
 	CHECK_DB=$< $(LAYOUT) -exit scripts/check_floorplan.tcl
 .PHONY: check-floorplan-lane check-floorplan-baraboo
 
-# Design rules and testbench of the top, by the sign-off command
+# Design rules, testbench and mutants of the top, by the sign-off command; the mutants are CI's longest step, so
+# they take ten cores, most of which the other steps have left by the time the mutated model is built
 ci-design:
-	signoff run signoff/baraboo.toml -j 6 --only lock,design,bench,mutants --out $(ci_DIR)/signoff_design
+	signoff run signoff/baraboo.toml -j 10 --only lock,design,bench,mutants --out $(ci_DIR)/signoff_design
 
 # Line and branch coverage of the testbench's runs, on the top and on the lane
 ci-coverage-top:
