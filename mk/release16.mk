@@ -135,3 +135,4 @@ ci-r16-early-top:
 	signoff run signoff/baraboo_16.toml -j 4 --early $(ci_DIR)/baraboo_16/1_synth.v --out $(ci_DIR)/early_top_16
 .PHONY: ci-r16-design ci-r16-early-top
 -include mk/r16_case.mk
+include mk/r16_proof.mk

@@ -62,6 +62,8 @@ step idle-case &
 idle_case=$!
 step idle-check &
 idle_check=$!
+step r16-busy-proof &
+r16_busy_proof=$!
 
 # The layout steps in three chains side by side: release 1.0's lane and top, whose floorplan check reads both; the
 # grade's and release 1.3's lanes and early tops; the sky130 references of releases 1.0 and 1.3
@@ -78,9 +80,9 @@ step floorplan
 
 # Collect the verdicts of the background steps from their own lines of the times
 wait $design $coverage_top $coverage_lane $eco1 $grade_design $stall $r13_design $apb_case $r16_design $r15_cases \
-    $r16_case $r16_early_top $early_sky130_16 $idle_case $idle_check $grade_r13 $sky130
+    $r16_case $r16_early_top $early_sky130_16 $idle_case $idle_check $r16_busy_proof $grade_r13 $sky130
 for name in design coverage-top coverage-lane eco1 grade-design stall r13-design apb-case r16-design r15-cases \
-        r16-case r16-early-top early-sky130-16 idle-case idle-check grade-lane grade-early-top r13-lane r13-early-top \
+        r16-case r16-early-top early-sky130-16 idle-case idle-check r16-busy-proof grade-lane grade-early-top r13-lane r13-early-top \
         early-sky130 early-sky130-13; do
     if grep -q "^$name .*FAILED" "$times"; then
         failed+=("$name")
@@ -88,7 +90,7 @@ for name in design coverage-top coverage-lane eco1 grade-design stall r13-design
 done
 printf '%-12s %-7s %5d s\n' all "" $((SECONDS - begin)) | tee -a "$times"
 
-steps=27
+steps=28
 if [ ${#failed[@]} -gt 0 ]; then
     echo "ci: FAILED: ${failed[*]}"
     echo "ci: $((steps - ${#failed[@]})) passed, ${#failed[@]} failed"
