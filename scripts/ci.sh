@@ -9,12 +9,20 @@ times=$folder/ci_times.txt
 : > "$times"
 failed=()
 
+# Steps off the longest path run at a lower priority, so that release 1.0's mutants, whose model takes minutes to
+# compile, and the two steps nearly as long keep their cores while all the steps start together
+first="design r16-design lane equiv-lane early-lane top early-top floorplan"
+
 # Run one step with its log and time, and note a failure
 step() {
     local name=$1
     local start=$SECONDS
+    local priority=(nice -n 10)
+    if [[ " $first " == *" $name "* ]]; then
+        priority=()
+    fi
     echo "ci: $name started"
-    if make --no-print-directory "ci-$name" ci_DIR="$folder" > "$folder/$name.log" 2>&1; then
+    if "${priority[@]}" make --no-print-directory "ci-$name" ci_DIR="$folder" > "$folder/$name.log" 2>&1; then
         local verdict=passed
     else
         local verdict=FAILED
