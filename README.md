@@ -322,8 +322,9 @@ RTL and bench patches of `7c108ec`), its record run (build/signoff/baraboo_16) a
 | four-state | no control output unknown after reset | 0 unknown | four-state run |
 | pool and revision | release 1.3's pool; `ID` from the revision cells | 28 clusters, 392 cells, greatest distance 379 um, 52.4% outside the lanes; revision cells at x 264.96 to 295.68 um drawn 0x02, and the change of every bit on the GDS reads 0xFD with Metal2 alone changed | floorplan check, `make r16-revision-change` |
 | mend | the case fails with release 1.5's dispatch | the busy header case passes in 42 steps (2 with B held behind A, 40 offsets of the clear of `ENABLE`); with release 1.5's dispatch it fails with 78 errors, at 8.0, 8.5 and 12.5 ns | `make r16-case`, `r16-case-bad` |
+| busy proof | busy from every header's transfer until the burst ends | proved by k-induction on the decoder port's queue and the dispatch of release 1.6's copy, every other input free (8 s); the same proof fails in its base case on release 1.5's copy, at the first header after reset | `make r16-busy-proof`, `r16-busy-proof-bad` |
 | bench | 12 runs, the case inside them | 12 of 12 runs on the RTL, the case in `reject`; 24 of 24 gate-level runs; coverage 100% and 100%; mutants 29 of 30 and 19 of 20 (release 1.3's two survivors, both in the lane); 4,225 cycles a burst, 119,526 bursts a second | sign-off record run |
-| sky130 reference | 12.5 ns, every instance mapped, bench on its netlist | 88,583 instances (88,555 kit cells), all mapped, the 8 revision `conb_1` kept; 12 of 12 gate-level runs; lock, design, bench, size, structure, crossings, equiv, rtl and gatesim pass (build/signoff/baraboo_sky130_16); release 1.5's reference held 87,348 instances, and the difference was not traced | `make synth-sky130-16`, `gates-sky130-16`, signoff/baraboo_sky130_16.toml |
+| sky130 reference | 12.5 ns, every instance mapped, bench on its netlist | 88,583 instances (88,555 kit cells), all mapped, the 8 revision `conb_1` kept; 12 of 12 gate-level runs; lock, design, bench, size, structure, crossings, equiv, rtl and gatesim pass (build/signoff/baraboo_sky130_16); release 1.5's reference held 87,348 instances; the 1,235 more are all combinational or buffers (registers 20,281 and clock gates 546 in both, logic cells 66,016 to 67,058, buffers 467 to 660), spread over most cell kinds (full adders `fa_1` 3,482 to 3,300 and `fa_2` 708 to 925 among them), so the flat synthesis mapped the whole netlist differently beside the changed dispatch; which unit's cells changed is not traced, since the flat netlist names its logic cells by number | `make synth-sky130-16`, `gates-sky130-16`, signoff/baraboo_sky130_16.toml |
 
 | item | state |
 |---|---|
@@ -331,7 +332,7 @@ RTL and bench patches of `7c108ec`), its record run (build/signoff/baraboo_16) a
 | `make ci` | on a clean clone of `6e48e52` (`.ci/run`, empty HOME), beside the record run's design-rule check: 27 of 27 steps in 1,649 s, release 1.0's design step (bench and mutants) the longest at 1,561 s, over the 20 minutes that CI aims at; release 1.6's lock, design and bench 937 s. An earlier clean clone of `b45e704`, beside top16-3's route, passed 27 of 27 in 1,584 s. The commits after `6e48e52` change documents and records only |
 | clean `make signoff` | not made. A run on a clean clone started at `3bff0d0` was brought to `0b942a8` before any step read the changed files, and stopped at 21:20 once top16-4 had shown that its release 1.6 layout would fail (it had rebuilt the lanes and the tops of releases 1.0 to 1.2, passing, but no sign-off step had ended); the session had no room for a new run of four hours after top16-6 |
 | hand-off | `make handoff HANDOFF_RELEASE=1.6` was not run |
-| open | no clean `make signoff` of the final commit was made, so issue 34's bar of one clean run stays unmet (runs/, release 1.6); baraboo_16 was not run at `--release`, and `make handoff HANDOFF_RELEASE=1.6` was not run; the busy header case judges `IDLE` through `IRQ_STATUS` and `irq` and so not its exact edge at the drain, does not check `STATUS` bit 2 cycle by cycle, writes `HEAD` only at points where release 1.5 also refuses it (the lock's one-cycle gap is not hit) and never writes `CODE` or `GAIN_SHIFT`, and clears `ENABLE` only behind an A outside the window; the case adds about 20 s to `reject`; release 1.6's placement and change order repeat release 1.3's and release 1.5's scripts where they change them; the row of revision cells is kept clear of the TopMetal1 straps only, the straps being the one kind of via stack under the pairs that a run has met; the sky130 reference of release 1.6 holds 1,235 more instances than release 1.5's, not traced; commit `4d7039b`'s message names a routability placement that changed nothing (`b45e704` says so); carried from release 1.5: the APB reset case cannot fail at 8.0 ns, the enable clear case's limits, the slow `overlap` run, the `IDLE` assertion and proof on release 1.4's copy, `ID` not telling releases 1.4 to 1.6 apart, lane utilization 54.46%, the APB bridge's pending flag invisible at the pins, the bench's reversed note, the lane's `rtl` check on random points |
+| open | no clean `make signoff` of the final commit was made, so issue 34's bar of one clean run stays unmet (runs/, release 1.6); baraboo_16 was not run at `--release`, and `make handoff HANDOFF_RELEASE=1.6` was not run; the busy header case judges `IDLE` through `IRQ_STATUS` and `irq` and so not its exact edge at the drain, does not check `STATUS` bit 2 cycle by cycle, writes `HEAD` only at points where release 1.5 also refuses it (the lock's one-cycle gap is not hit) and never writes `CODE` or `GAIN_SHIFT`, and clears `ENABLE` only behind an A outside the window; the case adds about 20 s to `reject`; release 1.6's placement and change order repeat release 1.3's and release 1.5's scripts where they change them; the row of revision cells is kept clear of the TopMetal1 straps only, the straps being the one kind of via stack under the pairs that a run has met; the sky130 reference of release 1.6 holds 1,235 more combinational cells and buffers than release 1.5's, not traced to a unit; commit `4d7039b`'s message names a routability placement that changed nothing (`b45e704` says so); carried from release 1.5: the APB reset case cannot fail at 8.0 ns, the enable clear case's limits, the slow `overlap` run, the `IDLE` assertion and proof on release 1.4's copy, `ID` not telling releases 1.4 to 1.6 apart, lane utilization 54.46%, the APB bridge's pending flag invisible at the pins, the bench's reversed note, the lane's `rtl` check on random points |
 
 
 
@@ -395,7 +396,7 @@ kits under `$PDK_ROOT`, Python 3.11 and GNU make. Make `build/` a link to a fold
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources of releases 1.0 to 1.3 and 1.6 and of the bench of releases 1.0 (with its mutants) and 1.6 (the 125 MHz grade's, release 1.3's and release 1.6's at 8.0 ns; the benches of releases 1.1 to 1.3 run in `make signoff`), coverage, the lanes of both grades and of release 1.3 through global placement, equivalence, early sign-off of every level that `make signoff` builds, the floorplan checks (release 1.3's with its pool), the `STALLED` and `IDLE` assertions, the `IDLE` case, the APB drain case, release 1.5's three cases and release 1.6's case on the RTL and on faulty copies |
+| `make ci` | the test command: sign-off of the sources of releases 1.0 to 1.3 and 1.6 and of the bench of releases 1.0 (with its mutants) and 1.6 (the 125 MHz grade's, release 1.3's and release 1.6's at 8.0 ns; the benches of releases 1.1 to 1.3 run in `make signoff`), coverage, the lanes of both grades and of release 1.3 through global placement, equivalence, early sign-off of every level that `make signoff` builds, the floorplan checks (release 1.3's with its pool), the `STALLED` and `IDLE` assertions, the `IDLE` case, the APB drain case, release 1.5's three cases and release 1.6's case and busy proof on the RTL and on faulty copies |
 | `make signoff` | every level built to its GDS, the sign-off command on each, and the project's own checks |
 | `make handoff` | every hand-off view from the final layouts (release 1.1's top; `HANDOFF_RELEASE=1.0` for release 1.0's, `HANDOFF_RELEASE=1.2` for both levels of the 125 MHz grade, `HANDOFF_RELEASE=1.3` for release 1.3's with each level's spare-cell list, `HANDOFF_RELEASE=1.5` and `1.6` for those releases' with the spare-cell lists and their sky130 references) into build/handoff/, read back, the top's Liberty timed against flat timing, and a manifest |
 | `make eco1` | release 1.1: the patched copy (`make eco1-source`), its synthesis, the change order on the released top and its GDS |
@@ -410,6 +411,7 @@ kits under `$PDK_ROOT`, Python 3.11 and GNU make. Make `build/` a link to a fold
 | `make doc/revision_switches_13.png` | the picture of the revision cells as drawn and as changed |
 | `make gds-baraboo_16`, `make r16-own-checks` | release 1.6's top to its GDS, and the project's own checks on it, as release 1.5's below |
 | `make r16-case`, `make r16-case-bad` | release 1.6's busy header case alone in `reject`, and on a copy with release 1.5's dispatch |
+| `make r16-busy-proof`, `make r16-busy-proof-bad` | the proof that the dispatch's busy flag spans every burst from its header's transfer, on release 1.6's copy and on release 1.5's, where it must fail |
 | `make synth-sky130-16`, `make gates-sky130-16` | the sky130 reference of release 1.6's copy and its gate-level bench |
 | `make gds-baraboo_15`, `make r15-own-checks` | release 1.5's top to its GDS, and the project's own checks on it (floorplan with the pool and the revision cells, revision switches and the change of every bit on the GDS, clock, slew, flat timing, IR, scan, four-state) |
 | `make r15-cases`, `make r15-cases-bad` | release 1.5's three directed cases alone in their host runs, and each on a copy with its mend undone |
