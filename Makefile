@@ -197,10 +197,17 @@ ci:
 	scripts/ci.sh $(ci_DIR)
 .PHONY: ci
 
-# Full sign-off: every level rebuilt to its GDS, the sign-off command on each, and the project's own checks
+# Full sign-off of release 1.6: its levels rebuilt to GDS with the tops whose die and pins it keeps, the sign-off
+# command on each, and the project's own checks
 signoff:
 	scripts/signoff.sh
 .PHONY: signoff
+
+# Sign-off of releases 1.0 to 1.3 and of the sky130 references of releases 1.0 to 1.5, kept out of make signoff
+# so that its run stays within a few hours (runs/, release 1.6)
+signoff-releases:
+	scripts/signoff_releases.sh
+.PHONY: signoff-releases
 
 # Floorplan and scan check of a placed level
 check-floorplan-lane: $(lane_DIR)/3_place.odb
