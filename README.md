@@ -334,7 +334,7 @@ RTL and bench patches of `7c108ec`), its record run (build/signoff/baraboo_16) a
 |---|---|
 | sign-off | **SIGNOFF PASS baraboo_16**, all 31 checks in one record run (build/signoff/baraboo_16, `--record`, 5,551 s at twelve jobs; excerpt in runs/signoff/baraboo_16.txt): frozen 4 of 4, goals 3 of 3, equiv, rtl, crossings and levels on lane_13's run (build/signoff/lane_13); power 103.05 mW; cell area 632,376 um2 (release 1.5: 660,917 um2); 21,940 kit cells synthesized outside the lanes |
 | `make ci` | on a clean clone of `d85672a` (`.ci/run`, empty HOME), alone on this machine: 28 of 28 steps in 846 s (14 min, within the 20 minutes that CI aims at), release 1.0's design step (bench and mutants) the longest at 832 s, coverage 653 s, release 1.6's lock, design and bench 457 s. Since `8e1360c` the frozen releases 1.1 to 1.3 run their lock and design rules in CI and their benches in `make signoff-releases`, the layout steps run in three chains side by side, release 1.0's design step takes ten jobs, and the steps off the longest path run at a lower priority; beside the clean sign-off runs, clean clones of `8e1360c`, `684d07a` and `46f5c79` took 1,479 s, 1,402 s and 1,365 s, and `6e48e52`, before these changes, 1,649 s |
-| clean `make signoff` | on a clean clone of `9741402` with an empty build folder: 14 of 14 steps in 7,653 s (2 h 8 min, 03:05 to 05:12); every layout came out equal bit for bit to top16-6's and the released ones (DEF and GDS checksums); **SIGNOFF PASS lane_13** (29 checks, record unchanged, 3,578 s at six jobs) and **SIGNOFF PASS baraboo_16** (31 checks, record 19 of 19, 2,617 s at twelve jobs; its drc without the kit's extra rules, which sign-off leaves out at `--release` for over 10,000 cells, and which the record run passed) at `--release`; the sky130 reference's checks without layout (8 passed, 3,840 s); the floorplan check and scan shift of the lane and `make r16-own-checks` on the run's parasitics and drops passed (flat setup +0.061 ns, hold +0.090 ns, skew 0.540 ns, IR 0.158% and 0.176%) (runs/, clean make signoff of release 1.6, with its step table; verdicts in runs/signoff/clean_signoff_16.txt). An earlier clean run of `684d07a`, which also signed off releases 1.0 to 1.3, was stopped at 03:04 with five tops' runs still to come, and since `9741402` those releases' runs are in `make signoff-releases` |
+| clean `make signoff` | on a clean clone of `9741402` with an empty build folder: 14 of 14 steps in 7,653 s (2 h 8 min, 03:05 to 05:12); every layout came out equal bit for bit to top16-6's and the released ones (DEF and GDS checksums); **SIGNOFF PASS lane_13** (29 checks, record unchanged, 3,578 s at six jobs) and **SIGNOFF PASS baraboo_16** (31 checks, record 19 of 19, 2,617 s at twelve jobs; its drc without the kit's extra rules, which sign-off leaves out at `--release` for over 10,000 cells, and which the record run passed) at `--release`; the sky130 reference's checks without layout (8 passed, 3,840 s); the floorplan check and scan shift of the lane and `make r16-own-checks` on the run's parasitics and drops passed (flat setup +0.061 ns, hold +0.090 ns, skew 0.540 ns, IR 0.158% and 0.176%) (runs/, clean make signoff of release 1.6, with its step table; verdicts in runs/signoff/clean_signoff_16.txt). An earlier clean run of `684d07a`, which also signed off releases 1.0 to 1.3, was stopped at 03:04 with five tops' runs still to come, and since `9741402` those releases' runs are in `make signoff-releases`. The commits after `9741402` change documents and records only |
 | hand-off | `make handoff HANDOFF_RELEASE=1.6` (release 1.6's top, release 1.3's lane, release 1.6's sky130 reference): 33 views built and read back (build/handoff_1.6, 18 minutes, manifest stamped on `6373c31` with a clean tree), both spare lists read back against the final DEFs and the hand-off netlists (28 clusters of 408 cells at the top, 18 of 252 in the lane, none used), the revision table read back by making the change of every bit on the handed-off GDS, all 3,414 port arcs of the top's Liberty within 5% or 10 ps of flat timing on sign-off's and on the hand-off's parasitics (largest +0.027 ns, `scan_out[4]` clock to output, slow) |
 | open | `make signoff` no longer signs off releases 1.0 to 1.3 (their last clean runs are those of `6e978ef` and `efe28c1`), and release 1.5 was never run at `--release` or in a clean run; the busy proof covers the decoder port and the dispatch alone, not `STATUS` through the register file and APB, `IDLE` or the lock, models the clock gate by an open latch-and-AND model and leaves the RTL's three concurrent checks out of its copy; the busy header case judges `IDLE` through `IRQ_STATUS` and `irq` and so not its exact edge at the drain, does not check `STATUS` bit 2 cycle by cycle, writes `HEAD` only at points where release 1.5 also refuses it (the lock's one-cycle gap is not hit) and never writes `CODE` or `GAIN_SHIFT`, and clears `ENABLE` only behind an A outside the window; the case adds about 20 s to `reject`; release 1.6's placement and change order repeat release 1.3's and release 1.5's scripts where they change them; the row of revision cells is kept clear of the TopMetal1 straps only, the straps being the one kind of via stack under the pairs that a run has met; the sky130 reference of release 1.6 holds 1,235 more combinational cells and buffers than release 1.5's, not traced to a unit; commit `4d7039b`'s message names a routability placement that changed nothing (`b45e704` says so); carried from release 1.5: the APB reset case cannot fail at 8.0 ns, the enable clear case's limits, the slow `overlap` run, the `IDLE` assertion and proof on release 1.4's copy, `ID` not telling releases 1.4 to 1.6 apart, lane utilization 54.46%, the APB bridge's pending flag invisible at the pins, the bench's reversed note, the lane's `rtl` check on random points |
 
